@@ -1,0 +1,6 @@
+module small_tile (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  always @(posedge clk) y <= a;
+endmodule
