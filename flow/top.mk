@@ -1,0 +1,100 @@
+# TOP LEVEL LAYOUT
+TOP_LAYOUT := $(BUILD)/$(TOP)/layout
+TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/synth.v
+TOP_FUNC_SDC ?= constraints/$(TOP).func.sdc
+TOP_SCRIPTS := flow/top
+TOP_THREADS := 4
+
+# The tile is a macro here: its abstract and its timing views.
+TILE_VIEWS := $(BUILD)/$(TILE)/views
+TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
+TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/$(TILE)*ss*.lib $(TILE_VIEWS)/$(TILE)*slow*.lib))
+
+# FLOORPLAN
+TOP_SPINE_HEIGHT := 140
+TOP_TILE_CHANNEL := 10
+TOP_TILE_HALO := 2
+
+# ROUTING
+TOP_ROUTING_LAYERS := M2-M7
+
+TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
+	SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=$(TOP_TILE_CHANNEL) TILE_HALO=$(TOP_TILE_HALO) \
+	ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) LAYOUT_DIR=$(TOP_LAYOUT) CELLS_DIR=$(CELLS_DIR)
+
+# $(call top_stage,NAME)
+define top_stage
+@mkdir -p $(TOP_LAYOUT)
+$(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
+	|| { tail -n 40 $(TOP_LAYOUT)/$(1).log; exit 1; }
+endef
+
+.PHONY: top-floorplan top-pdn top-place top-picture floorplan-check test-floorplan-check
+
+top-floorplan: $(TOP_LAYOUT)/floorplan.odb
+top-pdn: $(TOP_LAYOUT)/pdn.odb
+top-place: $(TOP_LAYOUT)/placed.def
+
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_NETLIST) \
+                             $(TOP_FUNC_SDC) $(TILE_LEF) $(TILE_LIB_SLOW)
+	$(call top_stage,floorplan)
+
+$(TOP_LAYOUT)/pdn.odb: $(TOP_SCRIPTS)/pdn.tcl $(TOP_LAYOUT)/floorplan.odb
+	$(call top_stage,pdn)
+
+$(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/pdn.odb ;
+
+$(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/placed.def &: $(TOP_SCRIPTS)/place.tcl $(TOP_LAYOUT)/pdn.odb \
+                                                   $(CELLS_DIR)/dont_use_cells.txt
+	$(call top_stage,place)
+
+# PICTURE
+# The router draws no pictures, so OpenROAD renders the placed DEF.
+OPENROAD ?= openroad
+TOP_PICTURE := $(TOP_LAYOUT)/placed.png
+
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_SCRIPTS)/picture.tcl $(TOP_LAYOUT)/placed.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_LAYOUT)/placed.def \
+	PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
+		|| { tail -n 20 $(TOP_LAYOUT)/picture.log; exit 1; }
+	@test -s $@
+
+# FLOORPLAN CHECK
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach size,256x128 256x64,$(FLOW_HOME)/platforms/asap7/lef/fakeram_$(size).lef)
+FLOORPLAN_CHECK := $(PYTHON) scripts/checks/floorplan_check.py
+TILE_PLACED_DEF ?= $(BUILD)/$(TILE)/layout/placed.def
+TILE_ROUTING_LAYERS ?= M1-M6
+
+floorplan-check:
+	@status=0; \
+	$(FLOORPLAN_CHECK) --level tile --def $(TILE_PLACED_DEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+		--limits signoff/$(TILE).limits.toml --routing-layers $(TILE_ROUTING_LAYERS) || status=1; \
+	$(FLOORPLAN_CHECK) --level top --def $(TOP_LAYOUT)/placed.def $(addprefix --lef ,$(CELL_LEFS) $(TILE_LEF)) \
+		--limits signoff/$(TOP).limits.toml --routing-layers $(TOP_ROUTING_LAYERS) || status=1; \
+	exit $$status
+
+# The bad floorplan holds a wide channel, an unmirrored south tile, a port on the wrong
+# edge, a cell in a keep-out and a pin above M7. It must fail on exactly those, and the
+# good one must pass.
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_CASE = $(FLOORPLAN_CHECK) --level top $(addprefix --lef ,$(CELL_LEFS) $(FLOORPLAN_CASES)/tile.lef) \
+	--limits signoff/$(TOP).limits.toml --routing-layers M2-M7 --def
+
+test-floorplan-check: | $(BUILD)/.exists
+	@mkdir -p $(BUILD)/tests
+	@$(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/good.def | tee $(BUILD)/tests/floorplan_good.log
+	@grep -q '^FLOORPLAN CHECK PASS (top)' $(BUILD)/tests/floorplan_good.log
+	@set +e; $(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/bad.def > $(BUILD)/tests/floorplan_bad.log 2>&1; code=$$?; set -e; \
+	cat $(BUILD)/tests/floorplan_bad.log; \
+	test $$code -eq 1 || { echo "test-floorplan-check: bad floorplan gave exit $$code, expected 1"; exit 1; }; \
+	grep -q '^FLOORPLAN CHECK FAIL (top: 5 missed)' $(BUILD)/tests/floorplan_bad.log \
+		|| { echo "test-floorplan-check: bad floorplan failed for other reasons"; exit 1; }
+	@set +e; $(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/broken.def > $(BUILD)/tests/floorplan_broken.log 2>&1; \
+	code=$$?; set -e; cat $(BUILD)/tests/floorplan_broken.log; \
+	test $$code -eq 2 || { echo "test-floorplan-check: unreadable DEF gave exit $$code, expected 2"; exit 1; }
+	@echo "test-floorplan-check: PASS"
