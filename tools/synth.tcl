@@ -1,5 +1,5 @@
-lassign $argv top out_dir sdc_file file_list cell_dir threads
-set blackboxes [lrange $argv 6 end]
+lassign $argv top out_dir sdc_file sdc_helper_dir file_list cell_dir threads
+set blackboxes [lrange $argv 7 end]
 
 set_thread_count $threads
 
@@ -61,7 +61,7 @@ if {[llength $gates] > 0} {
 }
 
 # CONSTRAINTS
-read_sdc -read_dir [file dirname $sdc_file] $sdc_file
+read_sdc -read_dir $sdc_helper_dir $sdc_file
 
 # SYNTHESIS
 synthesize
@@ -69,13 +69,16 @@ synthesize
 # REPORTS
 puts "#### RESULTS"
 report_results
+puts "#### ESTIMATE"
+report_estimate -path_count 4
 puts "#### TIMING"
 report_checks -path_count 5
 puts "#### ENDPOINTS"
 report_checks -path_count 40 -format end
+puts "#### CELLS"
+report_cell_usage -flat
 puts "#### AREA"
 report_design_area
 
 # NETLIST
 write_netlist $out_dir/synth.v
-write_cell_counts -netlist $out_dir/synth.v -top $top $out_dir/cell_counts.txt

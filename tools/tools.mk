@@ -3,6 +3,7 @@ THREADS := 8
 # COMMANDS
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+SDC_HELPER_DIR ?= /opt/signoff
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS)
 EQUIV := eqcheck
@@ -10,12 +11,14 @@ EQUIV := eqcheck
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,BLACKBOXES)
 define synthesize
-$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(CELLS_DIR) $(THREADS) $(5) > $(2)/synth.log 2>&1 \
+$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(SDC_HELPER_DIR) $(4) $(CELLS_DIR) $(THREADS) $(5) > $(2)/synth.log 2>&1 \
 	|| { tail -n 40 $(2)/synth.log; exit 1; }
 grep -q '^#### AREA' $(2)/synth.log
 grep -v '^generated-by' $(2)/synth.log | grep -E '^(Warning|ERROR|Note: \[FLOW-04)' > $(2)/messages.txt || true
+sed -n '/^#### ESTIMATE/,/^#### TIMING/p' $(2)/synth.log > $(2)/estimate.rpt
 sed -n '/^#### TIMING/,/^#### ENDPOINTS/p' $(2)/synth.log > $(2)/timing.rpt
-sed -n '/^#### ENDPOINTS/,/^#### AREA/p' $(2)/synth.log > $(2)/endpoints.rpt
+sed -n '/^#### ENDPOINTS/,/^#### CELLS/p' $(2)/synth.log > $(2)/endpoints.rpt
+sed -n '/^#### CELLS/,/^#### AREA/p' $(2)/synth.log > $(2)/cell_counts.txt
 endef
 
 # VERSIONS
