@@ -9,6 +9,8 @@ PYTHON := python3
 TOP := birzai_rde
 TILE := rde_tile
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include flow/layout.mk
 
