@@ -19,20 +19,20 @@ Results
 =================================  ============  ============
 Figure                             ``rde_tile``  ``birzai_rde``
 =================================  ============  ============
-Instances (cells and macros)       39,316        17,325
-Standard cells                     39,310        17,319
-Flops                              17,071        2,007
+Instances (cells and macros)       39,316        17,901
+Standard cells                     39,310        17,895
+Flops                              17,071        2,005
 Clock gates (``ICGx1``, LVT)       127           25
-Buffers and inverters              4,062         1,331
-Combinational cells                22,111        15,285
-SLVT share of combinational        16.3%         10.2%
+Buffers and inverters              4,062         1,397
+Combinational cells                22,111        15,863
+SLVT share of combinational        16.3%         8.8%
 Off-list instances                 0             0
-Standard-cell area (um2)           7,565         2,504
-Area with SRAMs (um2)              14,444        2,504
+Standard-cell area (um2)           7,565         2,561
+Area with SRAMs (um2)              14,444        2,561
 Plan's estimate (cells)            43,000        34,000
 Limit (cells)                      129,000       102,000
-Worst setup slack, netlist (ps)    -276.6        +28.4
-Worst setup slack, estimate (ps)   -51.6         -22.8
+Worst setup slack, netlist (ps)    -276.6        +25.9
+Worst setup slack, estimate (ps)   -51.6         -2.0
 =================================  ============  ============
 
 The first slack row is the synthesis timing of the netlist as written, with ideal clocks,
@@ -82,17 +82,16 @@ outputs must leave from flops placed at the pins with no gate behind them.
 =========================================  ====================================  =========
 Start                                      End                                   Slack
 =========================================  ====================================  =========
-``u_reorder_buffer.read_slot``             ``disp_token[58]``                    -22.8 ps
-``u_tile1/prd_bank[1]``                    ``u_tile0/brd_port[0]``               -8.6 ps
-``u_tile1/pwr_bank[2]``                    ``u_tile1/bwr_port[1]``               -6.9 ps
-``u_tile0/prd_bank[1]``                    ``u_tile4/brd_port[1]``               -1.8 ps
+``u_tile3/pwr_bank[2]``                    ``u_tile3/bwr_port[0]``               -2.0 ps
+``u_tile0/prd_valid``                      ``u_tile5/brd_port[0]``               +0.4 ps
+``u_tile3/pwr_bank[0]``                    ``u_tile5/bwr_port[2]``               +0.7 ps
+``u_tile0/pwr_bank[0]``                    ``u_tile3/pwr_ready``                 +0.8 ps
 =========================================  ====================================  =========
 
-``read_slot`` selects the display token among the 16 entries and drives 32 loads before the
-475 ps output budget. The crossbar paths run between tile pins, whose times are the
-synthesis tool's guesses for a black box (outputs at 0.4 of the period, inputs due at 0.6)
-until the tile's timing views exist. The worst register path at the top is in the row
-dispatcher (``u_dispatcher.port[1].remaining[4]`` to ``owed[0]``, +28.4 ps).
+All four are crossbar paths between tile pins, whose times are the synthesis tool's guesses
+for a black box (outputs at 0.4 of the period, inputs due at 0.6) until the tile's timing
+views exist, so they say little yet. The worst register path at the top is in the row
+dispatcher (``u_dispatcher.port[2].remaining[4]`` to ``owed[3]``, +25.9 ps in the netlist).
 
 Notes
 -----

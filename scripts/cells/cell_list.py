@@ -199,6 +199,8 @@ def classify(platform, pdk):
         subcircuits = read_cdl(netlist) if netlist else {}
 
         for name in sorted(set(lef_kinds) | set(liberty_kinds)):
+            # Fill, decap and tap cells hold no logic and tie cells drive no timed path, so the
+            # drive rule does not apply to them. The flow needs FILLERxp5 to close rows.
             lef_class = lef_kinds.get(name, "")
             if "SPACER" in lef_class or "WELLTAP" in lef_class:
                 kind = "physical"
