@@ -6,6 +6,9 @@ foreach vt {L R SL} {
 read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# The supply mesh covers the whole die, so it is left out to show the cells.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(PICTURE_PNG)

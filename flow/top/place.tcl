@@ -1,0 +1,191 @@
+source [file dirname [info script]]/libraries.tcl
+
+read_db $::env(LAYOUT_DIR)/pdn.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+
+set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
+set_dont_use [split [string trim [read $handle]] "\n"]
+close $handle
+
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# SPINE OUTLINE
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tile([0-5])$} [$inst getName] -> index]} {
+    dict set tiles $index $inst
+  }
+}
+set spine_low [[[dict get $tiles 3] getBBox] yMax]
+set spine_high [[[dict get $tiles 0] getBBox] yMin]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set halo [expr {round($::env(TILE_HALO) * $dbu)}]
+
+proc make_group {name box members} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "place: $name holds [llength $members] cells"
+}
+
+proc cells_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no cells match $pattern"
+  }
+  return $found
+}
+
+# CROSSBAR ARBITERS
+# The link arbiters stand together in the middle of the spine, so that every
+# valid to ready round trip is about half the die wide. Only their registers
+# keep names after synthesis, and the grant logic follows them.
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set arbiter_box [list [expr {$die_middle - round(20 * $dbu)}] [expr {$spine_middle - round(8 * $dbu)}] \
+  [expr {$die_middle + round(20 * $dbu)}] [expr {$spine_middle + round(8 * $dbu)}]]
+make_group crossbar_arbiters $arbiter_box [cells_named {^u_crossbar\..*_arbiter\.}]
+
+# CONTROL AT THE WEST END
+# The dispatcher, reorder buffer, registers and reset entry sit by their pins.
+set band [expr {round(16.0 * $dbu)}]
+set control_box [list [$die xMin] [expr {$spine_low + $halo + $band}] \
+  [expr {[$die xMin] + round(70 * $dbu)}] [expr {$spine_high - $halo - $band}]]
+make_group control $control_box \
+  [cells_named {^(u_dispatcher|u_reorder_buffer|u_registers|u_reg_crossing|u_core_control|u_core_reset_sync|u_fabric_reset_sync)\.|^(core|fabric)_run}]
+
+# CROSSBAR MUXES
+# The synthesized muxes keep no names, so each one is found from the tile pins
+# that it feeds: back from the pin through every cell whose output has that one
+# load. Select and grant cells fan out widely and stay with the arbiters.
+proc data_cone {inst pattern} {
+  set cone [dict create]
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock] || [dict exists $cone [$driver getName]]} {
+      continue
+    }
+    if {[string match {*DFF*} [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict set cone [$driver getName] $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+# Each destination tile gets a band of the spine along its inner edge. The
+# placer keeps other cells out of every region, so the bands stay shallow and
+# leave the middle of the spine to the arbiters and the control logic.
+dict for {index inst} $tiles {
+  set box [$inst getBBox]
+  set muxes [concat [data_cone $inst bwr_*] [data_cone $inst brd_*] [data_cone $inst pret_*]]
+  if {[llength $muxes] == 0} {
+    error "no crossbar mux cells feed u_tile$index"
+  }
+  if {$index < 3} {
+    set y1 [expr {$spine_high - $halo}]
+    set y0 [expr {$y1 - $band}]
+  } else {
+    set y0 [expr {$spine_low + $halo}]
+    set y1 [expr {$y0 + $band}]
+  }
+  make_group muxes_to_tile$index [list [$box xMin] $y0 [$box xMax] $y1] $muxes
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.6
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement
+
+# TIMING AT SS
+estimate_parasitics -placement
+set reports $::env(LAYOUT_DIR)/place_reports
+file mkdir $reports
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/setup_ends.rpt
+report_design_area
+
+# CROSSINGS BETWEEN FAR TILES
+# The worst request (port register to bank input register) and return (bank
+# response register to reorder table) paths between tiles 0 and 5 and between
+# tiles 2 and 3, in both directions, pin to pin through the tile views.
+set crossings [open $reports/crossings.rpt w]
+file delete $reports/crossings_paths.rpt
+foreach {source destination} {0 5 5 0 2 3 3 2} {
+  foreach {kind out in} {read prd brd write pwr bwr return bret pret} {
+    set through_out [get_pins u_tile$source/${out}_*]
+    set through_in [get_pins u_tile$destination/${in}_*]
+    set paths [find_timing_paths -path_delay max -through $through_out -through $through_in]
+    if {[llength $paths] == 0} {
+      puts $crossings "crossing $kind u_tile$source -> u_tile$destination: no path"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $crossings [format "crossing %-6s u_tile%d -> u_tile%d  slack %7s  arrival %7s  required %7s  %s -> %s" \
+      $kind $source $destination [sta::format_time [$path slack] 1] [sta::format_time [$path data_arrival_time] 1] \
+      [sta::format_time [$path data_required_time] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+foreach tile {0 2 3 5} {
+  set paths [find_timing_paths -path_delay max \
+    -through [get_pins "u_tile$tile/pwr_ready u_tile$tile/prd_ready u_tile$tile/bret_ready"]]
+  set path [lindex $paths 0]
+  puts $crossings [format "grant    to u_tile%d         slack %7s  arrival %7s  required %7s  %s -> %s" \
+    $tile [sta::format_time [$path slack] 1] [sta::format_time [$path data_arrival_time] 1] \
+    [sta::format_time [$path data_required_time] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+close $crossings
+foreach {source destination} {0 5 2 3} {
+  report_checks -path_delay max -through [get_pins u_tile$source/prd_*] -through [get_pins u_tile$destination/brd_*] \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $reports/crossings_paths.rpt
+  report_checks -path_delay max -through [get_pins u_tile$destination/bret_*] -through [get_pins u_tile$source/pret_*] \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $reports/crossings_paths.rpt
+}
+
+write_db $::env(LAYOUT_DIR)/place.odb
+write_def $::env(LAYOUT_DIR)/placed.def
+
+# FIRST GLOBAL ROUTE
+# Only its congestion is kept: the spine height is set from it.
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
