@@ -8,7 +8,10 @@ TOP_THREADS := 4
 # The tile is a macro here: its abstract and its timing views.
 TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
-TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/$(TILE)*ss*.lib $(TILE_VIEWS)/$(TILE)*slow*.lib))
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/$(TILE)_ss.lib
+
+# The abstract is written in the same session as the slow view.
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_ss.lib ;
 
 # FLOORPLAN
 TOP_SPINE_HEIGHT := 140
@@ -68,12 +71,11 @@ CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 SRAM_LEFS := $(foreach size,256x128 256x64,$(FLOW_HOME)/platforms/asap7/lef/fakeram_$(size).lef)
 FLOORPLAN_CHECK := $(PYTHON) scripts/checks/floorplan_check.py
 TILE_PLACED_DEF ?= $(BUILD)/$(TILE)/layout/placed.def
-TILE_ROUTING_LAYERS ?= M1-M6
 
 floorplan-check:
 	@status=0; \
 	$(FLOORPLAN_CHECK) --level tile --def $(TILE_PLACED_DEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
-		--limits signoff/$(TILE).limits.toml --routing-layers $(TILE_ROUTING_LAYERS) || status=1; \
+		--limits signoff/$(TILE).limits.toml --flow-script flow/tile/floorplan.tcl || status=1; \
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_LAYOUT)/placed.def $(addprefix --lef ,$(CELL_LEFS) $(TILE_LEF)) \
 		--limits signoff/$(TOP).limits.toml --routing-layers $(TOP_ROUTING_LAYERS) || status=1; \
 	exit $$status

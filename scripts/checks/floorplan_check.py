@@ -424,6 +424,29 @@ def trace_chains(design, macros):
         return [net_of[(component, name)] for name, data in macro.pins.items()
                 if data["direction"] == "OUTPUT" and data["use"] == "SIGNAL" and (component, name) in net_of]
 
+    def next_stop(net):
+        """The scan input or scan output that a net reaches, directly or through buffers, inverters and lockup latches."""
+        level = [net]
+        seen = set()
+        for depth in range(16):
+            following = []
+            for current in level:
+                if current in seen:
+                    continue
+                seen.add(current)
+                for component, pin in design.nets.get(current, []):
+                    if component == "PIN":
+                        if pin.startswith("scan_out"):
+                            return "end", pin
+                        continue
+                    master = design.components[component].master
+                    if pin == "SI" and is_scan_flop(master):
+                        return "flop", component
+                    if re.match(r"(BUF|INV|HB|DLL|DHL)", master):
+                        following.extend(outputs(component))
+            level = following
+        return None, None
+
     chains = {}
     for port in sorted(design.pins):
         if not re.match(r"scan_in(\[\d+\])?$", port):
@@ -431,25 +454,17 @@ def trace_chains(design, macros):
         net = design.pins[port]["net"]
         flops = 0
         end = None
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            loads = design.nets.get(net, [])
-            following = None
-            scan_inputs = [component for component, pin in loads
-                           if component != "PIN" and pin == "SI" and is_scan_flop(design.components[component].master)]
-            ends = [pin for component, pin in loads if component == "PIN" and pin.startswith("scan_out")]
-            # Buffers, inverters and lockup latches pass the chain on.
-            passing = [component for component, pin in loads if component != "PIN"
-                       and re.match(r"(BUF|INV|HB|DLL|DHL)", design.components[component].master)]
-            if scan_inputs:
-                flops += 1
-                following = (outputs(scan_inputs[0]) or [None])[0]
-            elif ends:
-                end = ends[0]
-            elif len(passing) == 1:
-                following = (outputs(passing[0]) or [None])[0]
-            net = following
+        visited = set()
+        while net is not None:
+            kind, stop = next_stop(net)
+            if kind == "end":
+                end = stop
+                break
+            if kind != "flop" or stop in visited:
+                break
+            visited.add(stop)
+            flops += 1
+            net = (outputs(stop) or [None])[0]
         chains[port] = (flops, end)
     return chains
 
@@ -606,7 +621,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--limits", required=True, help="the level's signoff limits file")
-    parser.add_argument("--routing-layers", required=True, help="the flow's signal layers, such as M2-M7")
+    layers = parser.add_mutually_exclusive_group(required=True)
+    layers.add_argument("--routing-layers", help="the flow's signal layers, such as M2-M7")
+    layers.add_argument("--flow-script", help="a flow script whose set_routing_layers -signal gives them")
     parser.add_argument("--keepout", type=float, default=1.0, help="least halo around a macro, um")
     parser.add_argument("--utilization", type=float, default=62.0, help="tile utilization target, percent")
     parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of the target")
@@ -616,6 +633,12 @@ def main():
     try:
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
+        if args.flow_script:
+            with open(args.flow_script) as handle:
+                settings = re.findall(r"^\s*set_routing_layers\b.*?-signal\s+(M\d-M\d)\b", handle.read(), re.M)
+            if len(settings) != 1:
+                raise Unreadable(f"{args.flow_script}: expected one set_routing_layers -signal with layer names")
+            args.routing_layers = settings[0]
         macros = {}
         for path in args.lef:
             read_lef(path, macros)
