@@ -1,0 +1,40 @@
+OPENROAD ?= openroad
+
+TILE_LAYOUT := $(BUILD)/$(TILE)/layout
+TILE_VIEWS := $(BUILD)/$(TILE)/views
+TILE_NETLIST ?= $(BUILD)/$(TILE)/synth/synth.v
+TILE_FUNC_SDC := constraints/$(TILE).func.sdc
+TILE_SETUP := flow/tile/setup.tcl $(CELLS_DIR)/dont_use_cells.txt
+
+.PHONY: tile-layout tile-views tile-image
+
+tile-layout: $(TILE_LAYOUT)/place.odb
+tile-views: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+tile-image: $(TILE_LAYOUT)/placed.png
+
+# Each stage reads the checkpoint of the one before and writes its own.
+$(TILE_LAYOUT)/floorplan.odb: flow/tile/floorplan.tcl $(TILE_SETUP) $(TILE_NETLIST) $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/pdn.odb: flow/tile/pdn.tcl $(TILE_LAYOUT)/floorplan.odb
+$(TILE_LAYOUT)/scan.odb: flow/tile/scan.tcl $(TILE_LAYOUT)/pdn.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/place.odb: flow/tile/place.tcl $(TILE_LAYOUT)/scan.odb $(TILE_FUNC_SDC)
+
+$(TILE_LAYOUT)/%.odb:
+	@mkdir -p $(TILE_LAYOUT)/logs
+	$(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	@grep -h '^place:\|^scan: [0-9]\|^outline' $(TILE_LAYOUT)/logs/$*.log || true
+
+$(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb
+
+$(TILE_VIEWS)/$(TILE)_ss.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
+	@mkdir -p $(TILE_VIEWS)
+	VIEW_CORNER=SS $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_ss.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/views_ss.log; exit 1; }
+
+$(TILE_VIEWS)/$(TILE)_ff.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
+	@mkdir -p $(TILE_VIEWS)
+	VIEW_CORNER=FF $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_ff.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/views_ff.log; exit 1; }
+
+$(TILE_LAYOUT)/placed.png: flow/tile/image.tcl $(TILE_LAYOUT)/placed.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_LAYOUT)/placed.def IMAGE_PNG=$@ \
+	  $(OPENROAD) -no_splash -exit flow/tile/image.tcl > $(TILE_LAYOUT)/logs/image.log 2>&1
+
+-include flow/top.mk
