@@ -1,0 +1,193 @@
+Birzai-RDE constraints
+======================
+
+Both levels are timed on ``clk_core`` at 869 ps. The top adds ``clk_fabric``
+at 2.5 ns for the AHB slave, asynchronous to the core clock. Each level has
+one constraint file per mode, ``func`` and ``shift``, in ps and fF as the
+ASAP7 libraries are. The same files are read by synthesis, by every layout
+stage and by sign-off.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - uncertainty (setup, hold)
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - ``clk_core``
+     - 869 ps
+     - 25 ps, 10 ps
+     - held 0
+   * - ``func``
+     - ``clk_fabric`` (top only)
+     - 2500 ps
+     - 75 ps, 10 ps
+     - held 0
+   * - ``shift``
+     - both
+     - 10000 ps
+     - 75 ps, 10 ps
+     - held 1
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+10 fF. Cell and net delays get 5% early and late. The SRAM views are
+typical only, so their cells get 10%. The tile's own views have a slow and
+a fast corner, so the top adds no derate on the tiles.
+
+Port delays count from the mean clock arrival at the registers, through
+sign-off's helper. Before the clock tree (``::clock_tree_built`` unset or 0)
+they count from the clock edge. The flow sets ``::clock_tree_built`` to 1
+and reads the constraints again once the tree is built, and the clocks are
+then propagated.
+
+Top-level ports
+---------------
+
+These are the specification's budgets, with a least delay of 0 on every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+   * - ``core{k}_*``
+     - ``clk_core``
+     - 350 ps
+   * - ``row_start_*``
+     - ``clk_core``
+     - 430 ps
+   * - ``disp_*``
+     - ``clk_core``
+     - 475 ps
+   * - ``ahb_*``
+     - ``clk_fabric``
+     - 1100 ps
+   * - ``scan_in``, ``scan_out``
+     - both clocks
+     - 0 in ``func``, 4000 ps in ``shift``
+   * - every other port
+     - its own clock
+     - 4000 ps in ``shift``
+
+A scan chain belongs to one clock, either one, so the scan ports carry a
+delay on both clocks and each chain is timed against its own.
+
+Tile budgets
+------------
+
+The tile's core links reach the core directly, because the tile stands at
+the die edge, so they keep the top's 350 ps. The inner edge has three kinds
+of link, and each gets its share of the top's cycle.
+
+Crossbar links
+~~~~~~~~~~~~~~
+
+A request or a response runs from a register in tile p, out of its pin,
+through the spine's arbiter and 6:1 mux, into tile b and its register, in
+one cycle. We split that cycle as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - period less setup uncertainty
+     - 844
+   * - skew between inner-edge registers of different tiles
+     - 50
+   * - launching tile: clock to output of a scan flop at SS (about 70), an
+       output buffer for the pin and the spine wire (about 45), wire in the
+       port band
+     - 140
+   * - capturing tile: input buffer, wire in the port band, one gate of
+       landing logic, setup (about 40)
+     - 140
+   * - spine: arbiter, mux and up to about 450 um of repeated wire
+     - 514
+
+Each tile side therefore sees an input and output delay of
+844 - 140 = 704 ps. The spine's 514 ps is close to the plan's estimate of
+this path, which is why the port registers stand in a band along the inner
+edge and why a response may take a landing register in tile p.
+
+Crossbar grants
+~~~~~~~~~~~~~~~
+
+``pwr_ready``, ``prd_ready`` and ``bret_ready`` are combinational from the
+tile's own valid outputs. The arbiters stand in the middle of the spine, at
+most about 225 um from any tile's inner edge.
+
+- Our valid leaves its register and pin in 140 ps.
+- The round trip is about 120 ps of wire each way and 100 ps of arbiter,
+  357 ps with the 5% derate.
+- The grant reaches our pin at about 497 ps, and we set 520 ps.
+
+That leaves 324 ps inside the tile for the grant's fan-out to the link
+register and its clock gate, so a grant must reach only a few gates before
+its registers.
+
+Tokens, control and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tok_*``, ``ctl_*``, ``stat_*`` and the tile's ``rst_core_n`` run between a
+tile register and a register at the west end of the spine, with no logic on
+the top's side.
+
+- A top register's clock to output takes about 70 ps.
+- The wire to the farthest tile's inner edge is about 470 um, 247 ps with
+  the derate.
+- The skew between the top's registers and the tile's is 50 ps.
+
+That makes 367 ps, and we set 380 ps each way. The tile keeps 464 ps, enough
+to carry a token from the inner to the outer edge in the same cycle.
+
+Other tile ports
+~~~~~~~~~~~~~~~~
+
+``tile_id`` is tied to a constant at the top, so it is timed from the clock
+edge like a register output. The scan ports carry no data in ``func`` and
+are timed from the edge too, which keeps the scan inputs and chain ends
+constrained. In ``shift`` every port has 4000 ps.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level and mode
+     - reason
+   * - ``scan_en`` and ``test_mode`` held 0, or 1
+     - both levels, ``func``, or ``shift``
+     - the mode itself
+   * - ``set_max_delay -ignore_clock_latency`` of one cycle of its own
+       clock from ``rst_core_n`` and ``rst_fabric_n``, with
+       ``set_false_path -hold``
+     - top, ``func``
+     - the resets are asynchronous and reach only the first stage of their
+       synchronizer; within one cycle, reset starts on the edge that the
+       interface specification states
+   * - ``set_max_delay -ignore_clock_latency`` of 869 ps between
+       ``clk_core`` and ``clk_fabric``, both ways, with
+       ``set_false_path -hold``
+     - top, ``func``
+     - register writes, acknowledges and status snapshots cross by
+       handshake; each held word settles within a core cycle, well before
+       its request is synchronized
+   * - the same with 10000 ps
+     - top, ``shift``
+     - while shifting, scan flops load their scan inputs, so a crossing
+       ends only at a synchronizer, and the tester need not keep the two
+       clocks in phase
+
+The timing views of the tile are written from the functional constraints
+without their ``set_driving_cell`` line, because the timing model would
+otherwise count the clock port's driver into every arc.
