@@ -1,0 +1,685 @@
+// Bank: per-port request queues, scoreboard, grant, SRAMs and response FIFO.
+module rde_bank #(
+    parameter OUTSTANDING = 6
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_enable,
+    input  wire         bwr_valid,
+    input  wire [2:0]   bwr_port,
+    input  wire [26:0]  bwr_req,
+    input  wire [255:0] bwr_data,
+    input  wire         brd_valid,
+    input  wire [2:0]   brd_port,
+    input  wire [26:0]  brd_req,
+    output wire         bret_valid,
+    input  wire         bret_ready,
+    output wire [2:0]   bret_port,
+    output wire [2:0]   bret_tag,
+    output wire [255:0] bret_data,
+    output reg  [5:0]   back,
+    input  wire         flush,
+    input  wire [11:0]  flush_row,
+    output wire         busy
+);
+
+localparam DEPTH = OUTSTANDING;
+
+// Queue entries hold the request with its SRAM group and a flag that it
+// continues the previous request of the queue (same kind, slot and row).
+// [1:0] kind, [13:2] row, [18:14] slot, [23:19] word, [26:24] tag,
+// [28:27] group, [29] chain
+
+function [1:0] group_of;
+    input [1:0] kind;
+    input       slot_odd;
+    input [4:0] word;
+    begin
+        if (kind == 2'd0 && word < 5'd15) begin
+            group_of = {1'b0, slot_odd};
+        end else begin
+            group_of = 2'd2;
+        end
+    end
+endfunction
+
+function [5:0] slot_id;
+    input [1:0] kind;
+    input [4:0] slot;
+    begin
+        if (kind == 2'd0) begin
+            slot_id = {1'b0, slot};
+        end else begin
+            slot_id = 6'b100000;
+        end
+    end
+endfunction
+
+// Group and slot of a queue entry, all that the grant looks at.
+function [7:0] key_of;
+    input [1:0] group;
+    input [1:0] kind;
+    input [4:0] slot;
+    begin
+        key_of = {group, slot_id(kind, slot)};
+    end
+endfunction
+
+function follows;
+    input [18:0] request;
+    input [18:0] previous;
+    begin
+        follows = (request == previous);
+    end
+endfunction
+
+function [29:0] one_hot_slot;
+    input [4:0] slot;
+    integer s;
+    begin
+        for (s = 0; s < 30; s = s + 1) begin
+            one_hot_slot[s] = (slot == s[4:0]);
+        end
+    end
+endfunction
+
+// INPUT REGISTERS
+reg         read_in_valid;
+reg [2:0]   read_in_port;
+reg [26:0]  read_in_req;
+reg         write_in_valid;
+reg [2:0]   write_in_port;
+reg [26:0]  write_in_req;
+reg [255:0] write_in_data;
+
+always @(posedge clk) begin
+    if (reset) begin
+        read_in_valid <= 1'b0;
+        write_in_valid <= 1'b0;
+    end else begin
+        read_in_valid <= brd_valid;
+        write_in_valid <= bwr_valid;
+    end
+end
+
+always @(posedge clk) begin
+    read_in_port <= brd_port;
+    read_in_req <= brd_req;
+    write_in_port <= bwr_port;
+    write_in_req <= bwr_req;
+end
+
+wire write_in_clk;
+
+rde_clock_gate u_write_in_gate (
+    .clk        (clk),
+    .enable     (bwr_valid),
+    .test_enable(scan_enable),
+    .gated_clk  (write_in_clk)
+);
+
+always @(posedge write_in_clk) begin
+    write_in_data <= bwr_data;
+end
+
+// SCOREBOARD
+wire [359:0] border_row;
+wire [149:0] border_count;
+wire [29:0]  border_complete;
+wire         context_valid;
+wire [11:0]  context_row;
+wire [3:0]   context_count;
+wire         context_complete;
+wire         context_consumed;
+wire [359:0] stored_row;
+wire [29:0]  stored_complete;
+wire [29:0]  pending_select;
+wire [11:0]  pending_border_row;
+wire         pending_complete;
+wire [29:0]  update_slot;
+wire         update_set;
+wire [11:0]  update_row;
+wire [4:0]   update_after_count;
+wire         update_consume;
+
+rde_scoreboard u_scoreboard (
+    .clk              (clk),
+    .reset            (reset),
+    .flush            (flush),
+    .flush_row        (flush_row),
+    .write_slot       (update_slot),
+    .write_set        (update_set),
+    .write_row        (update_row),
+    .write_after_count(update_after_count),
+    .read_consume     (update_consume),
+    .border_row       (border_row),
+    .border_count     (border_count),
+    .border_complete  (border_complete),
+    .context_valid    (context_valid),
+    .context_row      (context_row),
+    .context_count    (context_count),
+    .context_complete (context_complete),
+    .context_consumed (context_consumed),
+    .stored_row       (stored_row),
+    .stored_complete  (stored_complete),
+    .pending_select   (pending_select),
+    .pending_border_row(pending_border_row),
+    .pending_complete (pending_complete)
+);
+
+// INPUT LOOKUPS
+// A read that finds its queue empty is granted from the input register, so
+// its lookup shares the grant cycle.
+wire       read_in_eligible;
+wire       write_in_eligible;
+wire [4:0] write_in_after;
+
+rde_read_match u_read_in_match (
+    .kind            (read_in_req[1:0]),
+    .row             (read_in_req[13:2]),
+    .slot            (read_in_req[18:14]),
+    .stored_row      (stored_row),
+    .stored_complete (stored_complete),
+    .pending_select  (pending_select),
+    .pending_row     (pending_border_row),
+    .pending_complete(pending_complete),
+    .context_valid   (context_valid),
+    .context_row     (context_row),
+    .context_complete(context_complete),
+    .context_consumed(context_consumed),
+    .eligible        (read_in_eligible)
+);
+
+rde_slot_lookup u_write_in_lookup (
+    .kind            (write_in_req[1:0]),
+    .row             (write_in_req[13:2]),
+    .slot            (write_in_req[18:14]),
+    .border_row      (border_row),
+    .border_count    (border_count),
+    .border_complete (border_complete),
+    .context_valid   (context_valid),
+    .context_row     (context_row),
+    .context_count   (context_count),
+    .context_complete(context_complete),
+    .context_consumed(context_consumed),
+    .read_eligible   (),
+    .write_eligible  (write_in_eligible),
+    .after_count     (write_in_after)
+);
+
+// GRANT REGISTERS
+reg               read_granted;
+reg [2:0]         read_granted_port;
+reg [1:0]         read_granted_group;
+reg [1:0]         read_granted_kind;
+reg [4:0]         read_granted_slot;
+reg [4:0]         read_granted_word;
+reg [2:0]         read_granted_tag;
+reg               read_granted_consume;
+reg [5:0]         read_granted_slot_id;
+reg               write_granted;
+reg [2:0]         write_granted_port;
+reg [1:0]         write_granted_group;
+reg [1:0]         write_granted_kind;
+reg [4:0]         write_granted_slot;
+reg [4:0]         write_granted_word;
+reg [5:0]         write_granted_slot_id;
+reg [6*DEPTH-1:0] write_granted_select;
+
+wire side_busy;
+wire read_room;
+wire [2:0] fifo_count;
+wire [1:0] reads_in_flight;
+
+// The side pair is still busy with the second beat of the last grant.
+assign side_busy = (read_granted && read_granted_group == 2'd2) || (write_granted && write_granted_group == 2'd2);
+
+// A read is granted only if the FIFO can take every read in flight.
+assign read_room = ({1'b0, fifo_count} + {3'd0, read_granted} + {2'd0, reads_in_flight}) <= 4'd3;
+
+// PORT QUEUES
+wire [5:0]         read_request;
+wire [5:0]         read_input_slot;
+wire [11:0]        read_group;
+wire [5:0]         write_request;
+wire [11:0]        write_group;
+wire [5:0]         read_grant;
+wire [5:0]         write_grant;
+wire [5:0]         read_grant_without;
+wire [5:0]         read_grant_with;
+wire [5:0]         write_grant_without;
+wire [5:0]         write_grant_with;
+wire [6*30-1:0]    read_candidate;
+wire [6*30-1:0]    write_candidate;
+wire [6*5-1:0]     write_candidate_after;
+wire [6*DEPTH-1:0] write_head_select;
+wire [6*DEPTH*256-1:0] write_entries;
+wire [5:0]         queue_busy;
+wire [1:0]         read_in_group;
+
+assign read_in_group = group_of(read_in_req[1:0], read_in_req[14], read_in_req[23:19]);
+
+genvar p;
+generate
+for (p = 0; p < 6; p = p + 1) begin : g_port
+    // READ QUEUE
+    wire             read_push;
+    wire [29:0]      read_push_data;
+    wire [3:0]       read_count;
+    wire [29:0]      read_head;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [29:0]      read_next;       // chain flag, group and slot only
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [18:0]      read_last;
+    wire             read_in_here;
+    wire             read_in_chain;
+
+    assign read_in_here = read_in_valid && (read_in_port == p);
+    assign read_in_chain = follows(read_in_req[18:0], read_last);
+    assign read_push = read_in_here;
+    assign read_push_data = {read_in_chain, read_in_group, read_in_req};
+
+    rde_bank_queue #(.DEPTH(DEPTH), .WIDTH(30)) u_read_queue (
+        .clk        (clk),
+        .reset      (reset),
+        .scan_enable(scan_enable),
+        .push       (read_push),
+        .push_data  (read_push_data),
+        .pop        (read_grant[p]),
+        .count      (read_count),
+        .head_select(),
+        .tail_select(),
+        .head_data  (read_head),
+        .next_data  (read_next),
+        .last_data  (read_last)
+    );
+
+    wire read_head_eligible;
+
+    rde_slot_lookup u_read_lookup (
+        .kind            (read_head[1:0]),
+        .row             (read_head[13:2]),
+        .slot            (read_head[18:14]),
+        .border_row      (border_row),
+        .border_count    (border_count),
+        .border_complete (border_complete),
+        .context_valid   (context_valid),
+        .context_row     (context_row),
+        .context_count   (context_count),
+        .context_complete(context_complete),
+        .context_consumed(context_consumed),
+        .read_eligible   (read_head_eligible),
+        .write_eligible  (),
+        .after_count     ()
+    );
+
+    // READ CANDIDATE
+    // A queued head competes with the eligibility registered a cycle ago. A
+    // request that finds its queue empty competes from the input register,
+    // and its late lookup only selects between two finished arbitrations.
+    // The head's group and slot are kept in a register beside the queue, so
+    // the grant does not wait for the head mux.
+    reg         read_eligible;
+    reg  [7:0]  read_head_key;
+    wire        read_queued;
+    wire        read_mask;
+    wire [29:0] read_choice;
+    wire [1:0]  read_choice_group;
+    wire        read_choice_free;
+
+    assign read_queued = (read_count != 4'd0);
+    assign read_mask = (write_granted && write_granted_slot_id == read_head_key[5:0]) ||
+                       (read_granted && read_granted_consume && read_granted_slot_id == read_head_key[5:0] && read_granted_port != p);
+    assign read_choice = read_queued ? read_head : read_push_data;
+    assign read_choice_group = read_queued ? read_head_key[7:6] : read_in_group;
+    assign read_choice_free = read_room && !(read_choice_group == 2'd2 && side_busy);
+    assign read_request[p] = read_queued && read_eligible && !read_mask && read_choice_free;
+    assign read_input_slot[p] = !read_queued && read_in_here && read_choice_free;
+    assign read_group[p*2 +: 2] = read_choice_group;
+    assign read_candidate[p*30 +: 30] = read_choice;
+
+    // READ LOOKAHEAD
+    // The head of the next cycle is looked up now. After a pop, a head that
+    // continues the granted request inherits its eligibility without a lookup.
+    wire read_successor;
+    wire read_successor_chain;
+    wire read_keeps_state;
+    wire read_eligible_next;
+
+    assign read_successor = (read_count >= 4'd2) || (read_count == 4'd1 && read_in_here);
+    assign read_successor_chain = (read_count >= 4'd2) ? read_next[29] : read_in_chain;
+    assign read_keeps_state = (read_choice[1:0] == 2'd0) || (read_choice[1:0] == 2'd1 && read_choice[23:19] != 5'd7);
+    assign read_eligible_next = read_grant[p] ? (read_successor && read_successor_chain && read_keeps_state) :
+                                read_queued ? read_head_eligible : (read_in_here && read_in_eligible);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_eligible <= 1'b0;
+        end else begin
+            read_eligible <= read_eligible_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_grant[p] && read_count >= 4'd2) begin
+            read_head_key <= key_of(read_next[28:27], read_next[1:0], read_next[18:14]);
+        end else if (read_grant[p] || !read_queued) begin
+            read_head_key <= key_of(read_push_data[28:27], read_push_data[1:0], read_push_data[18:14]);
+        end
+    end
+
+    // WRITE QUEUE
+    // Writes always pass through their queue, so the write grant never waits
+    // for a lookup in its own cycle.
+    wire             write_push;
+    wire [29:0]      write_push_data;
+    wire [3:0]       write_count;
+    wire [DEPTH-1:0] write_tail_select;
+    wire [29:0]      write_head;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [29:0]      write_next;      // chain flag, group and slot only
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [18:0]      write_last;
+    wire             write_in_here;
+    wire             write_in_chain;
+
+    assign write_in_here = write_in_valid && (write_in_port == p);
+    assign write_in_chain = follows(write_in_req[18:0], write_last);
+    assign write_push = write_in_here;
+    assign write_push_data = {write_in_chain, group_of(write_in_req[1:0], write_in_req[14], write_in_req[23:19]), write_in_req};
+
+    rde_bank_queue #(.DEPTH(DEPTH), .WIDTH(30)) u_write_queue (
+        .clk        (clk),
+        .reset      (reset),
+        .scan_enable(scan_enable),
+        .push       (write_push),
+        .push_data  (write_push_data),
+        .pop        (write_grant[p]),
+        .count      (write_count),
+        .head_select(write_head_select[p*DEPTH +: DEPTH]),
+        .tail_select(write_tail_select),
+        .head_data  (write_head),
+        .next_data  (write_next),
+        .last_data  (write_last)
+    );
+
+    rde_write_store #(.DEPTH(DEPTH)) u_write_store (
+        .clk        (clk),
+        .scan_enable(scan_enable),
+        .push       (write_push),
+        .tail_select(write_tail_select),
+        .push_data  (write_in_data),
+        .entries    (write_entries[p*DEPTH*256 +: DEPTH*256])
+    );
+
+    wire       write_head_eligible;
+    wire [4:0] write_head_after;
+
+    rde_slot_lookup u_write_lookup (
+        .kind            (write_head[1:0]),
+        .row             (write_head[13:2]),
+        .slot            (write_head[18:14]),
+        .border_row      (border_row),
+        .border_count    (border_count),
+        .border_complete (border_complete),
+        .context_valid   (context_valid),
+        .context_row     (context_row),
+        .context_count   (context_count),
+        .context_complete(context_complete),
+        .context_consumed(context_consumed),
+        .read_eligible   (),
+        .write_eligible  (write_head_eligible),
+        .after_count     (write_head_after)
+    );
+
+    // WRITE CANDIDATE
+    reg         write_eligible;
+    reg  [4:0]  write_after;
+    reg  [7:0]  write_head_key;
+    wire        write_queued;
+    wire        write_mask;
+
+    assign write_queued = (write_count != 4'd0);
+    assign write_mask = (write_granted && write_granted_slot_id == write_head_key[5:0] && write_granted_port != p) ||
+                        (read_granted && read_granted_consume && read_granted_slot_id == write_head_key[5:0]);
+    assign write_request[p] = write_queued && write_eligible && !write_mask && !(write_head_key[7:6] == 2'd2 && side_busy);
+    assign write_group[p*2 +: 2] = write_head_key[7:6];
+    assign write_candidate[p*30 +: 30] = write_head;
+    assign write_candidate_after[p*5 +: 5] = write_after;
+
+    // WRITE LOOKAHEAD
+    wire       write_successor;
+    wire       write_successor_chain;
+    wire       write_room_left;
+    wire       write_eligible_next;
+    wire [4:0] write_after_next;
+
+    assign write_successor = (write_count >= 4'd2) || (write_count == 4'd1 && write_in_here);
+    assign write_successor_chain = (write_count >= 4'd2) ? write_next[29] : write_in_chain;
+    assign write_room_left = (write_head[1:0] == 2'd0) ? (write_after < 5'd19) : (write_after < 5'd8);
+    assign write_eligible_next = write_grant[p] ? (write_successor && write_successor_chain && write_room_left) :
+                                 write_queued ? write_head_eligible : (write_in_here && write_in_eligible);
+    assign write_after_next = write_grant[p] ? write_after + 5'd1 :
+                              write_queued ? write_head_after : write_in_after;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_eligible <= 1'b0;
+        end else begin
+            write_eligible <= write_eligible_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        write_after <= write_after_next;
+    end
+
+    always @(posedge clk) begin
+        if (write_grant[p] && write_count >= 4'd2) begin
+            write_head_key <= key_of(write_next[28:27], write_next[1:0], write_next[18:14]);
+        end else if (write_grant[p] || !write_queued) begin
+            write_head_key <= key_of(write_push_data[28:27], write_push_data[1:0], write_push_data[18:14]);
+        end
+    end
+
+    // CHECKS
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(read_queued && read_head_key != key_of(read_head[28:27], read_head[1:0], read_head[18:14])));
+            assert (!(write_queued && write_head_key != key_of(write_head[28:27], write_head[1:0], write_head[18:14])));
+        end
+    end
+
+    assign queue_busy[p] = read_queued || write_queued;
+end
+endgenerate
+
+// GRANT
+rde_bank_grant u_grant (
+    .clk                (clk),
+    .reset              (reset),
+    .read_request       (read_request),
+    .read_input         (read_input_slot),
+    .read_input_group   (read_in_group),
+    .read_input_eligible(read_in_eligible),
+    .read_group         (read_group),
+    .write_request      (write_request),
+    .write_group        (write_group),
+    .read_grant_without (read_grant_without),
+    .read_grant_with    (read_grant_with),
+    .write_grant_without(write_grant_without),
+    .write_grant_with   (write_grant_with),
+    .read_grant         (read_grant),
+    .write_grant        (write_grant)
+);
+
+// WINNERS
+// Both outcomes of the arbitration are muxed out in full, and the input
+// lookup picks one at the end.
+reg [29:0]        read_winner_without;
+reg [29:0]        read_winner_with;
+reg [2:0]         read_port_without;
+reg [2:0]         read_port_with;
+reg [29:0]        write_winner_without;
+reg [29:0]        write_winner_with;
+reg [2:0]         write_port_without;
+reg [2:0]         write_port_with;
+reg [6*DEPTH-1:0] write_select_without;
+reg [6*DEPTH-1:0] write_select_with;
+reg [29:0]        slot_select_without;
+reg [29:0]        slot_select_with;
+reg [4:0]         after_count_without;
+reg [4:0]         after_count_with;
+integer w;
+always @* begin
+    read_winner_without = 30'd0;
+    read_winner_with = 30'd0;
+    read_port_without = 3'd0;
+    read_port_with = 3'd0;
+    write_winner_without = 30'd0;
+    write_winner_with = 30'd0;
+    write_port_without = 3'd0;
+    write_port_with = 3'd0;
+    write_select_without = {6*DEPTH{1'b0}};
+    write_select_with = {6*DEPTH{1'b0}};
+    slot_select_without = 30'd0;
+    slot_select_with = 30'd0;
+    after_count_without = 5'd0;
+    after_count_with = 5'd0;
+    for (w = 0; w < 6; w = w + 1) begin
+        read_winner_without = read_winner_without | (read_candidate[w*30 +: 30] & {30{read_grant_without[w]}});
+        read_winner_with = read_winner_with | (read_candidate[w*30 +: 30] & {30{read_grant_with[w]}});
+        read_port_without = read_port_without | (w[2:0] & {3{read_grant_without[w]}});
+        read_port_with = read_port_with | (w[2:0] & {3{read_grant_with[w]}});
+        write_winner_without = write_winner_without | (write_candidate[w*30 +: 30] & {30{write_grant_without[w]}});
+        write_winner_with = write_winner_with | (write_candidate[w*30 +: 30] & {30{write_grant_with[w]}});
+        write_port_without = write_port_without | (w[2:0] & {3{write_grant_without[w]}});
+        write_port_with = write_port_with | (w[2:0] & {3{write_grant_with[w]}});
+        write_select_without[w*DEPTH +: DEPTH] = write_head_select[w*DEPTH +: DEPTH] & {DEPTH{write_grant_without[w]}};
+        write_select_with[w*DEPTH +: DEPTH] = write_head_select[w*DEPTH +: DEPTH] & {DEPTH{write_grant_with[w]}};
+        slot_select_without = slot_select_without | (one_hot_slot(write_candidate[w*30+14 +: 5]) & {30{write_grant_without[w] && write_candidate[w*30 +: 2] == 2'd0}});
+        slot_select_with = slot_select_with | (one_hot_slot(write_candidate[w*30+14 +: 5]) & {30{write_grant_with[w] && write_candidate[w*30 +: 2] == 2'd0}});
+        after_count_without = after_count_without | (write_candidate_after[w*5 +: 5] & {5{write_grant_without[w]}});
+        after_count_with = after_count_with | (write_candidate_after[w*5 +: 5] & {5{write_grant_with[w]}});
+    end
+end
+
+/* verilator lint_off UNUSEDSIGNAL */
+wire [29:0]        read_winner;     // row and chain flag unused
+wire [29:0]        write_winner;    // tag and chain flag unused
+/* verilator lint_on UNUSEDSIGNAL */
+wire [2:0]         read_winner_port;
+wire [2:0]         write_winner_port;
+wire [6*DEPTH-1:0] write_winner_select;
+wire               read_winner_consume;
+wire               write_granted_next;
+
+assign read_winner = read_in_eligible ? read_winner_with : read_winner_without;
+assign read_winner_port = read_in_eligible ? read_port_with : read_port_without;
+assign write_winner = read_in_eligible ? write_winner_with : write_winner_without;
+assign write_winner_port = read_in_eligible ? write_port_with : write_port_without;
+assign write_winner_select = read_in_eligible ? write_select_with : write_select_without;
+assign write_granted_next = (write_grant != 6'd0);
+assign read_winner_consume = (read_winner[1:0] == 2'd2) || (read_winner[1:0] == 2'd1 && read_winner[23:19] == 5'd7);
+
+// SCOREBOARD UPDATE
+wire set_without;
+wire set_with;
+assign set_without = (write_grant_without != 6'd0) && (write_winner_without[1:0] == 2'd1);
+assign set_with = (write_grant_with != 6'd0) && (write_winner_with[1:0] == 2'd1);
+assign update_slot = read_in_eligible ? slot_select_with : slot_select_without;
+assign update_set = read_in_eligible ? set_with : set_without;
+assign update_after_count = read_in_eligible ? after_count_with : after_count_without;
+assign update_row = write_winner[13:2];
+assign update_consume = (read_grant != 6'd0) && read_winner_consume;
+
+always @(posedge clk) begin
+    if (reset) begin
+        read_granted <= 1'b0;
+        write_granted <= 1'b0;
+        back <= 6'd0;
+    end else begin
+        read_granted <= (read_grant != 6'd0);
+        write_granted <= write_granted_next;
+        back <= write_grant;
+    end
+end
+
+always @(posedge clk) begin
+    read_granted_port <= read_winner_port;
+    read_granted_group <= read_winner[28:27];
+    read_granted_kind <= read_winner[1:0];
+    read_granted_slot <= read_winner[18:14];
+    read_granted_word <= read_winner[23:19];
+    read_granted_tag <= read_winner[26:24];
+    read_granted_consume <= read_winner_consume;
+    read_granted_slot_id <= slot_id(read_winner[1:0], read_winner[18:14]);
+    write_granted_port <= write_winner_port;
+    write_granted_group <= write_winner[28:27];
+    write_granted_kind <= write_winner[1:0];
+    write_granted_slot <= write_winner[18:14];
+    write_granted_word <= write_winner[23:19];
+    write_granted_slot_id <= slot_id(write_winner[1:0], write_winner[18:14]);
+    write_granted_select <= write_winner_select;
+end
+
+// DATAPATH
+wire         response_valid;
+wire [2:0]   response_port;
+wire [2:0]   response_tag;
+wire [255:0] response_data;
+
+rde_bank_datapath #(.DEPTH(DEPTH)) u_datapath (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_enable    (scan_enable),
+    .read_valid     (read_granted),
+    .read_group     (read_granted_group),
+    .read_kind      (read_granted_kind),
+    .read_slot      (read_granted_slot),
+    .read_word      (read_granted_word),
+    .read_port      (read_granted_port),
+    .read_tag       (read_granted_tag),
+    .write_valid    (write_granted),
+    .write_group    (write_granted_group),
+    .write_kind     (write_granted_kind),
+    .write_slot     (write_granted_slot),
+    .write_word     (write_granted_word),
+    .write_select   (write_granted_select),
+    .write_entries  (write_entries),
+    .response_valid (response_valid),
+    .response_port  (response_port),
+    .response_tag   (response_tag),
+    .response_data  (response_data),
+    .reads_in_flight(reads_in_flight)
+);
+
+// RESPONSE FIFO
+rde_response_fifo u_response_fifo (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_enable(scan_enable),
+    .push       (response_valid),
+    .push_port  (response_port),
+    .push_tag   (response_tag),
+    .push_data  (response_data),
+    .pop        (bret_valid && bret_ready),
+    .head_valid (bret_valid),
+    .head_port  (bret_port),
+    .head_tag   (bret_tag),
+    .head_data  (bret_data),
+    .count      (fifo_count)
+);
+
+assign busy = read_in_valid || write_in_valid || (queue_busy != 6'd0) || read_granted || write_granted ||
+              (reads_in_flight != 2'd0) || (fifo_count != 3'd0);
+
+// CHECKS
+always @(posedge clk) begin
+    if (!reset) begin
+        assert (!(read_grant != 6'd0 && !read_room));
+        assert (!(update_set && update_consume));
+    end
+end
+
+endmodule

@@ -1,0 +1,403 @@
+// Core port: landing of the core links, checks, address map, request issue and read reorder.
+module rde_core_port #(
+    parameter OUTSTANDING = 6
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_enable,
+    input  wire [2:0]   tile_id,
+    input  wire [7:0]   width,
+    input  wire         clear_error,
+    // core links
+    input  wire         core_wr_valid,
+    output reg          core_wr_ready,
+    input  wire [26:0]  core_wr_header,   // bits 31:27 are reserved
+    input  wire [255:0] core_wr_data,
+    input  wire         core_rd_valid,
+    output reg          core_rd_ready,
+    input  wire [26:0]  core_rd_addr,
+    output wire         core_ret_valid,
+    input  wire         core_ret_ready,
+    output wire [255:0] core_ret_data,
+    output wire         core_start_valid,
+    input  wire         core_start_ready,
+    output wire [63:0]  core_start_token,
+    input  wire         core_done_valid,
+    output wire         core_done_ready,
+    input  wire [63:0]  core_done_token,
+    // requests to the banks
+    output reg          pwr_valid,
+    input  wire         pwr_ready,
+    output reg  [2:0]   pwr_bank,
+    output reg  [26:0]  pwr_req,
+    output reg  [255:0] pwr_data,
+    output reg          prd_valid,
+    input  wire         prd_ready,
+    output reg  [2:0]   prd_bank,
+    output reg  [26:0]  prd_req,
+    input  wire         pret_valid,
+    input  wire [2:0]   pret_tag,
+    input  wire [255:0] pret_data,
+    input  wire [5:0]   pack,
+    // tokens
+    input  wire         tok_start_valid,
+    input  wire [63:0]  tok_start_token,
+    output wire         tok_done_valid,
+    output wire [63:0]  tok_done_token,
+    output reg          tok_progress,
+    output reg          error,
+    output wire         busy
+);
+
+localparam DEPTH = OUTSTANDING;
+localparam [3:0] LIMIT = OUTSTANDING[3:0];
+
+// TOKENS AND ACTIVE ROW
+wire        active_valid;
+wire [11:0] active_row;
+wire [11:0] active_row_above;
+wire        active_depends;
+wire        active_first;
+wire        release_pending;
+wire        release_start;
+wire [11:0] release_row;
+wire        release_taken;
+wire        done_error;
+wire        requests_drained;
+
+rde_token_relay u_token_relay (
+    .clk              (clk),
+    .reset            (reset),
+    .tok_start_valid  (tok_start_valid),
+    .tok_start_token  (tok_start_token),
+    .core_start_valid (core_start_valid),
+    .core_start_ready (core_start_ready),
+    .core_start_token (core_start_token),
+    .core_done_valid  (core_done_valid),
+    .core_done_ready  (core_done_ready),
+    .core_done_token  (core_done_token),
+    .requests_drained (requests_drained),
+    .tok_done_valid   (tok_done_valid),
+    .tok_done_token   (tok_done_token),
+    .active_valid     (active_valid),
+    .active_row       (active_row),
+    .active_row_above (active_row_above),
+    .active_depends   (active_depends),
+    .active_first     (active_first),
+    .release_pending  (release_pending),
+    .release_start    (release_start),
+    .release_row      (release_row),
+    .release_taken    (release_taken),
+    .done_error       (done_error)
+);
+
+// WRITE LANDING
+wire         write_accept;
+wire         write_head_valid;
+wire [282:0] write_head;
+wire [1:0]   write_buffer_count;
+wire         write_pop;
+
+assign write_accept = core_wr_valid && core_wr_ready;
+
+rde_link_buffer #(.WIDTH(283)) u_write_buffer (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_enable(scan_enable),
+    .push       (write_accept),
+    .push_data  ({core_wr_header, core_wr_data}),
+    .pop        (write_pop),
+    .head_valid (write_head_valid),
+    .head_data  (write_head),
+    .count      (write_buffer_count)
+);
+
+// WRITE ISSUE
+wire        write_error;
+wire [2:0]  write_bank;
+wire [23:0] write_request;
+wire        write_column_end;
+wire        write_issue;
+wire        write_drop;
+wire        pwr_free;
+
+rde_port_checker u_write_checker (
+    .header          (write_head[282:256]),
+    .context_bank    (tile_id),
+    .width           (width),
+    .active_valid    (active_valid),
+    .expected_row    (active_row),
+    .row_refused     (1'b0),
+    .context_allowed (1'b1),
+    .error           (write_error),
+    .bank            (write_bank),
+    .request         (write_request),
+    .column_end      (write_column_end)
+);
+
+assign pwr_free = !pwr_valid || pwr_ready;
+assign write_drop = write_head_valid && write_error;
+assign write_issue = write_head_valid && !write_error && pwr_free;
+assign write_pop = write_drop || write_issue;
+
+always @(posedge clk) begin
+    if (reset) begin
+        pwr_valid <= 1'b0;
+    end else if (pwr_free) begin
+        pwr_valid <= write_issue;
+    end
+end
+
+wire pwr_clk;
+
+rde_clock_gate u_pwr_gate (
+    .clk        (clk),
+    .enable     (write_issue),
+    .test_enable(scan_enable),
+    .gated_clk  (pwr_clk)
+);
+
+always @(posedge pwr_clk) begin
+    pwr_bank <= write_bank;
+    pwr_req <= {3'd0, write_request};
+    pwr_data <= write_head[255:0];
+end
+
+// WRITE CREDIT
+// Writes count from acceptance until the bank acknowledges their grant.
+reg  [5:0] pack_landed;
+reg  [3:0] writes_open;
+reg  [2:0] acks;
+wire [3:0] writes_open_next;
+wire [1:0] write_buffer_next;
+integer a;
+
+always @* begin
+    acks = 3'd0;
+    for (a = 0; a < 6; a = a + 1) begin
+        acks = acks + {2'd0, pack_landed[a]};
+    end
+end
+
+assign writes_open_next = writes_open + {3'd0, write_accept} - {3'd0, write_drop} - {1'b0, acks};
+assign write_buffer_next = write_buffer_count + {1'b0, write_accept} - {1'b0, write_pop};
+
+always @(posedge clk) begin
+    if (reset) begin
+        pack_landed <= 6'd0;
+        writes_open <= 4'd0;
+        core_wr_ready <= 1'b0;
+    end else begin
+        pack_landed <= pack;
+        writes_open <= writes_open_next;
+        core_wr_ready <= (writes_open_next < LIMIT) && (write_buffer_next != 2'd2);
+    end
+end
+
+// COLUMN PROGRESS
+// Acks from one bank come back in issue order, so a flag per issued write
+// tells which ack completes a column.
+wire [5:0] column_done;
+reg  [2:0] progress_count;
+reg  [2:0] columns_done;
+
+genvar k;
+generate
+for (k = 0; k < 6; k = k + 1) begin : g_bank_flags
+    reg [DEPTH-1:0] column_end_flag;
+    reg [DEPTH-1:0] flag_write;      // one-hot
+    reg [DEPTH-1:0] flag_read;       // one-hot
+    wire            issue_here;
+    integer         f;
+
+    assign issue_here = write_issue && (write_bank == k);
+    assign column_done[k] = pack_landed[k] && ((column_end_flag & flag_read) != {DEPTH{1'b0}});
+
+    always @(posedge clk) begin
+        for (f = 0; f < DEPTH; f = f + 1) begin
+            if (issue_here && flag_write[f]) begin
+                column_end_flag[f] <= write_column_end;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            flag_write <= {{(DEPTH-1){1'b0}}, 1'b1};
+            flag_read <= {{(DEPTH-1){1'b0}}, 1'b1};
+        end else begin
+            if (issue_here) begin
+                flag_write <= {flag_write[DEPTH-2:0], flag_write[DEPTH-1]};
+            end
+            if (pack_landed[k]) begin
+                flag_read <= {flag_read[DEPTH-2:0], flag_read[DEPTH-1]};
+            end
+        end
+    end
+end
+endgenerate
+
+integer b;
+always @* begin
+    columns_done = 3'd0;
+    for (b = 0; b < 6; b = b + 1) begin
+        columns_done = columns_done + {2'd0, column_done[b]};
+    end
+end
+
+always @(posedge clk) begin
+    if (reset) begin
+        progress_count <= 3'd0;
+        tok_progress <= 1'b0;
+    end else begin
+        progress_count <= progress_count + columns_done - {2'd0, progress_count != 3'd0};
+        tok_progress <= (progress_count != 3'd0);
+    end
+end
+
+// READ LANDING
+wire        read_accept;
+wire        read_head_valid;
+wire [26:0] read_head;
+wire [1:0]  read_buffer_count;
+wire        read_pop;
+
+assign read_accept = core_rd_valid && core_rd_ready;
+
+rde_link_buffer #(.WIDTH(27)) u_read_buffer (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_enable(scan_enable),
+    .push       (read_accept),
+    .push_data  (core_rd_addr),
+    .pop        (read_pop),
+    .head_valid (read_head_valid),
+    .head_data  (read_head),
+    .count      (read_buffer_count)
+);
+
+// READ ISSUE
+// A pending context release goes ahead of the reads of the new row.
+wire        read_error;
+wire [2:0]  read_bank;
+wire [23:0] read_request;
+wire        prd_free;
+wire        read_issue;
+wire        read_fail;
+wire        release_issue;
+wire [2:0]  allocate_tag;
+wire [2:0]  bank_above;
+wire        table_full;
+
+rde_port_checker u_read_checker (
+    .header          (read_head),
+    .context_bank    (bank_above),
+    .width           (width),
+    .active_valid    (active_valid),
+    .expected_row    (active_row_above),
+    .row_refused     (active_first),
+    .context_allowed (active_depends),
+    .error           (read_error),
+    .bank            (read_bank),
+    .request         (read_request),
+    .column_end      ()
+);
+
+assign prd_free = !prd_valid || prd_ready;
+assign release_issue = release_pending && prd_free && !table_full;
+assign release_taken = release_issue;
+assign read_fail = !release_pending && read_head_valid && read_error && !table_full;
+assign read_issue = !release_pending && read_head_valid && !read_error && prd_free && !table_full;
+assign read_pop = read_fail || read_issue;
+assign bank_above = (tile_id == 3'd0) ? 3'd5 : tile_id - 3'd1;
+
+always @(posedge clk) begin
+    if (reset) begin
+        prd_valid <= 1'b0;
+    end else if (prd_free) begin
+        prd_valid <= read_issue || release_issue;
+    end
+end
+
+always @(posedge clk) begin
+    if (release_issue) begin
+        prd_bank <= bank_above;
+        prd_req <= {allocate_tag, 5'd0, 5'd0, release_row, 2'd2};
+    end else if (read_issue) begin
+        prd_bank <= read_bank;
+        prd_req <= {allocate_tag, read_request};
+    end
+end
+
+// REORDER TABLE
+wire entry_free;
+wire table_busy;
+
+rde_reorder_table #(.DEPTH(DEPTH)) u_reorder_table (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_enable     (scan_enable),
+    .allocate        (read_pop || release_issue),
+    .allocate_zero   (read_fail),
+    .allocate_release(release_issue),
+    .allocate_tag    (allocate_tag),
+    .pret_valid      (pret_valid),
+    .pret_tag        (pret_tag),
+    .pret_data       (pret_data),
+    .ret_valid       (core_ret_valid),
+    .ret_ready       (core_ret_ready),
+    .ret_data        (core_ret_data),
+    .entry_free      (entry_free),
+    .full            (table_full),
+    .busy            (table_busy)
+);
+
+// READ CREDIT
+// Reads and releases count from acceptance until their entry frees. An entry
+// that frees at this edge already counts for the ready of the next cycle.
+// A release can arrive in the cycle of an accepted read, so issue also waits
+// for a free entry.
+reg  [3:0] reads_open;
+wire [3:0] reads_open_next;
+wire [1:0] read_buffer_next;
+
+assign reads_open_next = reads_open + {3'd0, read_accept} + {3'd0, release_start} - {3'd0, entry_free};
+assign read_buffer_next = read_buffer_count + {1'b0, read_accept} - {1'b0, read_pop};
+
+always @(posedge clk) begin
+    if (reset) begin
+        reads_open <= 4'd0;
+        core_rd_ready <= 1'b0;
+    end else begin
+        reads_open <= reads_open_next;
+        core_rd_ready <= (reads_open_next < LIMIT) && (read_buffer_next != 2'd2);
+    end
+end
+
+// ERROR AND STATUS
+assign requests_drained = !write_head_valid && !read_head_valid;
+
+always @(posedge clk) begin
+    if (reset) begin
+        error <= 1'b0;
+    end else if (write_drop || read_fail || done_error) begin
+        error <= 1'b1;
+    end else if (clear_error) begin
+        error <= 1'b0;
+    end
+end
+
+assign busy = active_valid || core_start_valid || release_pending || write_head_valid || read_head_valid ||
+              pwr_valid || prd_valid || (writes_open != 4'd0) || table_busy || (progress_count != 3'd0) || tok_progress;
+
+// CHECKS
+always @(posedge clk) begin
+    if (!reset) begin
+        assert (writes_open <= LIMIT);
+        assert (reads_open <= LIMIT + 4'd1);
+        assert (!(write_accept && write_buffer_count == 2'd2));
+        assert (!(read_accept && read_buffer_count == 2'd2));
+    end
+end
+
+endmodule

@@ -1,0 +1,54 @@
+// Request check against the active row and the bank and slot address map.
+module rde_port_checker (
+    input  wire [26:0] header,
+    input  wire [2:0]  context_bank,
+    input  wire [7:0]  width,
+    input  wire        active_valid,
+    input  wire [11:0] expected_row,
+    input  wire        row_refused,     // a first row reads nothing
+    input  wire        context_allowed,
+    output wire        error,
+    output wire [2:0]  bank,
+    output wire [23:0] request,         // kind, row, slot, word
+    output wire        column_end       // border word 14
+);
+
+wire [1:0]  kind;
+wire [11:0] row;
+wire [7:0]  column;
+wire [4:0]  word;
+assign kind = header[1:0];
+assign row = header[13:2];
+assign column = header[21:14];
+assign word = header[26:22];
+
+// CHECKS
+wire bad_kind;
+wire bad_row;
+wire bad_border;
+wire bad_context;
+
+assign bad_kind = kind[1];
+assign bad_row = (row != expected_row) || row_refused;
+assign bad_border = (kind == 2'd0) && ((column >= width) || (word > 5'd18));
+assign bad_context = (kind == 2'd1) && ((word > 5'd7) || !context_allowed);
+assign error = bad_kind || !active_valid || bad_row || bad_border || bad_context;
+
+// ADDRESS MAP
+// Column pairs go round the six banks, so a bank holds 15 pairs of slots.
+wire [6:0] column_pair;
+wire [4:0] slot;
+/* verilator lint_off UNUSEDSIGNAL */
+wire [6:0] pair_bank;     // below 6
+wire [6:0] pair_index;    // below 15 for a column below 180
+/* verilator lint_on UNUSEDSIGNAL */
+
+assign column_pair = column[7:1];
+assign pair_bank = column_pair % 7'd6;
+assign pair_index = column_pair / 7'd6;
+assign slot = {pair_index[3:0], column[0]};
+assign bank = (kind == 2'd0) ? pair_bank[2:0] : context_bank;
+assign request = {word, (kind == 2'd0) ? slot : 5'd0, row, kind};
+assign column_end = (kind == 2'd0) && (word == 5'd14);
+
+endmodule

@@ -1,0 +1,159 @@
+// Reorder table: read data returns to the core in request order.
+module rde_reorder_table #(
+    parameter DEPTH = 6
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_enable,
+    input  wire         allocate,
+    input  wire         allocate_zero,      // failed read, returns zeros
+    input  wire         allocate_release,   // context release, returns nothing
+    output reg  [2:0]   allocate_tag,
+    input  wire         pret_valid,
+    input  wire [2:0]   pret_tag,
+    input  wire [255:0] pret_data,
+    output reg          ret_valid,
+    input  wire         ret_ready,
+    output reg  [255:0] ret_data,
+    output wire         entry_free,         // an entry frees at this edge
+    output wire         full,
+    output wire         busy
+);
+
+localparam integer LAST_INDEX = DEPTH - 1;
+localparam [2:0] LAST = LAST_INDEX[2:0];
+
+reg  [DEPTH-1:0] entry_busy;
+reg  [DEPTH-1:0] entry_ready;
+reg  [DEPTH-1:0] entry_zero;
+reg  [DEPTH-1:0] entry_release;
+reg  [DEPTH-1:0] head_select;       // one-hot
+reg  [DEPTH-1:0] allocate_select;   // one-hot, same entry as allocate_tag
+reg  [DEPTH-1:0] tag_select;
+wire [DEPTH*256-1:0] entry_data;
+
+// DATA ENTRIES
+genvar e;
+generate
+for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+    localparam [2:0] INDEX = e;
+    wire      entry_clk;
+    reg [255:0] data;
+
+    rde_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (pret_valid && (pret_tag == INDEX)),
+        .test_enable(scan_enable),
+        .gated_clk  (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        data <= pret_data;
+    end
+
+    assign entry_data[e*256 +: 256] = data;
+end
+endgenerate
+
+// HEAD
+wire head_ready;
+wire head_release;
+wire head_zero;
+wire return_free;
+wire head_return;
+wire head_skip;
+
+integer t;
+always @* begin
+    for (t = 0; t < DEPTH; t = t + 1) begin
+        tag_select[t] = (pret_tag == t[2:0]);
+    end
+end
+
+assign head_ready = ((entry_busy & entry_ready & head_select) != {DEPTH{1'b0}});
+assign head_release = ((entry_release & head_select) != {DEPTH{1'b0}});
+assign head_zero = ((entry_zero & head_select) != {DEPTH{1'b0}});
+assign return_free = !ret_valid || ret_ready;
+assign head_return = head_ready && !head_release && return_free;
+assign head_skip = head_ready && head_release;
+assign entry_free = head_return || head_skip;
+assign full = ((entry_busy & allocate_select) != {DEPTH{1'b0}});
+assign busy = (entry_busy != {DEPTH{1'b0}}) || ret_valid;
+
+// ENTRY STATE
+integer i;
+always @(posedge clk) begin
+    if (reset) begin
+        entry_busy <= {DEPTH{1'b0}};
+        entry_ready <= {DEPTH{1'b0}};
+        entry_zero <= {DEPTH{1'b0}};
+        entry_release <= {DEPTH{1'b0}};
+        head_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+        allocate_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+        allocate_tag <= 3'd0;
+    end else begin
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (entry_free && head_select[i]) begin
+                entry_busy[i] <= 1'b0;
+            end
+            if (allocate && allocate_select[i]) begin
+                entry_busy[i] <= 1'b1;
+                entry_ready[i] <= allocate_zero;
+                entry_zero[i] <= allocate_zero;
+                entry_release[i] <= allocate_release;
+            end
+            if (pret_valid && tag_select[i]) begin
+                entry_ready[i] <= 1'b1;
+            end
+        end
+        if (entry_free) begin
+            head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+        end
+        if (allocate) begin
+            allocate_select <= {allocate_select[DEPTH-2:0], allocate_select[DEPTH-1]};
+            allocate_tag <= (allocate_tag == LAST) ? 3'd0 : allocate_tag + 3'd1;
+        end
+    end
+end
+
+// RETURN REGISTER
+wire return_clk;
+
+rde_clock_gate u_return_gate (
+    .clk        (clk),
+    .enable     (head_return),
+    .test_enable(scan_enable),
+    .gated_clk  (return_clk)
+);
+
+reg [255:0] head_data;
+integer h;
+always @* begin
+    head_data = 256'd0;
+    for (h = 0; h < DEPTH; h = h + 1) begin
+        head_data = head_data | (entry_data[h*256 +: 256] & {256{head_select[h]}});
+    end
+end
+
+always @(posedge return_clk) begin
+    ret_data <= head_zero ? 256'd0 : head_data;
+end
+
+always @(posedge clk) begin
+    if (reset) begin
+        ret_valid <= 1'b0;
+    end else if (return_free) begin
+        ret_valid <= head_return;
+    end
+end
+
+// CHECKS
+always @(posedge clk) begin
+    if (!reset) begin
+        assert (!(allocate && full && !(entry_free && head_select == allocate_select)));
+        assert (!(pret_valid && (tag_select & ~entry_busy) != {DEPTH{1'b0}}));
+        assert (!(pret_valid && (tag_select & entry_ready) != {DEPTH{1'b0}}));
+    end
+end
+
+endmodule
