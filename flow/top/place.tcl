@@ -4,8 +4,9 @@ read_db $::env(LAYOUT_DIR)/pdn.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
+# The list also names the SRAM flavour, which is not loaded.
 set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
-set_dont_use [split [string trim [read $handle]] "\n"]
+set_dont_use [get_lib_cells -quiet [split [string trim [read $handle]] "\n"]]
 close $handle
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
@@ -61,9 +62,9 @@ make_group crossbar_arbiters $arbiter_box [cells_named {^u_crossbar\..*_arbiter\
 
 # CONTROL AT THE WEST END
 # The dispatcher, reorder buffer, registers and reset entry sit by their pins.
-set band [expr {round(16.0 * $dbu)}]
+set band [expr {round($::env(MUX_BAND) * $dbu)}]
 set control_box [list [$die xMin] [expr {$spine_low + $halo + $band}] \
-  [expr {[$die xMin] + round(70 * $dbu)}] [expr {$spine_high - $halo - $band}]]
+  [expr {[$die xMin] + round(100 * $dbu)}] [expr {$spine_high - $halo - $band}]]
 make_group control $control_box \
   [cells_named {^(u_dispatcher|u_reorder_buffer|u_registers|u_reg_crossing|u_core_control|u_core_reset_sync|u_fabric_reset_sync)\.|^(core|fabric)_run}]
 
@@ -107,9 +108,10 @@ proc data_cone {inst pattern} {
   return [dict values $cone]
 }
 
-# Each destination tile gets a band of the spine along its inner edge. The
-# placer keeps other cells out of every region, so the bands stay shallow and
-# leave the middle of the spine to the arbiters and the control logic.
+# Each destination tile gets a band of the spine along its inner edge. A band
+# of 16 um packed the muxes so tightly that their inputs overflowed the first
+# global route, and 45 um leaves a lane in the middle for the arbiters and the
+# control logic, which the placer keeps out of the bands.
 dict for {index inst} $tiles {
   set box [$inst getBBox]
   set muxes [concat [data_cone $inst bwr_*] [data_cone $inst brd_*] [data_cone $inst pret_*]]
@@ -188,4 +190,4 @@ write_def $::env(LAYOUT_DIR)/placed.def
 
 # FIRST GLOBAL ROUTE
 # Only its congestion is kept: the spine height is set from it.
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
