@@ -78,10 +78,13 @@ set_max_delay -ignore_clock_latency 869 -from [get_clocks clk_fabric] -to [get_c
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # TEST PORTS
-# Idle in functional mode; their delays only keep the scan inputs and chain ends
+# Idle in this mode; their delays only keep the scan inputs and chain ends
 # timed. A chain may belong to either clock, so the scan ports count from both.
-set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max 100 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 foreach clock [list $core_clock $fabric_clock] {
-  set_input_delay {*}$clock -add_delay 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clock -add_delay 0 [get_ports {scan_out[*]}]
+  set_input_delay {*}$clock -add_delay -max 100 [get_ports {scan_in[*]}]
+  set_input_delay {*}$clock -add_delay -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$clock -add_delay -max 100 [get_ports {scan_out[*]}]
+  set_output_delay {*}$clock -add_delay -min 0 [get_ports {scan_out[*]}]
 }

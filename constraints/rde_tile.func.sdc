@@ -55,12 +55,11 @@ set_input_delay {*}$core_clock -min 0 $top_inputs
 set_output_delay {*}$core_clock -max 380 $top_outputs
 set_output_delay {*}$core_clock -min 0 $top_outputs
 
-# TIE-OFF AND TEST
-# tile_id is tied to a constant at the top, so it launches at the edge like a register.
-set_input_delay {*}$core_clock -max 0 [get_ports {tile_id[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {tile_id[*]}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_clock -max 0 $test_inputs
-set_input_delay {*}$core_clock -min 0 $test_inputs
-set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[*]}]
+# TIE-OFF AND TEST (inner edge, from the top level)
+# tile_id is a tie-off and the scan ports are idle in this mode; like the
+# token links they come from the top with no logic on its side.
+set static_inputs [get_ports {tile_id[*] scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_clock -max 380 $static_inputs
+set_input_delay {*}$core_clock -min 0 $static_inputs
+set_output_delay {*}$core_clock -max 380 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

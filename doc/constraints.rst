@@ -71,7 +71,7 @@ port.
      - 1100 ps
    * - ``scan_in``, ``scan_out``
      - both clocks
-     - 0 in ``func``, 4000 ps in ``shift``
+     - 100 ps in ``func``, 4000 ps in ``shift``
    * - every other port
      - its own clock
      - 4000 ps in ``shift``
@@ -151,10 +151,12 @@ to carry a token from the inner to the outer edge in the same cycle.
 Other tile ports
 ~~~~~~~~~~~~~~~~
 
-``tile_id`` is tied to a constant at the top, so it is timed from the clock
-edge like a register output. The scan ports carry no data in ``func`` and
-are timed from the edge too, which keeps the scan inputs and chain ends
-constrained. In ``shift`` every port has 4000 ps.
+``tile_id`` is tied to a constant at the top, and the scan ports carry no
+data in ``func``. They also come from the top with no logic on its side, so
+they take the token links' 380 ps, which keeps the scan inputs and chain
+ends constrained. At the top the scan ports take 100 ps in ``func``, since
+the wire from the east edge to a tile pin uses most of what the tile leaves.
+In ``shift`` every port has 4000 ps.
 
 Exceptions
 ----------
