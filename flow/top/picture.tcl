@@ -7,7 +7,11 @@ read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # The supply mesh covers the whole die, so it is left out to show the cells.
-save_image -resolution $::env(PICTURE_RESOLUTION) \
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Pins false} \

@@ -62,9 +62,11 @@ make_group crossbar_arbiters $arbiter_box [cells_named {^u_crossbar\..*_arbiter\
 
 # CONTROL AT THE WEST END
 # The dispatcher, reorder buffer, registers and reset entry sit by their pins.
+# At 100 um wide the area pushed the crossbar's western traffic into one
+# corner, and the first global route overflowed there on 23,936 edges.
 set band [expr {round($::env(MUX_BAND) * $dbu)}]
 set control_box [list [$die xMin] [expr {$spine_low + $halo + $band}] \
-  [expr {[$die xMin] + round(100 * $dbu)}] [expr {$spine_high - $halo - $band}]]
+  [expr {[$die xMin] + round(70 * $dbu)}] [expr {$spine_high - $halo - $band}]]
 make_group control $control_box \
   [cells_named {^(u_dispatcher|u_reorder_buffer|u_registers|u_reg_crossing|u_core_control|u_core_reset_sync|u_fabric_reset_sync)\.|^(core|fabric)_run}]
 
