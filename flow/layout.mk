@@ -33,8 +33,11 @@ $(TILE_VIEWS)/$(TILE)_ff.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TIL
 	@mkdir -p $(TILE_VIEWS)
 	VIEW_CORNER=FF $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_ff.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/views_ff.log; exit 1; }
 
+# OpenROAD renders the placed DEF, and ImageMagick makes a small copy to commit.
 $(TILE_LAYOUT)/placed.png: flow/tile/image.tcl $(TILE_LAYOUT)/placed.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_LAYOUT)/placed.def IMAGE_PNG=$@ \
-	  $(OPENROAD) -no_splash -exit flow/tile/image.tcl > $(TILE_LAYOUT)/logs/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_LAYOUT)/placed.def IMAGE_PNG=$(TILE_LAYOUT)/placed_full.png \
+	  $(OPENROAD) -no_splash -exit flow/tile/image.tcl > $(TILE_LAYOUT)/logs/image.log 2>&1 \
+	  || { tail -n 20 $(TILE_LAYOUT)/logs/image.log; exit 1; }
+	convert $(TILE_LAYOUT)/placed_full.png -resize 600x -colors 32 PNG8:$@
 
 -include flow/top.mk

@@ -8,7 +8,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(IMAGE_DEF)
 
 # Cells and SRAMs only: the rails and straps would cover them.
-save_image -width 900 \
+save_image -width 1000 \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
   $::env(IMAGE_PNG)

@@ -12,6 +12,13 @@ repair_design
 
 # LEGALIZATION
 detailed_placement
+
+# TIMING REPAIR
+# Setup sizing now, because the placed tile is held to its target before the
+# clock tree; the tree stage repairs again with the built clock.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 write_db $layout/place.odb

@@ -20,3 +20,5 @@ set dont_use_file [open build/cells/dont_use_cells.txt]
 set dont_use [get_lib_cells -quiet [split [string trim [read $dont_use_file]]]]
 close $dont_use_file
 set_dont_use $dont_use
+# Clock inverters stay for the clock tree, as in synthesis.
+set_dont_use [get_lib_cells */CKINVDC*]
