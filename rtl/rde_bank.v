@@ -247,8 +247,6 @@ wire [5:0]         read_grant;
 wire [5:0]         write_grant;
 wire [5:0]         read_grant_without;
 wire [5:0]         read_grant_with;
-wire [5:0]         write_grant_without;
-wire [5:0]         write_grant_with;
 wire [6*30-1:0]    read_candidate;
 wire [6*30-1:0]    write_candidate;
 wire [6*5-1:0]     write_candidate_after;
@@ -507,60 +505,43 @@ rde_bank_grant u_grant (
     .write_group        (write_group),
     .read_grant_without (read_grant_without),
     .read_grant_with    (read_grant_with),
-    .write_grant_without(write_grant_without),
-    .write_grant_with   (write_grant_with),
     .read_grant         (read_grant),
     .write_grant        (write_grant)
 );
 
 // WINNERS
-// Both outcomes of the arbitration are muxed out in full, and the input
-// lookup picks one at the end.
+// Both read outcomes are muxed out in full, and the input lookup picks one
+// at the end. The write winner does not depend on it.
 reg [29:0]        read_winner_without;
 reg [29:0]        read_winner_with;
 reg [2:0]         read_port_without;
 reg [2:0]         read_port_with;
-reg [29:0]        write_winner_without;
-reg [29:0]        write_winner_with;
-reg [2:0]         write_port_without;
-reg [2:0]         write_port_with;
-reg [6*DEPTH-1:0] write_select_without;
-reg [6*DEPTH-1:0] write_select_with;
-reg [29:0]        slot_select_without;
-reg [29:0]        slot_select_with;
-reg [4:0]         after_count_without;
-reg [4:0]         after_count_with;
+reg [29:0]        write_winner_mux;
+reg [2:0]         write_port_mux;
+reg [6*DEPTH-1:0] write_select_mux;
+reg [29:0]        slot_select;
+reg [4:0]         after_count;
 integer w;
 always @* begin
     read_winner_without = 30'd0;
     read_winner_with = 30'd0;
     read_port_without = 3'd0;
     read_port_with = 3'd0;
-    write_winner_without = 30'd0;
-    write_winner_with = 30'd0;
-    write_port_without = 3'd0;
-    write_port_with = 3'd0;
-    write_select_without = {6*DEPTH{1'b0}};
-    write_select_with = {6*DEPTH{1'b0}};
-    slot_select_without = 30'd0;
-    slot_select_with = 30'd0;
-    after_count_without = 5'd0;
-    after_count_with = 5'd0;
+    write_winner_mux = 30'd0;
+    write_port_mux = 3'd0;
+    write_select_mux = {6*DEPTH{1'b0}};
+    slot_select = 30'd0;
+    after_count = 5'd0;
     for (w = 0; w < 6; w = w + 1) begin
         read_winner_without = read_winner_without | (read_candidate[w*30 +: 30] & {30{read_grant_without[w]}});
         read_winner_with = read_winner_with | (read_candidate[w*30 +: 30] & {30{read_grant_with[w]}});
         read_port_without = read_port_without | (w[2:0] & {3{read_grant_without[w]}});
         read_port_with = read_port_with | (w[2:0] & {3{read_grant_with[w]}});
-        write_winner_without = write_winner_without | (write_candidate[w*30 +: 30] & {30{write_grant_without[w]}});
-        write_winner_with = write_winner_with | (write_candidate[w*30 +: 30] & {30{write_grant_with[w]}});
-        write_port_without = write_port_without | (w[2:0] & {3{write_grant_without[w]}});
-        write_port_with = write_port_with | (w[2:0] & {3{write_grant_with[w]}});
-        write_select_without[w*DEPTH +: DEPTH] = write_head_select[w*DEPTH +: DEPTH] & {DEPTH{write_grant_without[w]}};
-        write_select_with[w*DEPTH +: DEPTH] = write_head_select[w*DEPTH +: DEPTH] & {DEPTH{write_grant_with[w]}};
-        slot_select_without = slot_select_without | (one_hot_slot(write_candidate[w*30+14 +: 5]) & {30{write_grant_without[w] && write_candidate[w*30 +: 2] == 2'd0}});
-        slot_select_with = slot_select_with | (one_hot_slot(write_candidate[w*30+14 +: 5]) & {30{write_grant_with[w] && write_candidate[w*30 +: 2] == 2'd0}});
-        after_count_without = after_count_without | (write_candidate_after[w*5 +: 5] & {5{write_grant_without[w]}});
-        after_count_with = after_count_with | (write_candidate_after[w*5 +: 5] & {5{write_grant_with[w]}});
+        write_winner_mux = write_winner_mux | (write_candidate[w*30 +: 30] & {30{write_grant[w]}});
+        write_port_mux = write_port_mux | (w[2:0] & {3{write_grant[w]}});
+        write_select_mux[w*DEPTH +: DEPTH] = write_head_select[w*DEPTH +: DEPTH] & {DEPTH{write_grant[w]}};
+        slot_select = slot_select | (one_hot_slot(write_candidate[w*30+14 +: 5]) & {30{write_grant[w] && write_candidate[w*30 +: 2] == 2'd0}});
+        after_count = after_count | (write_candidate_after[w*5 +: 5] & {5{write_grant[w]}});
     end
 end
 
@@ -576,20 +557,16 @@ wire               write_granted_next;
 
 assign read_winner = read_in_eligible ? read_winner_with : read_winner_without;
 assign read_winner_port = read_in_eligible ? read_port_with : read_port_without;
-assign write_winner = read_in_eligible ? write_winner_with : write_winner_without;
-assign write_winner_port = read_in_eligible ? write_port_with : write_port_without;
-assign write_winner_select = read_in_eligible ? write_select_with : write_select_without;
+assign write_winner = write_winner_mux;
+assign write_winner_port = write_port_mux;
+assign write_winner_select = write_select_mux;
 assign write_granted_next = (write_grant != 6'd0);
 assign read_winner_consume = (read_winner[1:0] == 2'd2) || (read_winner[1:0] == 2'd1 && read_winner[23:19] == 5'd7);
 
 // SCOREBOARD UPDATE
-wire set_without;
-wire set_with;
-assign set_without = (write_grant_without != 6'd0) && (write_winner_without[1:0] == 2'd1);
-assign set_with = (write_grant_with != 6'd0) && (write_winner_with[1:0] == 2'd1);
-assign update_slot = read_in_eligible ? slot_select_with : slot_select_without;
-assign update_set = read_in_eligible ? set_with : set_without;
-assign update_after_count = read_in_eligible ? after_count_with : after_count_without;
+assign update_slot = slot_select;
+assign update_set = write_granted_next && (write_winner[1:0] == 2'd1);
+assign update_after_count = after_count;
 assign update_row = write_winner[13:2];
 assign update_consume = (read_grant != 6'd0) && read_winner_consume;
 

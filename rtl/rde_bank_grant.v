@@ -11,122 +11,104 @@ module rde_bank_grant (
     input  wire [11:0] write_group,
     output wire [5:0]  read_grant_without,
     output wire [5:0]  read_grant_with,
-    output wire [5:0]  write_grant_without,
-    output wire [5:0]  write_grant_with,
     output wire [5:0]  read_grant,
     output wire [5:0]  write_grant
 );
 
-reg [5:0] read_last;
-reg [5:0] write_last;
+reg       [5:0] read_last;
+reg       [5:0] write_last;
+reg             hold_valid;
+reg       [1:0] hold_group;
+
+function [5:0] in_group;
+    input [11:0] groups;
+    input [1:0]  group;
+    integer q;
+    begin
+        for (q = 0; q < 6; q = q + 1) begin
+            in_group[q] = (groups[q*2 +: 2] == group);
+        end
+    end
+endfunction
+
+// WRITE
+// The write is chosen first, so it never waits for the input lookup. A read
+// that lost its SRAM group to a write holds that group back from the writes
+// of the next cycle.
+wire [5:0] write_candidates;
+wire [1:0] write_winner_group;
+wire       write_granted;
+
+assign write_candidates = write_request & ~(in_group(write_group, hold_group) & {6{hold_valid}});
+
+rde_round_robin u_write (
+    .request(write_candidates),
+    .last   (write_last),
+    .grant  (write_grant)
+);
+
+reg [1:0] winner_group;
+integer p;
+always @* begin
+    winner_group = 2'd0;
+    for (p = 0; p < 6; p = p + 1) begin
+        winner_group = winner_group | (write_group[p*2 +: 2] & {2{write_grant[p]}});
+    end
+end
+
+assign write_granted = (write_grant != 6'd0);
+assign write_winner_group = winner_group;
 
 // READ, WITHOUT AND WITH THE INPUT REGISTER
+wire [5:0] read_blocked;
+wire [5:0] read_candidates;
+wire       input_blocked;
+wire [5:0] input_candidate;
+
+assign read_blocked = in_group(read_group, write_winner_group) & {6{write_granted}};
+assign read_candidates = read_request & ~read_blocked;
+assign input_blocked = write_granted && (read_input_group == write_winner_group);
+assign input_candidate = read_input & {6{!input_blocked}};
+
 rde_round_robin u_read_without (
-    .request(read_request),
+    .request(read_candidates),
     .last   (read_last),
     .grant  (read_grant_without)
 );
 
 rde_round_robin u_read_with (
-    .request(read_request | read_input),
+    .request(read_candidates | input_candidate),
     .last   (read_last),
     .grant  (read_grant_with)
 );
 
-reg [1:0] group_without;
-reg [1:0] group_with;
-integer p;
-always @* begin
-    group_without = 2'd3;
-    group_with = 2'd3;
-    for (p = 0; p < 6; p = p + 1) begin
-        if (read_grant_without[p]) begin
-            group_without = read_group[p*2 +: 2];
-        end
-        if (read_grant_with[p]) begin
-            group_with = read_input[p] ? read_input_group : read_group[p*2 +: 2];
-        end
-    end
-end
-
-// WRITE, ONE CHOICE PER READ GROUP
-reg [5:0] write_in_group0;
-reg [5:0] write_in_group1;
-reg [5:0] write_in_group2;
-integer q;
-always @* begin
-    for (q = 0; q < 6; q = q + 1) begin
-        write_in_group0[q] = (write_group[q*2 +: 2] == 2'd0);
-        write_in_group1[q] = (write_group[q*2 +: 2] == 2'd1);
-        write_in_group2[q] = (write_group[q*2 +: 2] == 2'd2);
-    end
-end
-
-wire [5:0] write_free;
-wire [5:0] write_not0;
-wire [5:0] write_not1;
-wire [5:0] write_not2;
-
-rde_round_robin u_write_free (
-    .request(write_request),
-    .last   (write_last),
-    .grant  (write_free)
-);
-
-rde_round_robin u_write_not0 (
-    .request(write_request & ~write_in_group0),
-    .last   (write_last),
-    .grant  (write_not0)
-);
-
-rde_round_robin u_write_not1 (
-    .request(write_request & ~write_in_group1),
-    .last   (write_last),
-    .grant  (write_not1)
-);
-
-rde_round_robin u_write_not2 (
-    .request(write_request & ~write_in_group2),
-    .last   (write_last),
-    .grant  (write_not2)
-);
-
-function [5:0] write_beside;
-    input [1:0] group;
-    input [5:0] free;
-    input [5:0] not0;
-    input [5:0] not1;
-    input [5:0] not2;
-    begin
-        case (group)
-            2'd0:    write_beside = not0;
-            2'd1:    write_beside = not1;
-            2'd2:    write_beside = not2;
-            default: write_beside = free;
-        endcase
-    end
-endfunction
-
-assign write_grant_without = write_beside(group_without, write_free, write_not0, write_not1, write_not2);
-assign write_grant_with = write_beside(group_with, write_free, write_not0, write_not1, write_not2);
-
-// LATE SELECT
+// The input lookup arrives late and only selects between the two outcomes.
 assign read_grant = read_input_eligible ? read_grant_with : read_grant_without;
-assign write_grant = read_input_eligible ? write_grant_with : write_grant_without;
 
 // POINTERS
+wire hold_without;
+wire hold_with;
+assign hold_without = ((read_request & read_blocked) != 6'd0);
+assign hold_with = hold_without || ((read_input != 6'd0) && input_blocked);
+
 always @(posedge clk) begin
     if (reset) begin
         read_last <= 6'b100000;
         write_last <= 6'b100000;
+        hold_valid <= 1'b0;
     end else begin
         if (read_grant != 6'd0) begin
             read_last <= read_grant;
         end
-        if (write_grant != 6'd0) begin
+        if (write_granted) begin
             write_last <= write_grant;
         end
+        hold_valid <= read_input_eligible ? hold_with : hold_without;
     end
+end
+
+always @(posedge clk) begin
+    hold_group <= write_winner_group;
 end
 
 // CHECKS

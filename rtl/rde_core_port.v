@@ -31,10 +31,10 @@ module rde_core_port #(
     output reg  [2:0]   pwr_bank,
     output reg  [26:0]  pwr_req,
     output reg  [255:0] pwr_data,
-    output reg          prd_valid,
+    output wire         prd_valid,
     input  wire         prd_ready,
-    output reg  [2:0]   prd_bank,
-    output reg  [26:0]  prd_req,
+    output wire [2:0]   prd_bank,
+    output wire [26:0]  prd_req,
     input  wire         pret_valid,
     input  wire [2:0]   pret_tag,
     input  wire [255:0] pret_data,
@@ -157,10 +157,13 @@ rde_clock_gate u_pwr_gate (
     .gated_clk  (pwr_clk)
 );
 
+reg pwr_column_end;
+
 always @(posedge pwr_clk) begin
     pwr_bank <= write_bank;
     pwr_req <= {3'd0, write_request};
     pwr_data <= write_head[255:0];
+    pwr_column_end <= write_column_end;
 end
 
 // WRITE CREDIT
@@ -195,11 +198,15 @@ always @(posedge clk) begin
 end
 
 // COLUMN PROGRESS
-// Acks from one bank come back in issue order, so a flag per issued write
-// tells which ack completes a column.
+// Acks from one bank come back in the order the writes left the port, so a
+// flag per write tells which ack completes a column. Flags are taken from
+// the output register as it hands over, which keeps them off the grant path.
 wire [5:0] column_done;
 reg  [2:0] progress_count;
 reg  [2:0] columns_done;
+wire       pwr_handover;
+
+assign pwr_handover = pwr_valid && pwr_ready;
 
 genvar k;
 generate
@@ -207,16 +214,16 @@ for (k = 0; k < 6; k = k + 1) begin : g_bank_flags
     reg [DEPTH-1:0] column_end_flag;
     reg [DEPTH-1:0] flag_write;      // one-hot
     reg [DEPTH-1:0] flag_read;       // one-hot
-    wire            issue_here;
+    wire            handover_here;
     integer         f;
 
-    assign issue_here = write_issue && (write_bank == k);
+    assign handover_here = pwr_handover && (pwr_bank == k);
     assign column_done[k] = pack_landed[k] && ((column_end_flag & flag_read) != {DEPTH{1'b0}});
 
     always @(posedge clk) begin
         for (f = 0; f < DEPTH; f = f + 1) begin
-            if (issue_here && flag_write[f]) begin
-                column_end_flag[f] <= write_column_end;
+            if (handover_here && flag_write[f]) begin
+                column_end_flag[f] <= pwr_column_end;
             end
         end
     end
@@ -226,7 +233,7 @@ for (k = 0; k < 6; k = k + 1) begin : g_bank_flags
             flag_write <= {{(DEPTH-1){1'b0}}, 1'b1};
             flag_read <= {{(DEPTH-1){1'b0}}, 1'b1};
         end else begin
-            if (issue_here) begin
+            if (handover_here) begin
                 flag_write <= {flag_write[DEPTH-2:0], flag_write[DEPTH-1]};
             end
             if (pack_landed[k]) begin
@@ -281,7 +288,8 @@ rde_link_buffer #(.WIDTH(27)) u_read_buffer (
 wire        read_error;
 wire [2:0]  read_bank;
 wire [23:0] read_request;
-wire        prd_free;
+wire        prd_room;
+wire        prd_busy;
 wire        read_issue;
 wire        read_fail;
 wire        release_issue;
@@ -303,31 +311,36 @@ rde_port_checker u_read_checker (
     .column_end      ()
 );
 
-assign prd_free = !prd_valid || prd_ready;
-assign release_issue = release_pending && prd_free && !table_full;
+assign release_issue = release_pending && prd_room && !table_full;
 assign release_taken = release_issue;
 assign read_fail = !release_pending && read_head_valid && read_error && !table_full;
-assign read_issue = !release_pending && read_head_valid && !read_error && prd_free && !table_full;
+assign read_issue = !release_pending && read_head_valid && !read_error && prd_room && !table_full;
 assign read_pop = read_fail || read_issue;
 assign bank_above = (tile_id == 3'd0) ? 3'd5 : tile_id - 3'd1;
 
-always @(posedge clk) begin
-    if (reset) begin
-        prd_valid <= 1'b0;
-    end else if (prd_free) begin
-        prd_valid <= read_issue || release_issue;
-    end
-end
+// The link grant only moves the output and skid registers, so issue and
+// reorder allocation do not wait for it.
+wire [29:0] prd_issue_data;
+wire [29:0] prd_out_data;
 
-always @(posedge clk) begin
-    if (release_issue) begin
-        prd_bank <= bank_above;
-        prd_req <= {allocate_tag, 5'd0, 5'd0, release_row, 2'd2};
-    end else if (read_issue) begin
-        prd_bank <= read_bank;
-        prd_req <= {allocate_tag, read_request};
-    end
-end
+assign prd_issue_data = release_issue ? {bank_above, allocate_tag, 5'd0, 5'd0, release_row, 2'd2} :
+                                        {read_bank, allocate_tag, read_request};
+
+rde_issue_register #(.WIDTH(30)) u_prd_register (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_enable(scan_enable),
+    .issue      (read_issue || release_issue),
+    .issue_data (prd_issue_data),
+    .room       (prd_room),
+    .out_valid  (prd_valid),
+    .out_ready  (prd_ready),
+    .out_data   (prd_out_data),
+    .busy       (prd_busy)
+);
+
+assign prd_bank = prd_out_data[29:27];
+assign prd_req = prd_out_data[26:0];
 
 // REORDER TABLE
 wire entry_free;
@@ -388,7 +401,7 @@ always @(posedge clk) begin
 end
 
 assign busy = active_valid || core_start_valid || release_pending || write_head_valid || read_head_valid ||
-              pwr_valid || prd_valid || (writes_open != 4'd0) || table_busy || (progress_count != 3'd0) || tok_progress;
+              pwr_valid || prd_busy || (writes_open != 4'd0) || table_busy || (progress_count != 3'd0) || tok_progress;
 
 // CHECKS
 always @(posedge clk) begin

@@ -29,7 +29,9 @@ assign head_free = !head_valid || pop;
 assign buffer_pop = head_free && (buffer_count != 2'd0);
 assign buffer_push = push && !(head_free && (buffer_count == 2'd0));
 assign head_load = head_free && ((buffer_count != 2'd0) || push);
-assign head_next = (buffer_count != 2'd0) ? buffer_entry[buffer_read] : {push_port, push_tag, push_data};
+assign head_next = (buffer_count == 2'd0) ? {push_port, push_tag, push_data} :
+                   (buffer_read == 2'd0) ? buffer_entry[0] :
+                   (buffer_read == 2'd1) ? buffer_entry[1] : buffer_entry[2];
 assign count = {2'd0, head_valid} + {1'b0, buffer_count};
 
 // BUFFER ENTRIES

@@ -80,10 +80,12 @@ module rde_tile #(
 // The landing register resets the tile and gates every core-side ready and
 // valid, so no transfer completes in the cycle that reset arrives.
 reg  run;
+reg  run_ports;     // copy of run for the port gates, away from the reset tree
 wire reset;
 
 always @(posedge clk_core) begin
     run <= rst_core_n;
+    run_ports <= rst_core_n;
 end
 
 assign reset = !run;
@@ -163,11 +165,11 @@ rde_core_port #(.OUTSTANDING(OUTSTANDING)) u_core_port (
     .busy            (port_busy)
 );
 
-assign core_wr_ready = port_wr_ready && run;
-assign core_rd_ready = port_rd_ready && run;
-assign core_ret_valid = port_ret_valid && run;
-assign core_start_valid = port_start_valid && run;
-assign core_done_ready = port_done_ready && run;
+assign core_wr_ready = port_wr_ready && run_ports;
+assign core_rd_ready = port_rd_ready && run_ports;
+assign core_ret_valid = port_ret_valid && run_ports;
+assign core_start_valid = port_start_valid && run_ports;
+assign core_done_ready = port_done_ready && run_ports;
 
 // BANK
 wire bank_busy;
@@ -195,8 +197,8 @@ rde_bank #(.OUTSTANDING(OUTSTANDING)) u_bank (
 );
 
 // The bank queues always have room for what the crossbar sends.
-assign bwr_ready = run;
-assign brd_ready = run;
+assign bwr_ready = run_ports;
+assign brd_ready = run_ports;
 
 // STATUS
 reg busy;
