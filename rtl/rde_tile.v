@@ -77,15 +77,18 @@ module rde_tile #(
 );
 
 // RESET LANDING
-// The landing register resets the tile and gates every core-side ready and
-// valid, so no transfer completes in the cycle that reset arrives.
+// The landing register resets the tile, and two copies of it gate the ready
+// and valid outputs, so no transfer completes in the cycle that reset
+// arrives. The copies keep these outputs off the reset tree.
 reg  run;
-reg  run_ports;     // copy of run for the port gates, away from the reset tree
+reg  run_core_side;
+reg  run_spine_side;
 wire reset;
 
 always @(posedge clk_core) begin
     run <= rst_core_n;
-    run_ports <= rst_core_n;
+    run_core_side <= rst_core_n;
+    run_spine_side <= rst_core_n;
 end
 
 assign reset = !run;
@@ -165,11 +168,11 @@ rde_core_port #(.OUTSTANDING(OUTSTANDING)) u_core_port (
     .busy            (port_busy)
 );
 
-assign core_wr_ready = port_wr_ready && run_ports;
-assign core_rd_ready = port_rd_ready && run_ports;
-assign core_ret_valid = port_ret_valid && run_ports;
-assign core_start_valid = port_start_valid && run_ports;
-assign core_done_ready = port_done_ready && run_ports;
+assign core_wr_ready = port_wr_ready && run_core_side;
+assign core_rd_ready = port_rd_ready && run_core_side;
+assign core_ret_valid = port_ret_valid && run_core_side;
+assign core_start_valid = port_start_valid && run_core_side;
+assign core_done_ready = port_done_ready && run_core_side;
 
 // BANK
 wire bank_busy;
@@ -197,8 +200,8 @@ rde_bank #(.OUTSTANDING(OUTSTANDING)) u_bank (
 );
 
 // The bank queues always have room for what the crossbar sends.
-assign bwr_ready = run_ports;
-assign brd_ready = run_ports;
+assign bwr_ready = run_spine_side;
+assign brd_ready = run_spine_side;
 
 // STATUS
 reg busy;
