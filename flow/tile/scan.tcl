@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLOPS
-# The reset landing register stays a plain flop, so that in test mode the
-# tile's reset follows the reset pin and never shifted data.
-set unscanned {run$*}
+# The reset landing register and its two copies stay plain flops, so that in
+# test mode the tile's reset follows the reset pin and never shifted data.
+set unscanned {^run(_core_side|_spine_side)?\$}
 
 proc connections {inst} {
   set found {}
@@ -25,7 +25,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {![string match DFF* [$master getName]] || [string match $unscanned $name]} continue
+  if {![string match DFF* [$master getName]]} continue
+  if {[regexp $unscanned $name]} continue
   if {![regsub {^DFF([HL])QNx([1-3])_} [$master getName] {SDF\1x\2_} twin_name]} {
     error "$name: [$master getName] has no scan twin"
   }
