@@ -36,10 +36,11 @@ $(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
 	|| { tail -n 40 $(TOP_LAYOUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-picture floorplan-check test-floorplan-check
+.PHONY: top-floorplan top-pdn top-scan top-place top-picture floorplan-check test-floorplan-check
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-pdn: $(TOP_LAYOUT)/pdn.odb
+top-scan: $(TOP_LAYOUT)/scan.odb
 top-place: $(TOP_LAYOUT)/placed.def
 
 $(TOP_LAYOUT)/floorplan.odb: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/libraries.tcl $(TOP_NETLIST) \
@@ -51,7 +52,10 @@ $(TOP_LAYOUT)/pdn.odb: $(TOP_SCRIPTS)/pdn.tcl $(TOP_LAYOUT)/floorplan.odb
 
 $(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/pdn.odb ;
 
-$(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/placed.def &: $(TOP_SCRIPTS)/place.tcl $(TOP_LAYOUT)/pdn.odb \
+$(TOP_LAYOUT)/scan.odb: $(TOP_SCRIPTS)/scan.tcl $(TOP_LAYOUT)/pdn.odb
+	$(call top_stage,scan)
+
+$(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/placed.def &: $(TOP_SCRIPTS)/place.tcl $(TOP_LAYOUT)/scan.odb \
                                                    $(CELLS_DIR)/dont_use_cells.txt
 	$(call top_stage,place)
 
@@ -64,7 +68,7 @@ top-picture: $(TOP_PICTURE)
 
 $(TOP_PICTURE): $(TOP_SCRIPTS)/picture.tcl $(TOP_LAYOUT)/placed.def
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_LAYOUT)/placed.def \
-	PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
 		|| { tail -n 20 $(TOP_LAYOUT)/picture.log; exit 1; }
 	@test -s $@

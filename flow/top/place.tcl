@@ -1,6 +1,6 @@
 source [file dirname [info script]]/libraries.tcl
 
-read_db $::env(LAYOUT_DIR)/pdn.odb
+read_db $::env(LAYOUT_DIR)/scan.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 

@@ -440,6 +440,8 @@ def trace_chains(design, macros):
                             return "end", pin
                         continue
                     master = design.components[component].master
+                    if macros[master].kind.startswith("BLOCK"):
+                        return "block", component
                     if pin == "SI" and is_scan_flop(master):
                         return "flop", component
                     if re.match(r"(BUF|INV|HB|DLL|DHL)", master):
@@ -457,8 +459,8 @@ def trace_chains(design, macros):
         visited = set()
         while net is not None:
             kind, stop = next_stop(net)
-            if kind == "end":
-                end = stop
+            if kind in ("end", "block"):
+                end = stop if kind == "end" else f"block {stop}"
                 break
             if kind != "flop" or stop in visited:
                 break
@@ -479,14 +481,45 @@ def check_scan(report, design, macros, cells):
     else:
         chains = trace_chains(design, macros)
         source = "traced in the nets"
-    stitched = {name: count for name, (count, end) in chains.items() if count > 0 and end is not None}
-    broken = [name for name, (count, end) in chains.items() if count > 0 and end is None]
+    # A chain that enters a hardened block is stitched inside it and checked at its own level.
+    blocks = [name for name, (count, end) in chains.items() if str(end).startswith("block") and count == 0]
+    stitched = {name: count for name, (count, end) in chains.items()
+                if count > 0 and end is not None and not str(end).startswith("block")}
+    broken = [name for name in chains if name not in stitched and name not in blocks]
     longest = max(stitched.values(), default=0)
     on_chains = sum(stitched.values())
-    report.figure(f"scan chains ({source})", f"{len(stitched)} stitched", "every scan input",
-                  bool(stitched) and not broken and len(stitched) == len(chains))
+    shown = f"{len(stitched)} stitched" + (f", {len(blocks)} into blocks" if blocks else "")
+    report.figure(f"scan chains ({source})", shown, "every scan input",
+                  bool(stitched) and not broken)
     for name in broken[:4]:
         report.detail(f"chain from {name} reaches no scan output")
+    tied = []
+    for name, pin in design.pins.items():
+        if not re.match(r"scan_out(\[\d+\])?$", name):
+            continue
+        net = pin["net"]
+        source = None
+        for depth in range(16):
+            drivers = [component for component, pin_name in design.nets.get(net, []) if component != "PIN"
+                       and macros[design.components[component].master].pins.get(pin_name, {}).get("direction")
+                       in ("OUTPUT", "INOUT")]
+            if not drivers:
+                break
+            source = design.components[drivers[0]].master
+            if not re.match(r"(BUF|HB)", source):
+                break
+            inputs = [pin_name for pin_name, data in macros[source].pins.items()
+                      if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+            following = [other for other, connections in design.nets.items()
+                         if (drivers[0], inputs[0]) in connections] if inputs else []
+            if not following:
+                break
+            net = following[0]
+        if source is None or source.startswith("TIE"):
+            tied.append(name)
+    report.figure("scan outputs driven by a chain", f"{len(tied)} tied or open", "0", not tied)
+    for name in tied[:4]:
+        report.detail(f"{name} is tied or open")
     report.figure("longest chain", f"{longest} flops", f"at most {MAX_CHAIN_FLOPS}", longest <= MAX_CHAIN_FLOPS)
     report.figure("scan flops on chains", f"{on_chains} of {len(scan)}", "all", on_chains == len(scan))
 
