@@ -248,6 +248,7 @@ wire [5:0]         write_grant;
 wire [5:0]         read_grant_without;
 wire [5:0]         read_grant_with;
 wire [6*30-1:0]    read_candidate;
+wire [5:0]         read_candidate_consume;
 wire [6*30-1:0]    write_candidate;
 wire [6*5-1:0]     write_candidate_after;
 wire [6*DEPTH-1:0] write_head_select;
@@ -335,6 +336,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     assign read_input_slot[p] = !read_queued && read_in_here && read_choice_free;
     assign read_group[p*2 +: 2] = read_choice_group;
     assign read_candidate[p*30 +: 30] = read_choice;
+    assign read_candidate_consume[p] = (read_choice[1:0] == 2'd2) || (read_choice[1:0] == 2'd1 && read_choice[23:19] == 5'd7);
 
     // READ LOOKAHEAD
     // The head of the next cycle is looked up now. After a pop, a head that
@@ -410,13 +412,16 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
         .entries    (write_entries[p*DEPTH*256 +: DEPTH*256])
     );
 
-    wire       write_head_eligible;
-    wire [4:0] write_head_after;
+    // The group, kind, row and slot of the head are kept in a register beside
+    // the queue, so the lookup and the grant do not wait for the head mux.
+    reg  [20:0] write_head_fields;
+    wire        write_head_eligible;
+    wire [4:0]  write_head_after;
 
     rde_slot_lookup u_write_lookup (
-        .kind            (write_head[1:0]),
-        .row             (write_head[13:2]),
-        .slot            (write_head[18:14]),
+        .kind            (write_head_fields[1:0]),
+        .row             (write_head_fields[13:2]),
+        .slot            (write_head_fields[18:14]),
         .border_row      (border_row),
         .border_count    (border_count),
         .border_complete (border_complete),
@@ -433,15 +438,16 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     // WRITE CANDIDATE
     reg         write_eligible;
     reg  [4:0]  write_after;
-    reg  [7:0]  write_head_key;
+    wire [5:0]  write_head_slot_id;
     wire        write_queued;
     wire        write_mask;
 
     assign write_queued = (write_count != 4'd0);
-    assign write_mask = (write_granted && write_granted_slot_id == write_head_key[5:0] && write_granted_port != p) ||
-                        (read_granted && read_granted_consume && read_granted_slot_id == write_head_key[5:0]);
-    assign write_request[p] = write_queued && write_eligible && !write_mask && !(write_head_key[7:6] == 2'd2 && side_busy);
-    assign write_group[p*2 +: 2] = write_head_key[7:6];
+    assign write_head_slot_id = slot_id(write_head_fields[1:0], write_head_fields[18:14]);
+    assign write_mask = (write_granted && write_granted_slot_id == write_head_slot_id && write_granted_port != p) ||
+                        (read_granted && read_granted_consume && read_granted_slot_id == write_head_slot_id);
+    assign write_request[p] = write_queued && write_eligible && !write_mask && !(write_head_fields[20:19] == 2'd2 && side_busy);
+    assign write_group[p*2 +: 2] = write_head_fields[20:19];
     assign write_candidate[p*30 +: 30] = write_head;
     assign write_candidate_after[p*5 +: 5] = write_after;
 
@@ -454,7 +460,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
 
     assign write_successor = (write_count >= 4'd2) || (write_count == 4'd1 && write_in_here);
     assign write_successor_chain = (write_count >= 4'd2) ? write_next[29] : write_in_chain;
-    assign write_room_left = (write_head[1:0] == 2'd0) ? (write_after < 5'd19) : (write_after < 5'd8);
+    assign write_room_left = (write_head_fields[1:0] == 2'd0) ? (write_after < 5'd19) : (write_after < 5'd8);
     assign write_eligible_next = write_grant[p] ? (write_successor && write_successor_chain && write_room_left) :
                                  write_queued ? write_head_eligible : (write_in_here && write_in_eligible);
     assign write_after_next = write_grant[p] ? write_after + 5'd1 :
@@ -474,9 +480,9 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
 
     always @(posedge clk) begin
         if (write_grant[p] && write_count >= 4'd2) begin
-            write_head_key <= key_of(write_next[28:27], write_next[1:0], write_next[18:14]);
+            write_head_fields <= {write_next[28:27], write_next[18:0]};
         end else if (write_grant[p] || !write_queued) begin
-            write_head_key <= key_of(write_push_data[28:27], write_push_data[1:0], write_push_data[18:14]);
+            write_head_fields <= {write_push_data[28:27], write_push_data[18:0]};
         end
     end
 
@@ -484,7 +490,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     always @(posedge clk) begin
         if (!reset) begin
             assert (!(read_queued && read_head_key != key_of(read_head[28:27], read_head[1:0], read_head[18:14])));
-            assert (!(write_queued && write_head_key != key_of(write_head[28:27], write_head[1:0], write_head[18:14])));
+            assert (!(write_queued && write_head_fields != {write_head[28:27], write_head[18:0]}));
         end
     end
 
@@ -561,14 +567,15 @@ assign write_winner = write_winner_mux;
 assign write_winner_port = write_port_mux;
 assign write_winner_select = write_select_mux;
 assign write_granted_next = (write_grant != 6'd0);
-assign read_winner_consume = (read_winner[1:0] == 2'd2) || (read_winner[1:0] == 2'd1 && read_winner[23:19] == 5'd7);
+assign read_winner_consume = read_in_eligible ? ((read_grant_with & read_candidate_consume) != 6'd0) :
+                                                ((read_grant_without & read_candidate_consume) != 6'd0);
 
 // SCOREBOARD UPDATE
 assign update_slot = slot_select;
 assign update_set = write_granted_next && (write_winner[1:0] == 2'd1);
 assign update_after_count = after_count;
 assign update_row = write_winner[13:2];
-assign update_consume = (read_grant != 6'd0) && read_winner_consume;
+assign update_consume = read_winner_consume;
 
 always @(posedge clk) begin
     if (reset) begin

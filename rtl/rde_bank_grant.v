@@ -60,34 +60,105 @@ assign write_granted = (write_grant != 6'd0);
 assign write_winner_group = winner_group;
 
 // READ, WITHOUT AND WITH THE INPUT REGISTER
-wire [5:0] read_blocked;
-wire [5:0] read_candidates;
-wire       input_blocked;
-wire [5:0] input_candidate;
+// Reads are arbitrated once for each group that the write may take, beside
+// the write arbitration, and the write's group then picks one outcome.
+wire [5:0] read_in_group0;
+wire [5:0] read_in_group1;
+wire [5:0] read_in_group2;
+wire [5:0] read_free_without;
+wire [5:0] read_free_with;
+wire [5:0] read_not0_without;
+wire [5:0] read_not0_with;
+wire [5:0] read_not1_without;
+wire [5:0] read_not1_with;
+wire [5:0] read_not2_without;
+wire [5:0] read_not2_with;
 
-assign read_blocked = in_group(read_group, write_winner_group) & {6{write_granted}};
-assign read_candidates = read_request & ~read_blocked;
-assign input_blocked = write_granted && (read_input_group == write_winner_group);
-assign input_candidate = read_input & {6{!input_blocked}};
+assign read_in_group0 = in_group(read_group, 2'd0);
+assign read_in_group1 = in_group(read_group, 2'd1);
+assign read_in_group2 = in_group(read_group, 2'd2);
 
-rde_round_robin u_read_without (
-    .request(read_candidates),
+rde_round_robin u_read_free_without (
+    .request(read_request),
     .last   (read_last),
-    .grant  (read_grant_without)
+    .grant  (read_free_without)
 );
 
-rde_round_robin u_read_with (
-    .request(read_candidates | input_candidate),
+rde_round_robin u_read_free_with (
+    .request(read_request | read_input),
     .last   (read_last),
-    .grant  (read_grant_with)
+    .grant  (read_free_with)
 );
+
+rde_round_robin u_read_not0_without (
+    .request(read_request & ~read_in_group0),
+    .last   (read_last),
+    .grant  (read_not0_without)
+);
+
+rde_round_robin u_read_not0_with (
+    .request((read_request & ~read_in_group0) | (read_input & {6{read_input_group != 2'd0}})),
+    .last   (read_last),
+    .grant  (read_not0_with)
+);
+
+rde_round_robin u_read_not1_without (
+    .request(read_request & ~read_in_group1),
+    .last   (read_last),
+    .grant  (read_not1_without)
+);
+
+rde_round_robin u_read_not1_with (
+    .request((read_request & ~read_in_group1) | (read_input & {6{read_input_group != 2'd1}})),
+    .last   (read_last),
+    .grant  (read_not1_with)
+);
+
+rde_round_robin u_read_not2_without (
+    .request(read_request & ~read_in_group2),
+    .last   (read_last),
+    .grant  (read_not2_without)
+);
+
+rde_round_robin u_read_not2_with (
+    .request((read_request & ~read_in_group2) | (read_input & {6{read_input_group != 2'd2}})),
+    .last   (read_last),
+    .grant  (read_not2_with)
+);
+
+function [5:0] read_beside;
+    input       granted;
+    input [1:0] group;
+    input [5:0] free;
+    input [5:0] not0;
+    input [5:0] not1;
+    input [5:0] not2;
+    begin
+        if (!granted) begin
+            read_beside = free;
+        end else begin
+            case (group)
+                2'd0:    read_beside = not0;
+                2'd1:    read_beside = not1;
+                default: read_beside = not2;
+            endcase
+        end
+    end
+endfunction
+
+assign read_grant_without = read_beside(write_granted, write_winner_group, read_free_without, read_not0_without, read_not1_without, read_not2_without);
+assign read_grant_with = read_beside(write_granted, write_winner_group, read_free_with, read_not0_with, read_not1_with, read_not2_with);
 
 // The input lookup arrives late and only selects between the two outcomes.
 assign read_grant = read_input_eligible ? read_grant_with : read_grant_without;
 
 // POINTERS
-wire hold_without;
-wire hold_with;
+wire [5:0] read_blocked;
+wire       input_blocked;
+wire       hold_without;
+wire       hold_with;
+assign read_blocked = in_group(read_group, write_winner_group) & {6{write_granted}};
+assign input_blocked = write_granted && (read_input_group == write_winner_group);
 assign hold_without = ((read_request & read_blocked) != 6'd0);
 assign hold_with = hold_without || ((read_input != 6'd0) && input_blocked);
 
