@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that decided something; its record stands beside this
+table. Timing is the worst setup slack and total negative slack at SS with
+5% OCV and the setup uncertainty. Figures before the clock tree use ideal
+clocks, and those through an SRAM rest on its typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `tile-place-1 <tile-place-1.rst>`_
+     - ``rde_tile``
+     - detailed placement
+     - +13.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 149.04 x 181.98 um, 62.0% used
