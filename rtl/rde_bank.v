@@ -267,7 +267,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     wire [3:0]       read_count;
     wire [29:0]      read_head;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [29:0]      read_next;       // chain flag, group and slot only
+    wire [29:0]      read_next;       // chain flag, group, kind and slot only
     /* verilator lint_on UNUSEDSIGNAL */
     wire [18:0]      read_last;
     wire             read_in_here;
@@ -377,7 +377,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     wire [DEPTH-1:0] write_tail_select;
     wire [29:0]      write_head;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [29:0]      write_next;      // chain flag, group and slot only
+    wire [29:0]      write_next;      // word and tag unused
     /* verilator lint_on UNUSEDSIGNAL */
     wire [18:0]      write_last;
     wire             write_in_here;

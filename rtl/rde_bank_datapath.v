@@ -229,6 +229,8 @@ assign response_data = (data_group == 2'd2) ? {side_read_data, read_register[127
 assign reads_in_flight = {1'b0, select_valid} + {1'b0, data_valid};
 
 // CHECKS
+// The grant registers drive the SRAM pins, so every grant must select its
+// SRAM in the cycle after the grant.
 always @(posedge clk) begin
     if (!reset) begin
         assert (!(read_sram && !(read_group == 2'd2 ? side_select : pair_select[read_group[0]])));
