@@ -112,8 +112,12 @@ Next
 
 - The clock tree stage, reading the constraints again with
   ``::clock_tree_built`` set, and hold repair with unit-drive buffers.
-- A landing register for ``pret_*`` in the core port. The plan allows it
-  (a read then returns in 9 cycles), and the reorder table's landing keeps
-  only 13 ps for the tree's skew.
+- Registers in front of the clock gates that inner-edge inputs enable. A
+  trial tree on this placement (the tree builder with BUFx4 and BUFx8, no
+  repair, not yet a flow stage) clocks the gates about 125 ps before the
+  registers' mean, and an ICG needs about 90 ps of enable setup, so the
+  gates fed by ``pret_*`` missed by 168 ps, by ``bwr_valid`` by 81 ps and by
+  ``bret_ready`` by 43 ps. A landing register for ``pret_*`` is allowed by
+  the plan (a read then returns in 9 cycles).
 - The drop after the tree, with the workload's activity; the grid gets
   further M2 to M5 stacks if it stays above 0.3%.
