@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_fabric]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # MODE
-# Functional mode: scan shift and the reset bypass are off.
+# Scan shift and the reset bypass are off in the functional mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # PORT DRIVERS AND LOADS
@@ -58,28 +58,29 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 # RESETS
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$fabric_clock 0 [get_ports rst_fabric_n]
-# rst_core_n is asynchronous and reaches only the first stage of its synchronizer; it must get there within one core cycle, or the reset would start an edge late.
+# rst_core_n is asynchronous and reaches only the first stage of its synchronizer. It must get there within one core cycle, or reset would start an edge late.
 set_max_delay -ignore_clock_latency 869 -from [get_ports rst_core_n]
-# Asynchronous input: the synchronizer takes the place of a hold check.
+# The synchronizer takes the place of a hold check on this asynchronous input.
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_fabric_n is asynchronous and reaches only the first stage of its synchronizer; it must get there within one fabric cycle, or the reset would start an edge late.
+# rst_fabric_n is asynchronous and reaches only the first stage of its synchronizer. It must get there within one fabric cycle, or reset would start an edge late.
 set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_fabric_n]
-# Asynchronous input: the synchronizer takes the place of a hold check.
+# The synchronizer takes the place of a hold check on this asynchronous input.
 set_false_path -hold -from [get_ports rst_fabric_n]
 
 # CLOCK CROSSINGS
-# Register requests, acknowledges, held words and status snapshots cross by handshake; each word must settle within one core cycle, well before its request is synchronized.
+# Register writes, acknowledges and status snapshots cross by handshake. Each held word must settle within one core cycle, well before its request is synchronized.
 set_max_delay -ignore_clock_latency 869 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Asynchronous crossing: the two-flop synchronizer takes the place of a hold check.
+# The two-flop synchronizer takes the place of a hold check on this asynchronous crossing.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Register requests, acknowledges, held words and status snapshots cross by handshake; each word must settle within one core cycle, well before its request is synchronized.
+# Register writes, acknowledges and status snapshots cross by handshake. Each held word must settle within one core cycle, well before its request is synchronized.
 set_max_delay -ignore_clock_latency 869 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# Asynchronous crossing: the two-flop synchronizer takes the place of a hold check.
+# The two-flop synchronizer takes the place of a hold check on this asynchronous crossing.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # TEST PORTS
-# Idle in this mode; their delays only keep the scan inputs and chain ends
-# timed. A chain may belong to either clock, so the scan ports count from both.
+# These ports are idle in this mode, and their delays only keep the scan inputs
+# and chain ends timed. A chain may belong to either clock, so the scan ports
+# count from both.
 set_input_delay {*}$core_clock -max 100 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 foreach clock [list $core_clock $fabric_clock] {

@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_fabric]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # MODE
-# Scan shift: every scan flop takes its scan input and both reset synchronizers are bypassed.
+# Every scan flop takes its scan input, and both reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # PORT DRIVERS AND LOADS
@@ -52,9 +52,9 @@ foreach clock [list $core_clock $fabric_clock] {
 # CLOCK CROSSINGS
 # While shifting, scan flops load their scan inputs, so a crossing ends only at a synchronizer and the tester need not keep the two clocks in phase. The bound is one shift cycle.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Asynchronous crossing: the two-flop synchronizer takes the place of a hold check.
+# The two-flop synchronizer takes the place of a hold check on this asynchronous crossing.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # While shifting, scan flops load their scan inputs, so a crossing ends only at a synchronizer and the tester need not keep the two clocks in phase. The bound is one shift cycle.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# Asynchronous crossing: the two-flop synchronizer takes the place of a hold check.
+# The two-flop synchronizer takes the place of a hold check on this asynchronous crossing.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]

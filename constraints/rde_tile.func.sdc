@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # MODE
-# Functional mode: scan shift and the reset bypass are off.
+# Scan shift and the reset bypass are off in the functional mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # PORT DRIVERS AND LOADS
@@ -56,8 +56,8 @@ set_output_delay {*}$core_clock -max 380 $top_outputs
 set_output_delay {*}$core_clock -min 0 $top_outputs
 
 # TIE-OFF AND TEST (inner edge, from the top level)
-# tile_id is a tie-off and the scan ports are idle in this mode; like the
-# token links they come from the top with no logic on its side.
+# tile_id is a tie-off and the scan ports are idle in this mode. Like the
+# token links, they come from the top with no logic on its side.
 set static_inputs [get_ports {tile_id[*] scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_clock -max 380 $static_inputs
 set_input_delay {*}$core_clock -min 0 $static_inputs

@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # MODE
-# Scan shift: every scan flop takes its scan input and the top bypasses the reset synchronizer.
+# Every scan flop takes its scan input, and the top bypasses the reset synchronizer.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # PORT DRIVERS AND LOADS

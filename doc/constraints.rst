@@ -175,15 +175,15 @@ Exceptions
        ``set_false_path -hold``
      - top, ``func``
      - the resets are asynchronous and reach only the first stage of their
-       synchronizer; within one cycle, reset starts on the edge that the
+       synchronizer, and within one cycle reset starts on the edge that the
        interface specification states
    * - ``set_max_delay -ignore_clock_latency`` of 869 ps between
        ``clk_core`` and ``clk_fabric``, both ways, with
        ``set_false_path -hold``
      - top, ``func``
      - register writes, acknowledges and status snapshots cross by
-       handshake; each held word settles within a core cycle, well before
-       its request is synchronized
+       handshake, and each held word settles within a core cycle, well
+       before its request is synchronized
    * - the same with 10000 ps
      - top, ``shift``
      - while shifting, scan flops load their scan inputs, so a crossing

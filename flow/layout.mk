@@ -9,7 +9,7 @@ TILE_SETUP := flow/tile/setup.tcl $(CELLS_DIR)/dont_use_cells.txt
 .PHONY: tile-layout tile-views tile-image
 
 tile-layout: $(TILE_LAYOUT)/place.odb
-tile-views: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+tile-views: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 tile-image: $(TILE_LAYOUT)/placed.png
 
 # Each stage reads the checkpoint of the one before and writes its own.
@@ -25,13 +25,11 @@ $(TILE_LAYOUT)/%.odb:
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb
 
-$(TILE_VIEWS)/$(TILE)_ss.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
+# One session a corner. Sign-off reads the typical view too.
+$(TILE_VIEWS)/$(TILE)_%.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
 	@mkdir -p $(TILE_VIEWS)
-	VIEW_CORNER=SS $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_ss.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/views_ss.log; exit 1; }
-
-$(TILE_VIEWS)/$(TILE)_ff.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
-	@mkdir -p $(TILE_VIEWS)
-	VIEW_CORNER=FF $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_ff.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/views_ff.log; exit 1; }
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -n 30 $(TILE_LAYOUT)/logs/views_$*.log; exit 1; }
 
 # OpenROAD renders the placed DEF, and ImageMagick makes a small copy to commit.
 $(TILE_LAYOUT)/placed.png: flow/tile/image.tcl $(TILE_LAYOUT)/placed.def

@@ -104,7 +104,7 @@ foreach pair $pairs {left_x right_x} $sram_x {
   place_macro -macro_name [$right getName] -location [list $right_x $band_bottom] -orientation R0 -exact
 }
 
-# Rows stop 2 um short of every SRAM, so its pins stay free; the halo records that keep-out.
+# Rows stop 2 um short of every SRAM to keep its pins free, and the halo records that keep-out.
 set keepout [expr {2 * $dbu}]
 foreach sram [concat $wide $narrow] {
   $sram setPlacementStatus FIRM
@@ -183,6 +183,7 @@ port_band inner_port_registers [port_names {pwr_* prd_* pret_* pack* bwr_* brd_*
 port_band outer_port_registers $outer_pins 0
 
 # ROUTING LAYERS
+# M1 holds the cells' pins and rails, so signals start on M2. The top routes over the tile on M7.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # TAPS

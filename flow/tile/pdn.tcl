@@ -9,7 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 straps are the tile's supply pins; the top lands on them from M7.
+# M6 straps are the tile's supply pins, and the top lands on them from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM SUPPLY
-# The SRAMs carry VDD and VSS as M4 rails across their width; the M5 straps
+# The SRAMs carry VDD and VSS as M4 rails across their width. The M5 straps
 # run over them and drop vias onto every rail they cross.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -15,7 +15,7 @@ detailed_placement
 
 # TIMING REPAIR
 # Setup sizing now, because the placed tile is held to its target before the
-# clock tree; the tree stage repairs again with the built clock.
+# clock tree. The tree stage repairs again with the built clock.
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -118,7 +118,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The RTL ties the scan outputs low; that tie logic goes once the chain drives them.
+  # The RTL ties the scan outputs low, and that tie logic goes once the chain drives them.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
