@@ -27,3 +27,12 @@ clocks, and those through an SRAM rest on its typical-only view.
      - not run
      - not run
      - 149.04 x 181.98 um, 62.0% used
+   * - `top-place-1 <top-place-1.rst>`_
+     - ``birzai_rde``
+     - placement, first global route
+     - -277.6
+     - -356,611
+     - not run
+     - 0 gcell edges
+     - not routed
+     - 467.856 x 507.33 um, 4,626 um2 of cells
