@@ -65,7 +65,12 @@ Bands 16 um, control 70 um   159,222        19.3%           3.83      -386.8
 Bands 45 um, control 100 um  23,936         11.1%           3.24      -390.8
 Bands 45 um, control 70 um   7              11.7%           3.36      -333.2
 This run (with scan)         0              11.9%           3.46      -277.6
+Strips per pin group         8,578          14.3%           3.48      -331.7
 ===========================  =============  ==============  ========  =============
+
+The last trial split each band into three strips, one in front of the pins of each
+mux, on this run's abstract and scan. The strips crowded the spine's edges and slowed
+the crossings, so the flow keeps one band a tile.
 
 The tightest gcell is at 149% of what the detailed router can fill, at (165.3, 278.2)
 in the middle lane just east of the first channel. The cut through the first channel
@@ -146,12 +151,18 @@ Next
   cycles). The view's 91 to 107 ps setup on ``pret_*`` against 34 ps on ``brd_*``
   shows logic ahead of the reorder table.
 - The muxes gather at the end of their band nearest the middle of the die, up to 100
-  um from the tile pins that they feed. Smaller regions, one for each group of pins,
-  would put each mux bit in front of its pin.
+  um from the tile pins that they feed. Strips in front of the pins made that worse
+  (see above). Moving the tile's ``pret_*`` pins next to its ``bret_*`` and ``bwr_*``
+  pins towards the middle of the inner edge would shorten the last leg.
 - The link mux is a chain of three AO cells, from the RTL's running OR. A balanced
   form takes one level off every crossing.
 - The scan outputs are timed in func mode against the 869 ps crossing bound and miss
   by 246 ps, on wires from the tiles' inner edges to the east edge.
 
-Not run: the clock tree, hold, detailed routing and DRC, IR drop, and
-``signoff run --early``, which needs the top's signoff configuration.
+``signoff run signoff/birzai_rde.toml --early build/birzai_rde/layout/placed.def``
+passes lock, placement (taps for all 40,460 cells) and exceptions. It fails sdc and
+constrained on the test ports: no limit gives the scan ports a func-mode budget, and
+the tiles' scan inputs count as cut because the configuration names
+``rde_tile_SS.lib`` where the flow writes ``rde_tile_ss.lib``, so the tile had no arcs.
+
+Not run: the clock tree, hold, detailed routing and DRC, and IR drop.
