@@ -22,6 +22,8 @@ TOP_TILE_HALO := 2
 TOP_MUX_BAND := 45
 
 # ROUTING
+# M1 holds the cells' pins and rails, so signals start on M2. M8 and M9 are the
+# supply mesh.
 TOP_ROUTING_LAYERS := M2-M7
 
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
@@ -79,7 +81,7 @@ SRAM_LEFS := $(foreach size,256x128 256x64,$(FLOW_HOME)/platforms/asap7/lef/fake
 FLOORPLAN_CHECK := $(PYTHON) scripts/checks/floorplan_check.py
 TILE_PLACED_DEF ?= $(BUILD)/$(TILE)/layout/placed.def
 
-floorplan-check:
+floorplan-check: $(TILE_PLACED_DEF) $(TOP_LAYOUT)/placed.def
 	@status=0; \
 	$(FLOORPLAN_CHECK) --level tile --def $(TILE_PLACED_DEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
 		--limits signoff/$(TILE).limits.toml --flow-script flow/tile/floorplan.tcl || status=1; \
