@@ -81,10 +81,13 @@ SRAM_LEFS := $(foreach size,256x128 256x64,$(FLOW_HOME)/platforms/asap7/lef/fake
 FLOORPLAN_CHECK := $(PYTHON) scripts/checks/floorplan_check.py
 TILE_PLACED_DEF ?= $(BUILD)/$(TILE)/layout/placed.def
 
+# The tile is held to the specification's 62% within 2 points, because its outline is
+# sized from the synthesized area and placement repair moves it by about a point.
 floorplan-check: $(TILE_PLACED_DEF) $(TOP_LAYOUT)/placed.def
 	@status=0; \
 	$(FLOORPLAN_CHECK) --level tile --def $(TILE_PLACED_DEF) $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
-		--limits signoff/$(TILE).limits.toml --flow-script flow/tile/floorplan.tcl || status=1; \
+		--limits signoff/$(TILE).limits.toml --flow-script flow/tile/floorplan.tcl \
+		--utilization 62 --tolerance 2 || status=1; \
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_LAYOUT)/placed.def $(addprefix --lef ,$(CELL_LEFS) $(TILE_LEF)) \
 		--limits signoff/$(TOP).limits.toml --routing-layers $(TOP_ROUTING_LAYERS) || status=1; \
 	exit $$status
