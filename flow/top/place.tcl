@@ -97,7 +97,7 @@ proc data_cone {inst pattern} {
     if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock] || [dict exists $cone [$driver getName]]} {
       continue
     }
-    if {[string match {*DFF*} [[$driver getMaster] getName]]} {
+    if {[[$driver getMaster] isSequential]} {
       continue
     }
     dict set cone [$driver getName] $driver
