@@ -1,0 +1,1 @@
++define+TB_UNDRIVEN_TEST_MODE
