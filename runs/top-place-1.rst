@@ -75,8 +75,20 @@ the crossings, so the flow keeps one band a tile.
 The tightest gcell is at 149% of what the detailed router can fill, at (165.3, 278.2)
 in the middle lane just east of the first channel. The cut through the first channel
 is crossed by 5,137 nets and the cut through the second by 4,621, against the plan's
-4,000, because a source bit reaches its bands by more than one branch. The spine stays
-at 140 um until a detailed route shows otherwise.
+4,000, because a source bit reaches its bands by more than one branch.
+
+The spine height was then set from the same flow at three heights:
+
+==============  ========  =============  ==============  ========  ==========
+Spine (um)      Die (um)  Overflow       Die above 100%  Wire (m)  WNS (ps)
+==============  ========  =============  ==============  ========  ==========
+120.15          487.35    14,667         12.3%           3.37      -356.6
+140.13          507.33    0              11.9%           3.46      -277.6
+160.11          527.31    0              12.2%           3.63      -356.6
+==============  ========  =============  ==============  ========  ==========
+
+120 um does not route, and 160 um only adds wire, so the spine stays at 140 um until
+a detailed route shows otherwise.
 
 Placement timing
 ----------------
