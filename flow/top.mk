@@ -92,23 +92,30 @@ floorplan-check: $(TILE_PLACED_DEF) $(TOP_LAYOUT)/placed.def
 		--limits signoff/$(TOP).limits.toml --routing-layers $(TOP_ROUTING_LAYERS) || status=1; \
 	exit $$status
 
-# The bad floorplan holds a wide channel, an unmirrored south tile, a port on the wrong
-# edge, a cell in a keep-out and a pin above M7. It must fail on exactly those, and the
-# good one must pass.
+# The bad top floorplan holds a wide channel, an unmirrored south tile, a port on the
+# wrong edge, a cell in a keep-out and a pin above M7. The bad tile has 52% utilization,
+# an odd row count, an SRAM turned away from its partner and a core pin on the inner
+# edge. Each must fail on exactly those, the good ones must pass, and a DEF that names
+# an unknown cell must stop the check.
 FLOORPLAN_CASES := tests/cases/floorplan
-FLOORPLAN_CASE = $(FLOORPLAN_CHECK) --level top $(addprefix --lef ,$(CELL_LEFS) $(FLOORPLAN_CASES)/tile.lef) \
+FLOORPLAN_TOP_CASE = $(FLOORPLAN_CHECK) --level top $(addprefix --lef ,$(CELL_LEFS) $(FLOORPLAN_CASES)/tile.lef) \
 	--limits signoff/$(TOP).limits.toml --routing-layers M2-M7 --def
+FLOORPLAN_TILE_CASE = $(FLOORPLAN_CHECK) --level tile $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	--limits signoff/$(TILE).limits.toml --routing-layers M2-M6 --utilization 62 --tolerance 2 --def
+
+# $(call floorplan_case,COMMAND,DEF,EXIT,LAST LINE)
+define floorplan_case
+@set +e; $(1) $(FLOORPLAN_CASES)/$(2).def > $(BUILD)/tests/floorplan_$(2).log 2>&1; code=$$?; set -e; \
+cat $(BUILD)/tests/floorplan_$(2).log; \
+test $$code -eq $(3) || { echo "test-floorplan-check: $(2) gave exit $$code, expected $(3)"; exit 1; }; \
+grep -q '^$(4)' $(BUILD)/tests/floorplan_$(2).log || { echo "test-floorplan-check: $(2) ended otherwise"; exit 1; }
+endef
 
 test-floorplan-check: | $(BUILD)/.exists
 	@mkdir -p $(BUILD)/tests
-	@$(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/good.def | tee $(BUILD)/tests/floorplan_good.log
-	@grep -q '^FLOORPLAN CHECK PASS (top)' $(BUILD)/tests/floorplan_good.log
-	@set +e; $(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/bad.def > $(BUILD)/tests/floorplan_bad.log 2>&1; code=$$?; set -e; \
-	cat $(BUILD)/tests/floorplan_bad.log; \
-	test $$code -eq 1 || { echo "test-floorplan-check: bad floorplan gave exit $$code, expected 1"; exit 1; }; \
-	grep -q '^FLOORPLAN CHECK FAIL (top: 5 missed)' $(BUILD)/tests/floorplan_bad.log \
-		|| { echo "test-floorplan-check: bad floorplan failed for other reasons"; exit 1; }
-	@set +e; $(FLOORPLAN_CASE) $(FLOORPLAN_CASES)/broken.def > $(BUILD)/tests/floorplan_broken.log 2>&1; \
-	code=$$?; set -e; cat $(BUILD)/tests/floorplan_broken.log; \
-	test $$code -eq 2 || { echo "test-floorplan-check: unreadable DEF gave exit $$code, expected 2"; exit 1; }
+	$(call floorplan_case,$(FLOORPLAN_TOP_CASE),good,0,FLOORPLAN CHECK PASS (top))
+	$(call floorplan_case,$(FLOORPLAN_TOP_CASE),bad,1,FLOORPLAN CHECK FAIL (top: 5 missed))
+	$(call floorplan_case,$(FLOORPLAN_TOP_CASE),broken,2,FLOORPLAN CHECK ERROR (top))
+	$(call floorplan_case,$(FLOORPLAN_TILE_CASE),tile_good,0,FLOORPLAN CHECK PASS (tile))
+	$(call floorplan_case,$(FLOORPLAN_TILE_CASE),tile_bad,1,FLOORPLAN CHECK FAIL (tile: 4 missed))
 	@echo "test-floorplan-check: PASS"
