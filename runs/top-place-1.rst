@@ -42,7 +42,7 @@ tiles, and 1.6 um M8 and M9 straps at 10 um over the die. The supplies are fed a
 bumps, 50 um apart on each rail, the ground bumps offset by 25 um in both directions:
 90 power and 81 ground bumps, 900 and 810 feed points on M9 in
 ``build/birzai_rde/layout/power_sources.toml``. M8 and M9 carry the extraction rules'
-8.4e-3 and 8.9e-3 ohm/um. Both grids pass ``check_power_grid``.
+8.4e-3 and 8.9e-3 ohm/um. Both supply nets pass ``check_power_grid``.
 
 The scan stage swapped 1,992 flops and left the 13 synchronizer and reset registers
 plain. The top's chains hold 645, 646 and 646 core flops and 55 fabric flops.
