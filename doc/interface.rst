@@ -346,6 +346,11 @@ handshake. The fabric half of ``STATUS`` (bits 0 and 1) is read directly.
 - A read of ``CTRL``, ``WIDTH`` or ``STATUS`` while the core side is in
   reset ends with OKAY at once. The core fields read 0 and
   ``STATUS.CORE_IN_RESET`` reads 1.
+- The fabric side learns that the core side is in reset, or out of it,
+  within 3 ``clk_fabric`` cycles, through a synchronizer. An access to a core
+  register that starts in that window is handled as if the core side were
+  running: it waits for the acknowledge and, since none comes, ends with
+  ERROR, reads included.
 - ``CORE_WAS_RESET`` is set when the core side enters reset and is cleared
   by writing 1 to ``STATUS`` bit 1. It is reset by ``rst_fabric_n``.
 - ``IDLE`` is set when no row is handed out and not displayed, and every
@@ -403,7 +408,10 @@ Display
 
 Each accepted done token is held in the reorder buffer until every earlier
 row is displayed, and ``disp_token`` then gives it unchanged. Display tokens
-leave in row order, one per cycle at most.
+leave in row order, one per cycle at most. A done token can be accepted
+while writes of its row still wait in a bank, so a display token does not
+mean that the row's border has landed. Only ``STATUS.IDLE`` says that every
+write has been granted.
 
 Border and context storage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,8 +470,9 @@ Context release
 When a core port hands out a row that does not depend on the row above and
 is not a first row, it sends a context release for the row above to that
 row's bank, so that every context set is written once and consumed once.
-The release waits behind the port's earlier reads to that bank and ahead of
-its later ones.
+The port sends the release ahead of every read of the row, and a done token
+that comes first does not cancel it. In the bank it waits behind the port's
+earlier reads to that bank and ahead of its later ones.
 
 Returns
 ~~~~~~~
@@ -541,6 +550,8 @@ Where requests meet
    * - a read and a write granted in one cycle
      - they use different SRAMs. If they name the same slot, the read
        returns the old row's word and the slot then holds the new row
+   * - a read and a write that want one SRAM in the same cycle
+     - either may go first; the order is free
    * - two reads or two writes from different ports at one bank
      - round robin between ports; no order between ports
    * - a context write and a release of one slot

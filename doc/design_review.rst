@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements, and again after the first runs. Each row gives the failing
+case, its severity, the fix that the design carries and the test or run
+that covers it. Bench runs are named by their ``+test`` argument (see
+``design.json``); models are described in :doc:`models`.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Reads and writes share one ``OUTSTANDING`` count. In the wavefront a
+       port reads and writes a border per CTU, which gives 44 to 48 cycles
+       per border each way against 30.
+     - high
+     - Separate read and write counts, each ``OUTSTANDING``, and per-port
+       read and write queues in every bank.
+     - ``workload`` (figures), model ``rde_bank_pipeline``
+   * - R2
+     - One request link per port and one grant per bank per cycle: at least
+       38 cycles per border.
+     - high
+     - A read link beside the write link, and a bank grants one read and one
+       write per cycle on different SRAMs.
+     - ``workload``
+   * - R3
+     - The first row of a new picture overtakes the previous picture's last
+       row and overwrites a slot that row has not read. A picture one CTU
+       wide never releases row 1.
+     - high
+     - A border write is eligible only on the row above's complete border or
+       its own row in progress. Every row writes every column. Release on
+       two columns, all of a narrower row, or done.
+     - ``pictures``, model ``rde_messages``
+   * - R4
+     - Back-to-back side words put two addresses on the single-port 256x64
+       pair in one cycle.
+     - high
+     - One beat per cycle on the pair, no grant into a busy pair, and cores
+       interleave side and sample words.
+     - ``links`` (latency and data), RTL assertion on the pair, model
+       ``rde_bank_pipeline``
+   * - R5
+     - The scoreboard had no empty state, so a read-ahead of row 0 returned
+       unwritten data.
+     - high
+     - Reset and flush set every slot to the row before the next one, and a
+       first row reads nothing (S1).
+     - ``readahead``, ``xcheck``
+   * - R6
+     - A core reset alone left the fabric's copy of the configuration stale,
+       and a fabric reset during a write could mix two words.
+     - high
+     - Configuration lives in the core domain. The crossing's held word is
+       not reset. A write during core reset ends with ERROR.
+     - ``reset_core``, ``reset_fabric``, ``registers``
+   * - R7
+     - A request with a wrong row is never eligible and stops the block. A
+       duplicate done token shifts display order.
+     - medium
+     - Each port checks requests and done tokens against its relayed row,
+       flags failures and returns zeros or drops them.
+     - ``registers`` (error injection)
+   * - R8
+     - A core that holds ``ret_ready`` low until its next write is accepted
+       deadlocks the port through a shared count.
+     - medium
+     - Reads and writes have their own counts. Writes never wait on
+       ``ret_ready``.
+     - ``ret_ready``
+   * - R9
+     - Synchronous reset acts at the next edge, so registered ready and
+       valid outputs stay high while reset is asserted.
+     - medium
+     - Outputs gated by reset, from the synchronized reset (S5).
+     - ``reset_async``, ``reset_core``
+   * - R10
+     - Read return from bank 5 to port 0 across the spine misses the cycle at
+       SS.
+     - high
+     - Reorder table at the port's inner edge, crossbar without
+       combinational round trips (R12).
+     - Top placement, ``runs/top-place-1.rst`` and later records
+   * - R11
+     - The IR-drop share of the top can be missed with bumps 50 um apart.
+     - medium
+     - Split 0.3% tile and 1.7% top, bumps at their real size, gated queue
+       entries.
+     - Static IR run at each level (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - After a reset or flush, rows 0 and 1 both start slices and row 1
+       takes a free slot first. Row 0's write then finds a slot that holds
+       neither its row nor the row above, and hangs.
+     - high
+     - Border slots have no free state: reset and flush set each to hold the
+       row before the next row complete.
+     - ``corners`` (first part), model ``rde_messages``
+   * - S2
+     - The first row after a flush releases a context set that the flush
+       cleared. The release never becomes eligible and later reads of that
+       port queue behind it.
+     - high
+     - The dispatcher marks the first row after a reset or flush, and its
+       port sends no release and accepts no read.
+     - ``corners`` (second part), ``pictures``, model ``rde_messages``
+   * - S3
+     - Row numbers wrap at 4096, not a multiple of 6, so rows 4092 and 0
+       share a context slot while both are active and can deadlock.
+     - high
+     - Rows count modulo 4080.
+     - ``wrap`` (rows 4060 to 4099, dependent across 4079 to 0)
+   * - S4
+     - A border write can overtake an accepted read of the same column, and
+       the read then never becomes eligible.
+     - medium
+     - Rule 2 for cores: the first write of a column waits for all read
+       data of that column. Asserted in every core model of the testbench.
+     - every run (core model assertion)
+   * - S5
+     - Gating ready and valid outputs with the raw asynchronous reset
+       changes them at any time at receivers that still run.
+     - medium
+     - Both reset edges synchronized; the landing register resets the logic
+       and gates the outputs.
+     - ``reset_async``, ``reset_core``
+   * - S6
+     - Side words already take the 9 cycles, so the reserved landing
+       register would break the read latency.
+     - medium
+     - The second beat goes straight from the SRAM into the response
+       register: side words take 8 cycles.
+     - ``links`` (latency), RTL assertion
+
+Model counterexamples
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A row's last word-14 write is granted after its done token, and its
+       progress pulse is counted for the next row on the port, so a
+       dependent row is handed out one column early.
+     - medium
+     - Progress pulses count against the row that made them.
+     - ``workload`` and ``pictures`` with the dispatch check; model
+       ``rde_messages`` (``FILTER_STALE_PROGRESS``)
+   * - M2
+     - A core that reads nothing sends its done token while the release of
+       the row above still waits, and the port loses the row to release.
+     - medium
+     - The release is held apart from the active row and issued ahead of
+       the row's reads.
+     - ``corners``; model ``rde_messages`` (``RELEASE_BEFORE_START``)
+   * - M3
+     - A busy 256x64 pair held back only reads, so two context writes in a
+       row selected it twice in one cycle.
+     - high
+     - A busy pair holds back writes too.
+     - RTL assertion on the pair; model ``rde_bank_pipeline``
+       (``BUSY_STALLS_WRITES``)
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R12
+     - At the first top placement the crossbar's ready handshakes made a
+       round trip from a tile to the middle of the spine and back within the
+       cycle, about 100 ps short at far tiles after repair. The return data
+       waited for arbitration and a select fanout to 256 bits in series with
+       the die crossing (65 ps short). A further read stage would raise the
+       read loop to 10 cycles and the product of cycles and outstanding
+       reads to 192, over 180.
+     - high
+     - Read requests are broadcast to the banks with no arbitration. Write
+       and return links have registered arbiters that predict each source's
+       output register from a one-item announcement, so no ready crosses
+       the die. Writes gain one cycle; reads keep theirs.
+     - Top placement after the change, ``workload`` figures

@@ -1,0 +1,285 @@
+Birzai-RDE plan
+===============
+
+Birzai-RDE is the row-distribution engine of a six-core HEVC Main 10
+decoder. It keeps the bottom border of each CTU row (four luma and two chroma
+lines, 10-bit samples, and the side data of every 4x4 unit) and the row-start
+entropy contexts until the core that decodes the row below has read them,
+numbers CTU rows and hands them to the cores in wavefront order, and returns
+the cores' completion tokens in row order for display. This document is the
+specification of the design: its structure, pipeline, floorplan, clocking,
+power and test plan. What is seen at the ports and registers is specified in
+:doc:`interface`, and the review of this plan is in :doc:`design_review`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - tile
+     - ``rde_tile``
+     - ``u_tile0`` to ``u_tile5``
+     - one core port and one bank, 4 x ``fakeram_256x128``, 2 x ``fakeram_256x64``
+   * - top
+     - ``birzai_rde``
+     - 1
+     - crossbar, row dispatcher, reorder buffer, registers, reset synchronizers
+
+The six tiles are identical hardened blocks. A tile takes no parameter
+override, and its index arrives on the tie-off pins ``tile_id``. The sizing
+parameter ``OUTSTANDING`` of the tile RTL is the number of reads and,
+separately, of writes that one core port may have in flight. It sizes the
+port's reorder table and the bank's per-port read and write queues. The
+specification's range is 2 to 8.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - uncertainty (setup, hold)
+   * - ``clk_core``
+     - 869 ps
+     - 10 ns
+     - 25 ps, 10 ps (shift 75 ps, 10 ps)
+   * - ``clk_fabric``
+     - 2.5 ns, asynchronous
+     - 10 ns
+     - 75 ps, 10 ps
+
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` high. Timing is signed off
+at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% on-chip
+variation on cells and wires, and 10% on the SRAMs, whose Liberty view is
+typical only.
+
+Everything but the AHB slave and its half of the register crossing runs on
+``clk_core``. The crossing is a request and acknowledge handshake of a held
+word, with two-flop synchronizers on the request, the acknowledge and the
+core-reset status.
+
+Resets
+~~~~~~
+
+Each reset is synchronized on both edges in its own domain. The core reset
+passes a two-flop synchronizer and a distribution register in the top, then
+a landing register in each tile and one for the top's own logic, so every
+core-domain register enters and leaves reset on the same edge, the 4th after
+``rst_core_n`` changes. The landing register resets the logic and gates every
+core-side ``ready`` and ``valid`` output. We gate with the synchronized reset
+rather than the raw input because an asynchronous change of a handshake
+output could reach a receiver that is still running inside its setup window.
+The fabric reset passes a two-flop synchronizer and a landing register. The
+logic uses synchronous resets, since no ASAP7 scan flop has an asynchronous
+one. In test mode the synchronizers are bypassed, and their flops are not
+scanned.
+
+Requests and storage
+--------------------
+
+A border is 19 words of 256 bits per CTU column: 10 luma words (4 lines x 64
+samples x 10 bits), 5 chroma words (2 lines of Cb and Cr) and 4 side-data
+words (16 units of 4x4 at 64 bits). A context set is 8 words. Rows count
+modulo 4080, a multiple of the 6 cores and banks and of the 16 reorder buffer
+entries, so that the row above row 0 is row 4079 and a row number always maps
+to the same core, bank and buffer entry. A 12-bit count modulo 4096 would
+put rows 4092 and 0 on the same context slot while both are active.
+
+Each bank has four 256x128 SRAMs (two pairs, each 256 bits wide) and two
+256x64 SRAMs (one pair, 128 bits wide).
+
+- The border of column ``c`` is kept in bank ``(c >> 1) mod 6``, slot
+  ``((c >> 1) / 6) * 2 + (c & 1)``. 180 columns give 30 slots per bank.
+- Sample words 0 to 14 of slot ``s`` are kept in 256x128 pair ``s & 1`` at
+  row ``(s >> 1) * 15 + word``, which reaches row 224.
+- Side words 15 to 18 and context words use the 256x64 pair as 128-bit rows,
+  two beats per word: side rows ``(s * 4 + word - 15) * 2 + beat`` (0 to
+  239) and context rows ``240 + word * 2 + beat`` (240 to 255). The pair is
+  exactly full.
+
+Cores send a border's words as 0, 15, 1, 16, 2, 17, 3, 18, 4 to 14, so that
+no two side words follow each other on a link and the single-port 256x64
+pair is never asked for two beats in one cycle.
+
+Scoreboard
+~~~~~~~~~~
+
+Each bank keeps, for each of its 30 border slots, the row it holds and a
+count of the words written, and for its context slot a valid bit, the row, a
+count and a consumed bit. Reset and flush set every border slot to hold the
+row before the next row complete, and clear the context slot. A border slot
+therefore has no free state. With a free state, two rows that start slices
+after a reset could take one slot in either order, and the upper row's write
+would then never become eligible. The eligibility rules are in
+:doc:`interface`. The scoreboard is read and updated at the grant, and the
+SRAM write lands one cycle later (two for a 256x64 word's second beat), so a
+read granted in a later cycle sees the new data.
+
+Pipeline
+--------
+
+Reads and writes have their own links from the port to the bank. Only the
+read data shares the 256-bit return link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - read (no contention)
+     - place
+   * - E0
+     - request accepted into the link register
+     - tile p, outer edge
+   * - E1
+     - address map, reorder tag, port read request register
+     - tile p
+   * - E2
+     - read link arbitration for bank b, 6:1 mux, bank read input register
+     - spine, tile b inner edge
+   * - E3
+     - bank read grant among the per-port read queue heads
+     - tile b
+   * - E4
+     - SRAM select and address
+     - tile b
+   * - E5
+     - SRAM data into the read register (side word: first beat)
+     - tile b
+   * - E6
+     - bank response register (side word: second beat from the SRAM
+       output, beside the first)
+     - tile b, inner edge
+   * - E7
+     - per-port return arbitration and mux, reorder table entry
+     - spine, tile p inner edge
+   * - E8
+     - read return register, ``ret_valid`` rises
+     - tile p, outer edge
+
+- A border word returns 8 cycles after acceptance, sample and side words
+  alike, within the specification's 9. The second beat of a side or context
+  word goes straight from the SRAM output into the response register, so a
+  landing register may still be added at E7 if the crossing from E6 needs
+  it. The grant reaches SRAM select in one cycle. Neither path may gain
+  another stage.
+- The read credit loop, from one acceptance to the acceptance that the freed
+  reorder entry allows, is at most 9 cycles, because ``rd_ready`` looks ahead
+  to an entry that frees in the same cycle. 19 words then take
+  19 x 9 / 6 = 28.5 cycles at ``OUTSTANDING`` = 6, against about 30 in the
+  specification.
+- A write follows E0 to E4 on its own link. The bank acknowledges it at its
+  grant with a one-cycle pulse on a point-to-point wire to its port. Writes
+  are limited by their own count of ``OUTSTANDING`` unacknowledged writes and
+  never wait on ``ret_ready``.
+
+Units
+-----
+
+Bank (tile)
+  For each source port, a read queue (header and tag) and a write queue
+  (header and data), each ``OUTSTANDING`` deep, in arrival order. Because a
+  port never has more requests in flight than its queue holds, the bank's
+  input registers always drain in the next cycle. The bank grants one read
+  and one write in a cycle when they use different SRAMs (pair 0, pair 1, or
+  the 256x64 pair, which takes one beat per cycle). A read of a side or
+  context word is not granted while the 256x64 pair is busy, and neither is
+  a write: context sets are written as eight 256x64 words in a row, and a
+  write granted behind another would put its first beat on the other's
+  second beat. A response FIFO
+  of four entries feeds the crossbar, and a read is granted only when the
+  FIFO has room for every read in flight. Queue entries are loaded through
+  clock gates, not held by enable muxes.
+
+Core port (tile)
+  Registers every core link on entry and exit, checks each request and done
+  token against the row that it relayed (see :doc:`interface`), maps the
+  address to bank and slot, and issues reads and writes in arrival order on
+  their own links. The reorder table at the tile's inner edge returns reads
+  in request order. The port relays row-start tokens to its core and done
+  tokens to the reorder buffer, sends a progress pulse when the write of a
+  column's word 14 is acknowledged, and sends a context release for the row
+  above when it relays a row that neither depends on it nor is a first row.
+
+Crossbar (top)
+  A 256-bit write link and a narrow read link per bank, and a 256-bit return
+  link per port, each with a round-robin arbiter. The arbiters stand together
+  in the middle of the spine, so each valid-to-ready round trip is short, and
+  the muxes stand near their destination tile. The ready handshakes are the
+  only combinational paths between tiles.
+
+Row dispatcher (top)
+  Numbers rows, marks the first row after a reset or flush, and gives row
+  ``r`` to core ``r mod 6`` once that core has reported its previous row done
+  and the row above has completed two columns (or all of a narrower picture,
+  or is done). It never hands out a row that the reorder buffer could not
+  hold.
+
+Reorder buffer (top)
+  16 entries indexed by row modulo 16. Emits display tokens in row order.
+
+Registers (top)
+  The AHB-Lite slave on ``clk_fabric``. Configuration lives in the core
+  domain and is reset by ``rst_core_n``.
+
+Floorplan
+---------
+
+- Tiles 0 to 2 stand on the north edge (west to east) and tiles 3 to 5 on
+  the south edge, each at its core's links. South tiles are mirrored (MX), so
+  the tile height is an even number of rows.
+- Inside a tile the core-link registers lie along the outer edge. The six
+  SRAMs stand in three facing pairs with the bank datapath in the channel
+  between each pair's pin edges. Queues, the response FIFO and the reorder
+  table lie between the SRAMs and the spine-side pins. Port wires between
+  the two edges pass over the SRAMs on M5 and M6.
+- The spine between the two rows of tiles holds the crossbar, and at its
+  west end the dispatcher, reorder buffer, registers and the clock and reset
+  entry. Row starts, display tokens, AHB, clocks and resets enter on the west
+  edge, test pins on the east edge.
+- Tiles route M1 to M6. The top routes to M7 and carries power on M8 and M9.
+- Channels between tiles are at most 12 um.
+
+Clocks in the layout
+--------------------
+
+``clk_core`` enters on the west edge at the spine and runs as a trunk along
+the spine's centre line to balanced taps at the six tile clock pins (middle
+of each tile's inner edge) and the spine's register groups. Insertion delay
+is at most 650 ps to every flop and SRAM pin, and skew at most 120 ps across
+the block and 60 ps in a tile. Clock cells are LVT or RVT. Clock gates are
+ICG cells behind the wrapper ``rde_clock_gate``, with ``scan_en`` on the test
+enable.
+
+Power
+-----
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The
+top has the same lower grid in the spine and an M8 and M9 mesh over the die,
+joined to the tiles' M6 pins through M7. Supplies are fed at package bump
+sites about 50 um apart per rail. The specification's static IR-drop limit of
+2% per rail is shared out as 0.3% inside a tile and 1.7% at the top, since
+the drops of the two levels add. SRAM power is the specification's estimate
+(1.8 mW per 256x128 and 1.1 mW per 256x64).
+
+Cells and test
+--------------
+
+The allowed cell list is built from the installed kit at build time by
+``scripts/cells/cell_list.py``, which only removes cells: logic cells below
+unit drive (the ``xp`` sizes, the hold buffers among them), combinational
+cells with four or more series transistors in a stack (read from the kit's
+cell netlists), and SLVT flops, latches and clock cells. LVT is the base
+flavour. SLVT serves critical combinational paths only, at most 25% of
+combinational instances.
+
+Scan chains hold at most 1,200 flops and stay within one clock domain. A
+tile has 16 chains and the top 4 of its own, declared in the RTL. Reset
+synchronizer flops are not scanned.
