@@ -73,6 +73,7 @@ module birzai_rde_tb;
   logic                    hold_row_start;
   logic                    watchdog_pause;
   logic                    enabled;
+  logic                    enable_allowed;
   logic                    dispatch_check;
   logic [3:0]              inject[6];
   logic [7:0]              inject_sequence[6];
@@ -268,6 +269,7 @@ module birzai_rde_tb;
     .rst_core_n         (rst_core_n),
     .clk_fabric         (clk_fabric),
     .rst_fabric_n       (rst_fabric_n),
+    .test_mode          (test_mode),
     .core_controls      ({wr_ready, rd_ready, ret_valid, start_valid, done_ready, row_start_ready, disp_valid}),
     .hreadyout          (ahb_hreadyout),
     .hresp              (ahb_hresp),
@@ -320,6 +322,7 @@ module birzai_rde_tb;
     .in_reset         (core_in_reset),
     .width            (8'(width_now)),
     .enabled          (enabled),
+    .enable_allowed   (enable_allowed),
     .dispatch_check   (dispatch_check),
     .row_start_valid  (row_start_valid),
     .row_start_ready  (row_start_ready),
@@ -452,10 +455,12 @@ module birzai_rde_tb;
   endtask
 
   task automatic enable(input logic on);
-    if (!on)
-      enabled = 1'b0;
+    enabled = 1'b0;
+    if (on)
+      enable_allowed = 1'b1;
     reg_write(REG_CTRL, {31'd0, on});
     enabled = on;
+    enable_allowed = on;
   endtask
 
   task automatic flush();
@@ -596,6 +601,8 @@ module birzai_rde_tb;
     #(fraction * period_ns * 1ns);
     rst_core_n = 1'b0;
     wait (core_in_reset);
+    enabled = 1'b0;
+    enable_allowed = 1'b0;
   endtask
 
   task automatic leave_core_reset(input real fraction);
@@ -753,6 +760,33 @@ module birzai_rde_tb;
     wait_displayed(12, 30000);
     wait_drained(2000);
     check_next_row();
+
+    // Shift mode bypasses the synchronizers, so the reset reaches the outputs in fewer than four edges.
+    test_mode = 1'b1;
+    wait_core(4);
+    if (row_start_ready !== 1'b1)
+      fail("row_start_ready low on an idle engine");
+    #(0.37 * period_ns * 1ns);
+    rst_core_n = 1'b0;
+    wait_core(3);
+    if (row_start_ready !== 1'b0)
+      fail("row_start_ready still high three edges into a reset in shift mode");
+    wait (core_in_reset);
+    wait_core(8);
+    #(0.61 * period_ns * 1ns);
+    rst_core_n = 1'b1;
+    wait (!core_in_reset);
+    wait_core(2);
+    test_mode = 1'b0;
+    width_now = MAX_WIDTH;
+    enabled = 1'b0;
+    enable_allowed = 1'b0;
+    check_defaults_after_reset();
+    set_width(3);
+    queue_picture(8, 3);
+    enable(1'b1);
+    wait_displayed(8, 20000);
+    wait_drained(2000);
   endtask
 
   task automatic test_reset_fabric();
@@ -972,6 +1006,11 @@ module birzai_rde_tb;
     reg_expect(REG_WIDTH, 32'hFF, MAX_WIDTH, "WIDTH reset value");
     reg_expect(REG_CMD, 32'hFFFF_FFFF, 32'd0, "CMD read");
     reg_expect(REG_STATUS, 32'h0FFF_3F07, 32'h0000_0004, "STATUS after reset");
+    u_ahb.idle_transfer(REG_CTRL);
+    u_ahb.idle_transfer(REG_WIDTH);
+    u_ahb.idle_transfer(REG_CMD);
+    reg_expect(REG_CTRL, 32'h1, 32'd0, "CTRL after IDLE transfers");
+    reg_expect(REG_WIDTH, 32'hFF, MAX_WIDTH, "WIDTH after IDLE transfers");
 
     // WIDTH range
     reg_write(REG_WIDTH, 32'd0, RESP_ERROR);
@@ -1163,6 +1202,7 @@ module birzai_rde_tb;
     hold_row_start = 1'b0;
     watchdog_pause = 1'b0;
     enabled = 1'b0;
+    enable_allowed = 1'b0;
     dispatch_check = 1'b0;
     hold_idle_read = 6'd0;
     picture = 0;

@@ -32,13 +32,14 @@ module rde_tb_ahb
       @(posedge clk);
       #1ps;
     end
+    // Size, burst, protection and the byte address bits must all be ignored.
     hsel = 1'b1;
     htrans = 2'b10;
-    haddr = address;
+    haddr = {address[11:2], 2'($urandom)};
     hwrite = write;
-    hsize = 3'b010;
-    hburst = 3'b000;
-    hprot = 4'b0011;
+    hsize = 3'($urandom_range(2, 0));
+    hburst = 3'($urandom_range(1, 0));
+    hprot = 4'($urandom);
 
     @(posedge clk);
     #1ps;
@@ -68,6 +69,27 @@ module rde_tb_ahb
       end
       error_first = hresp;
     end
+  endtask
+
+  // A selected IDLE transfer must be answered OKAY with no wait state and change nothing.
+  task automatic idle_transfer(input logic [11:0] address);
+    #1ps;
+    while (!hreadyout || !rst_n || slave_in_reset) begin
+      @(posedge clk);
+      #1ps;
+    end
+    hsel = 1'b1;
+    htrans = 2'b00;
+    haddr = address;
+    hwrite = 1'b1;
+    @(posedge clk);
+    #1ps;
+    hsel = 1'b0;
+    hwrite = 1'b0;
+    hwdata = 32'hFFFF_FFFF;
+    @(posedge clk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("AHB: IDLE transfer to 0x%03h not answered OKAY at once", address));
   endtask
 
   initial begin

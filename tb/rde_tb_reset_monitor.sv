@@ -7,6 +7,7 @@ module rde_tb_reset_monitor
   input  logic        rst_core_n,
   input  logic        clk_fabric,
   input  logic        rst_fabric_n,
+  input  logic        test_mode,        // the resets act directly, so the edge counts are not checked
   input  logic [31:0] core_controls,    // every core-side ready and valid output
   input  logic        hreadyout,
   input  logic        hresp,
@@ -18,13 +19,20 @@ module rde_tb_reset_monitor
   output int          core_release_cycle
 );
 
-  int core_count;
-  int fabric_count;
+  int      core_count;
+  int      fabric_count;
+  realtime core_edge_time;
+
+  // A core-side ready or valid output that changes between clk_core edges was gated by the raw reset.
+  always @(core_controls)
+    if (core_acted && !test_mode && $realtime != core_edge_time)
+      fail($sformatf("core-side ready or valid output changed between clk_core edges: %b", core_controls));
 
   // CORE DOMAIN
   always @(posedge clk_core) begin
+    core_edge_time = $realtime;
     core_cycle <= core_cycle + 1;
-    if (core_acted) begin
+    if (core_acted && !test_mode) begin
       if ($isunknown(core_controls))
         fail($sformatf("core-side ready or valid output unknown after reset: %b", core_controls));
       if (core_in_reset && core_controls != 32'd0)
@@ -48,7 +56,7 @@ module rde_tb_reset_monitor
 
   // FABRIC DOMAIN
   always @(posedge clk_fabric) begin
-    if (fabric_acted) begin
+    if (fabric_acted && !test_mode) begin
       if ($isunknown({hreadyout, hresp}))
         fail("hreadyout or hresp unknown after reset");
       if (fabric_in_reset && (hreadyout != 1'b1 || hresp != 1'b0))
@@ -76,6 +84,7 @@ module rde_tb_reset_monitor
     fabric_acted = 1'b0;
     core_count = 0;
     fabric_count = 0;
+    core_edge_time = 0.0;
     core_cycle = 0;
     core_release_cycle = 0;
   end

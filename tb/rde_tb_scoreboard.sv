@@ -7,6 +7,7 @@ module rde_tb_scoreboard
   input  logic            in_reset,
   input  logic [7:0]      width,
   input  logic            enabled,
+  input  logic            enable_allowed,   // a write of ENABLE = 1 has started and none of 0 has ended since
   input  logic            dispatch_check,   // rows must be handed out soon after their conditions hold
   input  logic            row_start_valid,
   input  logic            row_start_ready,
@@ -128,6 +129,8 @@ module rde_tb_scoreboard
         row = dispatch_next;
         if (row % CORES != found)
           fail($sformatf("row %0d handed to core %0d", row, found));
+        if (!enable_allowed)
+          fail($sformatf("row %0d handed out while CTRL.ENABLE is clear", row));
         if (dispatched >= accepted)
           fail($sformatf("row %0d handed out before its row start was taken", row));
         if (dispatched - displayed >= 16)
