@@ -15,8 +15,9 @@ BENCH_CELLS := $(BENCH_DIR)/cells/clock_gate_cell.v
 
 .PHONY: bench bench-build bench-poppy xcheck xcheck-case
 
+# build/ may be a link into a cache folder that does not exist yet.
 $(BENCH_CELLS):
-	mkdir -p $(dir $@)
+	mkdir -p "$$(readlink -m $(dir $@))"
 	printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);' \
 	  '  output GCLK;' \
@@ -29,7 +30,7 @@ $(BENCH_CELLS):
 bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_LIST) $(shell cat $(BENCH_LIST)) $(BENCH_RTL) $(BENCH_CELLS)
-	mkdir -p $(BENCH_DIR)/verilator
+	mkdir -p "$$(readlink -m $(BENCH_DIR)/verilator)"
 	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) -f $(BENCH_LIST) $(BENCH_RTL) \
 	  $(BENCH_CELLS) -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { grep -A4 '%Error' $(BENCH_DIR)/verilator.log | head -n 40; exit 1; }
