@@ -9,11 +9,12 @@ module rde_bank #(
     input  wire [2:0]   bwr_port,
     input  wire [26:0]  bwr_req,
     input  wire [255:0] bwr_data,
-    input  wire         brd_valid,
-    input  wire [2:0]   brd_port,
-    input  wire [26:0]  brd_req,
+    input  wire [5:0]   brd_valid,      // one per source port
+    input  wire [161:0] brd_req,
     output wire         bret_valid,
-    input  wire         bret_ready,
+    output wire         bret_next_valid,
+    output wire [2:0]   bret_next_port,
+    input  wire         bret_grant,
     output wire [2:0]   bret_port,
     output wire [2:0]   bret_tag,
     output wire [255:0] bret_data,
@@ -84,9 +85,9 @@ function [29:0] one_hot_slot;
 endfunction
 
 // INPUT REGISTERS
-reg         read_in_valid;
-reg [2:0]   read_in_port;
-reg [26:0]  read_in_req;
+// Each source port has its own read input register.
+reg [5:0]   read_in_valid;
+reg [161:0] read_in_req;
 reg         write_in_valid;
 reg [2:0]   write_in_port;
 reg [26:0]  write_in_req;
@@ -94,7 +95,7 @@ reg [255:0] write_in_data;
 
 always @(posedge clk) begin
     if (reset) begin
-        read_in_valid <= 1'b0;
+        read_in_valid <= 6'd0;
         write_in_valid <= 1'b0;
     end else begin
         read_in_valid <= brd_valid;
@@ -103,7 +104,6 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    read_in_port <= brd_port;
     read_in_req <= brd_req;
     write_in_port <= bwr_port;
     write_in_req <= bwr_req;
@@ -167,28 +167,9 @@ rde_scoreboard u_scoreboard (
     .pending_complete (pending_complete)
 );
 
-// INPUT LOOKUPS
-// A read that finds its queue empty is granted from the input register, so
-// its lookup shares the grant cycle.
-wire       read_in_eligible;
+// WRITE INPUT LOOKUP
 wire       write_in_eligible;
 wire [4:0] write_in_after;
-
-rde_read_match u_read_in_match (
-    .kind            (read_in_req[1:0]),
-    .row             (read_in_req[13:2]),
-    .slot            (read_in_req[18:14]),
-    .stored_row      (stored_row),
-    .stored_complete (stored_complete),
-    .pending_select  (pending_select),
-    .pending_row     (pending_border_row),
-    .pending_complete(pending_complete),
-    .context_valid   (context_valid),
-    .context_row     (context_row),
-    .context_complete(context_complete),
-    .context_consumed(context_consumed),
-    .eligible        (read_in_eligible)
-);
 
 rde_slot_lookup u_write_in_lookup (
     .kind            (write_in_req[1:0]),
@@ -254,9 +235,9 @@ wire [6*5-1:0]     write_candidate_after;
 wire [6*DEPTH-1:0] write_head_select;
 wire [6*DEPTH*256-1:0] write_entries;
 wire [5:0]         queue_busy;
-wire [1:0]         read_in_group;
-
-assign read_in_group = group_of(read_in_req[1:0], read_in_req[14], read_in_req[23:19]);
+wire [11:0]        read_in_group;
+wire [5:0]         read_in_eligible;
+wire               read_input_won;
 
 genvar p;
 generate
@@ -271,12 +252,36 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     /* verilator lint_on UNUSEDSIGNAL */
     wire [18:0]      read_last;
     wire             read_in_here;
+    wire [26:0]      read_in_here_req;
+    wire [1:0]       read_in_here_group;
     wire             read_in_chain;
 
-    assign read_in_here = read_in_valid && (read_in_port == p);
-    assign read_in_chain = follows(read_in_req[18:0], read_last);
+    assign read_in_here = read_in_valid[p];
+    assign read_in_here_req = read_in_req[p*27 +: 27];
+    assign read_in_here_group = group_of(read_in_here_req[1:0], read_in_here_req[14], read_in_here_req[23:19]);
+    assign read_in_group[p*2 +: 2] = read_in_here_group;
+    assign read_in_chain = follows(read_in_here_req[18:0], read_last);
     assign read_push = read_in_here;
-    assign read_push_data = {read_in_chain, read_in_group, read_in_req};
+    assign read_push_data = {read_in_chain, read_in_here_group, read_in_here_req};
+
+    // INPUT LOOKUP
+    // A read that finds its queue empty is granted from its input register,
+    // so its lookup shares the grant cycle. The six lookups run side by side.
+    rde_read_match u_read_in_match (
+        .kind            (read_in_here_req[1:0]),
+        .row             (read_in_here_req[13:2]),
+        .slot            (read_in_here_req[18:14]),
+        .stored_row      (stored_row),
+        .stored_complete (stored_complete),
+        .pending_select  (pending_select),
+        .pending_row     (pending_border_row),
+        .pending_complete(pending_complete),
+        .context_valid   (context_valid),
+        .context_row     (context_row),
+        .context_complete(context_complete),
+        .context_consumed(context_consumed),
+        .eligible        (read_in_eligible[p])
+    );
 
     rde_bank_queue #(.DEPTH(DEPTH), .WIDTH(30)) u_read_queue (
         .clk        (clk),
@@ -330,7 +335,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     assign read_mask = (write_granted && write_granted_slot_id == read_head_key[5:0]) ||
                        (read_granted && read_granted_consume && read_granted_slot_id == read_head_key[5:0] && read_granted_port != p);
     assign read_choice = read_queued ? read_head : read_push_data;
-    assign read_choice_group = read_queued ? read_head_key[7:6] : read_in_group;
+    assign read_choice_group = read_queued ? read_head_key[7:6] : read_in_here_group;
     assign read_choice_free = read_room && !(read_choice_group == 2'd2 && side_busy);
     assign read_request[p] = read_queued && read_eligible && !read_mask && read_choice_free;
     assign read_input_slot[p] = !read_queued && read_in_here && read_choice_free;
@@ -350,7 +355,7 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
     assign read_successor_chain = (read_count >= 4'd2) ? read_next[29] : read_in_chain;
     assign read_keeps_state = (read_choice[1:0] == 2'd0) || (read_choice[1:0] == 2'd1 && read_choice[23:19] != 5'd7);
     assign read_eligible_next = read_grant[p] ? (read_successor && read_successor_chain && read_keeps_state) :
-                                read_queued ? read_head_eligible : (read_in_here && read_in_eligible);
+                                read_queued ? read_head_eligible : (read_in_here && read_in_eligible[p]);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -512,11 +517,12 @@ rde_bank_grant u_grant (
     .read_grant_without (read_grant_without),
     .read_grant_with    (read_grant_with),
     .read_grant         (read_grant),
+    .read_input_won     (read_input_won),
     .write_grant        (write_grant)
 );
 
 // WINNERS
-// Both read outcomes are muxed out in full, and the input lookup picks one
+// Both read outcomes are muxed out in full, and the input lookups pick one
 // at the end. The write winner does not depend on it.
 reg [29:0]        read_winner_without;
 reg [29:0]        read_winner_with;
@@ -561,13 +567,13 @@ wire [6*DEPTH-1:0] write_winner_select;
 wire               read_winner_consume;
 wire               write_granted_next;
 
-assign read_winner = read_in_eligible ? read_winner_with : read_winner_without;
-assign read_winner_port = read_in_eligible ? read_port_with : read_port_without;
+assign read_winner = read_input_won ? read_winner_with : read_winner_without;
+assign read_winner_port = read_input_won ? read_port_with : read_port_without;
 assign write_winner = write_winner_mux;
 assign write_winner_port = write_port_mux;
 assign write_winner_select = write_select_mux;
 assign write_granted_next = (write_grant != 6'd0);
-assign read_winner_consume = read_in_eligible ? ((read_grant_with & read_candidate_consume) != 6'd0) :
+assign read_winner_consume = read_input_won ? ((read_grant_with & read_candidate_consume) != 6'd0) :
                                                 ((read_grant_without & read_candidate_consume) != 6'd0);
 
 // SCOREBOARD UPDATE
@@ -612,6 +618,8 @@ wire         response_valid;
 wire [2:0]   response_port;
 wire [2:0]   response_tag;
 wire [255:0] response_data;
+wire         incoming_valid;
+wire [2:0]   incoming_port;
 
 rde_bank_datapath #(.DEPTH(DEPTH)) u_datapath (
     .clk            (clk),
@@ -635,27 +643,35 @@ rde_bank_datapath #(.DEPTH(DEPTH)) u_datapath (
     .response_port  (response_port),
     .response_tag   (response_tag),
     .response_data  (response_data),
+    .incoming_valid (incoming_valid),
+    .incoming_port  (incoming_port),
     .reads_in_flight(reads_in_flight)
 );
 
 // RESPONSE FIFO
+// The head is the return output register. The top's return arbiters predict
+// it from the head, the announced next item and their own grants.
 rde_response_fifo u_response_fifo (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_enable(scan_enable),
-    .push       (response_valid),
-    .push_port  (response_port),
-    .push_tag   (response_tag),
-    .push_data  (response_data),
-    .pop        (bret_valid && bret_ready),
-    .head_valid (bret_valid),
-    .head_port  (bret_port),
-    .head_tag   (bret_tag),
-    .head_data  (bret_data),
-    .count      (fifo_count)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_enable   (scan_enable),
+    .push          (response_valid),
+    .push_port     (response_port),
+    .push_tag      (response_tag),
+    .push_data     (response_data),
+    .incoming_valid(incoming_valid),
+    .incoming_port (incoming_port),
+    .grant         (bret_grant),
+    .head_valid    (bret_valid),
+    .head_port     (bret_port),
+    .head_tag      (bret_tag),
+    .head_data     (bret_data),
+    .next_valid    (bret_next_valid),
+    .next_port     (bret_next_port),
+    .count         (fifo_count)
 );
 
-assign busy = read_in_valid || write_in_valid || (queue_busy != 6'd0) || read_granted || write_granted ||
+assign busy = (read_in_valid != 6'd0) || write_in_valid || (queue_busy != 6'd0) || read_granted || write_granted ||
               (reads_in_flight != 2'd0) || (fifo_count != 3'd0);
 
 // CHECKS

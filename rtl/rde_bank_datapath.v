@@ -23,6 +23,8 @@ module rde_bank_datapath #(
     output wire [2:0]             response_port,
     output wire [2:0]             response_tag,
     output wire [255:0]           response_data,
+    output wire                   incoming_valid,    // the response of the next cycle
+    output wire [2:0]             incoming_port,
     output wire [1:0]             reads_in_flight
 );
 
@@ -226,6 +228,8 @@ assign response_valid = data_valid;
 assign response_port = data_port;
 assign response_tag = data_tag;
 assign response_data = (data_group == 2'd2) ? {side_read_data, read_register[127:0]} : read_register;
+assign incoming_valid = select_valid;
+assign incoming_port = select_port;
 assign reads_in_flight = {1'b0, select_valid} + {1'b0, data_valid};
 
 // CHECKS

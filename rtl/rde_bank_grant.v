@@ -3,15 +3,16 @@ module rde_bank_grant (
     input  wire        clk,
     input  wire        reset,
     input  wire [5:0]  read_request,          // queued heads, registered eligibility
-    input  wire [5:0]  read_input,            // the port whose read waits in the input register
-    input  wire [1:0]  read_input_group,
-    input  wire        read_input_eligible,   // late, from the lookup of the input register
+    input  wire [5:0]  read_input,            // ports whose read waits in their input register
+    input  wire [11:0] read_input_group,
+    input  wire [5:0]  read_input_eligible,   // late, from the lookups of the input registers
     input  wire [11:0] read_group,
     input  wire [5:0]  write_request,
     input  wire [11:0] write_group,
     output wire [5:0]  read_grant_without,
     output wire [5:0]  read_grant_with,
     output wire [5:0]  read_grant,
+    output wire        read_input_won,        // the read comes from an input register
     output wire [5:0]  write_grant
 );
 
@@ -65,6 +66,9 @@ assign write_winner_group = winner_group;
 wire [5:0] read_in_group0;
 wire [5:0] read_in_group1;
 wire [5:0] read_in_group2;
+wire [5:0] input_in_group0;
+wire [5:0] input_in_group1;
+wire [5:0] input_in_group2;
 wire [5:0] read_free_without;
 wire [5:0] read_free_with;
 wire [5:0] read_not0_without;
@@ -77,6 +81,9 @@ wire [5:0] read_not2_with;
 assign read_in_group0 = in_group(read_group, 2'd0);
 assign read_in_group1 = in_group(read_group, 2'd1);
 assign read_in_group2 = in_group(read_group, 2'd2);
+assign input_in_group0 = in_group(read_input_group, 2'd0);
+assign input_in_group1 = in_group(read_input_group, 2'd1);
+assign input_in_group2 = in_group(read_input_group, 2'd2);
 
 rde_round_robin u_read_free_without (
     .request(read_request),
@@ -97,7 +104,7 @@ rde_round_robin u_read_not0_without (
 );
 
 rde_round_robin u_read_not0_with (
-    .request((read_request & ~read_in_group0) | (read_input & {6{read_input_group != 2'd0}})),
+    .request((read_request & ~read_in_group0) | (read_input & ~input_in_group0)),
     .last   (read_last),
     .grant  (read_not0_with)
 );
@@ -109,7 +116,7 @@ rde_round_robin u_read_not1_without (
 );
 
 rde_round_robin u_read_not1_with (
-    .request((read_request & ~read_in_group1) | (read_input & {6{read_input_group != 2'd1}})),
+    .request((read_request & ~read_in_group1) | (read_input & ~input_in_group1)),
     .last   (read_last),
     .grant  (read_not1_with)
 );
@@ -121,7 +128,7 @@ rde_round_robin u_read_not2_without (
 );
 
 rde_round_robin u_read_not2_with (
-    .request((read_request & ~read_in_group2) | (read_input & {6{read_input_group != 2'd2}})),
+    .request((read_request & ~read_in_group2) | (read_input & ~input_in_group2)),
     .last   (read_last),
     .grant  (read_not2_with)
 );
@@ -149,18 +156,19 @@ endfunction
 assign read_grant_without = read_beside(write_granted, write_winner_group, read_free_without, read_not0_without, read_not1_without, read_not2_without);
 assign read_grant_with = read_beside(write_granted, write_winner_group, read_free_with, read_not0_with, read_not1_with, read_not2_with);
 
-// The input lookup arrives late and only selects between the two outcomes.
-assign read_grant = read_input_eligible ? read_grant_with : read_grant_without;
+// The outcome with the input registers is taken when its winner is an
+// input register whose lookup passed. The lookups arrive late and only pick
+// one of the two finished outcomes.
+assign read_input_won = ((read_grant_with & read_input & read_input_eligible) != 6'd0);
+assign read_grant = read_input_won ? read_grant_with : read_grant_without;
 
 // POINTERS
 wire [5:0] read_blocked;
-wire       input_blocked;
-wire       hold_without;
-wire       hold_with;
+wire [5:0] input_blocked;
+wire       hold;
 assign read_blocked = in_group(read_group, write_winner_group) & {6{write_granted}};
-assign input_blocked = write_granted && (read_input_group == write_winner_group);
-assign hold_without = ((read_request & read_blocked) != 6'd0);
-assign hold_with = hold_without || ((read_input != 6'd0) && input_blocked);
+assign input_blocked = in_group(read_input_group, write_winner_group) & {6{write_granted}};
+assign hold = ((read_request & read_blocked) != 6'd0) || ((read_input & read_input_eligible & input_blocked) != 6'd0);
 
 always @(posedge clk) begin
     if (reset) begin
@@ -174,7 +182,7 @@ always @(posedge clk) begin
         if (write_granted) begin
             write_last <= write_grant;
         end
-        hold_valid <= read_input_eligible ? hold_with : hold_without;
+        hold_valid <= hold;
     end
 end
 

@@ -27,14 +27,15 @@ module rde_core_port #(
     input  wire [63:0]  core_done_token,
     // requests to the banks
     output reg          pwr_valid,
-    input  wire         pwr_ready,
     output reg  [2:0]   pwr_bank,
     output reg  [26:0]  pwr_req,
     output reg  [255:0] pwr_data,
-    output wire         prd_valid,
-    input  wire         prd_ready,
-    output wire [2:0]   prd_bank,
-    output wire [26:0]  prd_req,
+    output reg          pwr_next_valid,
+    output reg  [2:0]   pwr_next_bank,
+    input  wire         pwr_grant,        // late, from the top's registered write grant
+    output reg          prd_valid,
+    output reg  [2:0]   prd_bank,
+    output reg  [26:0]  prd_req,
     input  wire         pret_valid,
     input  wire [2:0]   pret_tag,
     input  wire [255:0] pret_data,
@@ -119,7 +120,8 @@ wire [23:0] write_request;
 wire        write_column_end;
 wire        write_issue;
 wire        write_drop;
-wire        pwr_free;
+wire        pwr_load;
+wire        next_load;
 
 rde_port_checker u_write_checker (
     .header          (write_head[282:256]),
@@ -135,35 +137,59 @@ rde_port_checker u_write_checker (
     .column_end      (write_column_end)
 );
 
-assign pwr_free = !pwr_valid || pwr_ready;
+// A checked write goes from the landing buffer to the announced register S
+// and then to the output register O. The top predicts O from O, S and its
+// own grant, so O loads S only when granted or empty, and S loads whenever
+// it is empty or hands over.
+assign pwr_load = pwr_grant || !pwr_full;
+assign next_load = pwr_load || !pwr_next_valid;
 assign write_drop = write_head_valid && write_error;
-assign write_issue = write_head_valid && !write_error && pwr_free;
+assign write_issue = write_head_valid && !write_error && next_load;
 assign write_pop = write_drop || write_issue;
+
+// pwr_full copies pwr_valid for the load enable, which keeps the output
+// flop's load small.
+reg pwr_full;
 
 always @(posedge clk) begin
     if (reset) begin
         pwr_valid <= 1'b0;
-    end else if (pwr_free) begin
-        pwr_valid <= write_issue;
+        pwr_full <= 1'b0;
+        pwr_next_valid <= 1'b0;
+    end else begin
+        if (pwr_load) begin
+            pwr_valid <= pwr_next_valid;
+            pwr_full <= pwr_next_valid;
+        end
+        if (next_load) begin
+            pwr_next_valid <= write_issue;
+        end
     end
 end
 
-wire pwr_clk;
+// S and O hold with enable muxes, not clock gates, because the grant arrives
+// too late for a gate's enable.
+reg [26:0]  pwr_next_req;
+reg [255:0] pwr_next_data;
+reg         pwr_next_column_end;
+reg         pwr_column_end;
 
-rde_clock_gate u_pwr_gate (
-    .clk        (clk),
-    .enable     (write_issue),
-    .test_enable(scan_enable),
-    .gated_clk  (pwr_clk)
-);
+always @(posedge clk) begin
+    if (write_issue) begin
+        pwr_next_bank <= write_bank;
+        pwr_next_req <= {3'd0, write_request};
+        pwr_next_data <= write_head[255:0];
+        pwr_next_column_end <= write_column_end;
+    end
+end
 
-reg pwr_column_end;
-
-always @(posedge pwr_clk) begin
-    pwr_bank <= write_bank;
-    pwr_req <= {3'd0, write_request};
-    pwr_data <= write_head[255:0];
-    pwr_column_end <= write_column_end;
+always @(posedge clk) begin
+    if (pwr_load) begin
+        pwr_bank <= pwr_next_bank;
+        pwr_req <= pwr_next_req;
+        pwr_data <= pwr_next_data;
+        pwr_column_end <= pwr_next_column_end;
+    end
 end
 
 // WRITE CREDIT
@@ -199,14 +225,28 @@ end
 
 // COLUMN PROGRESS
 // Acks from one bank come back in the order the writes left the port, so a
-// flag per write tells which ack completes a column. Flags are taken from
-// the output register as it hands over, which keeps them off the grant path.
+// flag per write tells which ack completes a column. Flags are taken from a
+// copy of the output register one cycle after the grant, which keeps them
+// off the grant path. The ack comes three cycles later at the earliest.
 wire [5:0] column_done;
 reg  [2:0] progress_count;
 reg  [2:0] columns_done;
-wire       pwr_handover;
+reg        pwr_handover;
+reg  [2:0] pwr_handover_bank;
+reg        pwr_handover_column_end;
 
-assign pwr_handover = pwr_valid && pwr_ready;
+always @(posedge clk) begin
+    if (reset) begin
+        pwr_handover <= 1'b0;
+    end else begin
+        pwr_handover <= pwr_grant;
+    end
+end
+
+always @(posedge clk) begin
+    pwr_handover_bank <= pwr_bank;
+    pwr_handover_column_end <= pwr_column_end;
+end
 
 genvar k;
 generate
@@ -217,13 +257,13 @@ for (k = 0; k < 6; k = k + 1) begin : g_bank_flags
     wire            handover_here;
     integer         f;
 
-    assign handover_here = pwr_handover && (pwr_bank == k);
+    assign handover_here = pwr_handover && (pwr_handover_bank == k);
     assign column_done[k] = pack_landed[k] && ((column_end_flag & flag_read) != {DEPTH{1'b0}});
 
     always @(posedge clk) begin
         for (f = 0; f < DEPTH; f = f + 1) begin
             if (handover_here && flag_write[f]) begin
-                column_end_flag[f] <= pwr_column_end;
+                column_end_flag[f] <= pwr_handover_column_end;
             end
         end
     end
@@ -288,8 +328,6 @@ rde_link_buffer #(.WIDTH(27)) u_read_buffer (
 wire        read_error;
 wire [2:0]  read_bank;
 wire [23:0] read_request;
-wire        prd_room;
-wire        prd_busy;
 wire        read_issue;
 wire        read_fail;
 wire        release_issue;
@@ -311,36 +349,44 @@ rde_port_checker u_read_checker (
     .column_end      ()
 );
 
-assign release_issue = release_pending && prd_room && !table_full;
+assign release_issue = release_pending && !table_full;
 assign release_taken = release_issue;
 assign read_fail = !release_pending && read_head_valid && read_error && !table_full;
-assign read_issue = !release_pending && read_head_valid && !read_error && prd_room && !table_full;
+assign read_issue = !release_pending && read_head_valid && !read_error && !table_full;
 assign read_pop = read_fail || read_issue;
 assign bank_above = (tile_id == 3'd0) ? 3'd5 : tile_id - 3'd1;
 
-// The link grant only moves the output and skid registers, so issue and
-// reorder allocation do not wait for it.
+// The read link has no backpressure: a port holds at most OUTSTANDING reads
+// and each bank queues that many for every port, so prd_valid is a one-cycle
+// pulse per request.
 wire [29:0] prd_issue_data;
-wire [29:0] prd_out_data;
+wire        prd_issue;
 
+assign prd_issue = read_issue || release_issue;
 assign prd_issue_data = release_issue ? {bank_above, allocate_tag, 5'd0, 5'd0, release_row, 2'd2} :
                                         {read_bank, allocate_tag, read_request};
 
-rde_issue_register #(.WIDTH(30)) u_prd_register (
+always @(posedge clk) begin
+    if (reset) begin
+        prd_valid <= 1'b0;
+    end else begin
+        prd_valid <= prd_issue;
+    end
+end
+
+wire prd_clk;
+
+rde_clock_gate u_prd_gate (
     .clk        (clk),
-    .reset      (reset),
-    .scan_enable(scan_enable),
-    .issue      (read_issue || release_issue),
-    .issue_data (prd_issue_data),
-    .room       (prd_room),
-    .out_valid  (prd_valid),
-    .out_ready  (prd_ready),
-    .out_data   (prd_out_data),
-    .busy       (prd_busy)
+    .enable     (prd_issue),
+    .test_enable(scan_enable),
+    .gated_clk  (prd_clk)
 );
 
-assign prd_bank = prd_out_data[29:27];
-assign prd_req = prd_out_data[26:0];
+always @(posedge prd_clk) begin
+    prd_bank <= prd_issue_data[29:27];
+    prd_req <= prd_issue_data[26:0];
+end
 
 // REORDER TABLE
 wire entry_free;
@@ -401,7 +447,7 @@ always @(posedge clk) begin
 end
 
 assign busy = active_valid || core_start_valid || release_pending || write_head_valid || read_head_valid ||
-              pwr_valid || prd_busy || (writes_open != 4'd0) || table_busy || (progress_count != 3'd0) || tok_progress;
+              pwr_full || pwr_next_valid || prd_valid || (writes_open != 4'd0) || table_busy || (progress_count != 3'd0) || tok_progress;
 
 // CHECKS
 always @(posedge clk) begin
@@ -410,6 +456,10 @@ always @(posedge clk) begin
         assert (reads_open <= LIMIT + 4'd1);
         assert (!(write_accept && write_buffer_count == 2'd2));
         assert (!(read_accept && read_buffer_count == 2'd2));
+        assert (!(pwr_grant && !pwr_valid));
+        assert (pwr_full == pwr_valid);
+        assert (!(!$past(reset) && $past(pwr_valid && !pwr_grant) &&
+                  ({pwr_valid, pwr_bank, pwr_req, pwr_data} != $past({pwr_valid, pwr_bank, pwr_req, pwr_data}))));
     end
 end
 

@@ -32,6 +32,26 @@ reg  [DEPTH-1:0] allocate_select;   // one-hot, same entry as allocate_tag
 reg  [DEPTH-1:0] tag_select;
 wire [DEPTH*256-1:0] entry_data;
 
+// LANDING REGISTER
+// The return link lands in a plain register. It has no clock gate, because
+// pret_valid arrives too late for a gate's enable.
+reg         landing_valid;
+reg [2:0]   landing_tag;
+reg [255:0] landing_data;
+
+always @(posedge clk) begin
+    if (reset) begin
+        landing_valid <= 1'b0;
+    end else begin
+        landing_valid <= pret_valid;
+    end
+end
+
+always @(posedge clk) begin
+    landing_tag <= pret_tag;
+    landing_data <= pret_data;
+end
+
 // DATA ENTRIES
 genvar e;
 generate
@@ -42,13 +62,13 @@ for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
 
     rde_clock_gate u_gate (
         .clk        (clk),
-        .enable     (pret_valid && (pret_tag == INDEX)),
+        .enable     (landing_valid && (landing_tag == INDEX)),
         .test_enable(scan_enable),
         .gated_clk  (entry_clk)
     );
 
     always @(posedge entry_clk) begin
-        data <= pret_data;
+        data <= landing_data;
     end
 
     assign entry_data[e*256 +: 256] = data;
@@ -56,6 +76,9 @@ end
 endgenerate
 
 // HEAD
+// A landed word whose entry is the head goes straight to the return
+// register, so the landing costs no cycle.
+wire landing_head;
 wire head_ready;
 wire head_release;
 wire head_zero;
@@ -66,11 +89,12 @@ wire head_skip;
 integer t;
 always @* begin
     for (t = 0; t < DEPTH; t = t + 1) begin
-        tag_select[t] = (pret_tag == t[2:0]);
+        tag_select[t] = (landing_tag == t[2:0]);
     end
 end
 
-assign head_ready = ((entry_busy & entry_ready & head_select) != {DEPTH{1'b0}});
+assign landing_head = landing_valid && ((tag_select & head_select) != {DEPTH{1'b0}});
+assign head_ready = ((entry_busy & entry_ready & head_select) != {DEPTH{1'b0}}) || landing_head;
 assign head_release = ((entry_release & head_select) != {DEPTH{1'b0}});
 assign head_zero = ((entry_zero & head_select) != {DEPTH{1'b0}});
 assign return_free = !ret_valid || ret_ready;
@@ -78,7 +102,7 @@ assign head_return = head_ready && !head_release && return_free;
 assign head_skip = head_ready && head_release;
 assign entry_free = head_return || head_skip;
 assign full = ((entry_busy & allocate_select) != {DEPTH{1'b0}});
-assign busy = (entry_busy != {DEPTH{1'b0}}) || ret_valid;
+assign busy = (entry_busy != {DEPTH{1'b0}}) || ret_valid || landing_valid;
 
 // ENTRY STATE
 integer i;
@@ -96,14 +120,15 @@ always @(posedge clk) begin
             if (entry_free && head_select[i]) begin
                 entry_busy[i] <= 1'b0;
             end
+            if (landing_valid && tag_select[i]) begin
+                entry_ready[i] <= 1'b1;
+            end
+            // A head that frees through the landing can be allocated again at once.
             if (allocate && allocate_select[i]) begin
                 entry_busy[i] <= 1'b1;
                 entry_ready[i] <= allocate_zero;
                 entry_zero[i] <= allocate_zero;
                 entry_release[i] <= allocate_release;
-            end
-            if (pret_valid && tag_select[i]) begin
-                entry_ready[i] <= 1'b1;
             end
         end
         if (entry_free) begin
@@ -136,7 +161,7 @@ always @* begin
 end
 
 always @(posedge return_clk) begin
-    ret_data <= head_zero ? 256'd0 : head_data;
+    ret_data <= head_zero ? 256'd0 : landing_head ? landing_data : head_data;
 end
 
 always @(posedge clk) begin
@@ -151,8 +176,8 @@ end
 always @(posedge clk) begin
     if (!reset) begin
         assert (!(allocate && full && !(entry_free && head_select == allocate_select)));
-        assert (!(pret_valid && (tag_select & ~entry_busy) != {DEPTH{1'b0}}));
-        assert (!(pret_valid && (tag_select & entry_ready) != {DEPTH{1'b0}}));
+        assert (!(landing_valid && (tag_select & ~entry_busy) != {DEPTH{1'b0}}));
+        assert (!(landing_valid && (tag_select & entry_ready) != {DEPTH{1'b0}}));
     end
 end
 

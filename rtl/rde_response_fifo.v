@@ -1,4 +1,4 @@
-// Four-entry response FIFO whose head is the bank's response register.
+// Four-entry response FIFO whose head is the bank's return output register.
 module rde_response_fifo (
     input  wire         clk,
     input  wire         reset,
@@ -7,14 +7,19 @@ module rde_response_fifo (
     input  wire [2:0]   push_port,
     input  wire [2:0]   push_tag,
     input  wire [255:0] push_data,
-    input  wire         pop,
+    input  wire         incoming_valid,     // the response that pushes at the next edge
+    input  wire [2:0]   incoming_port,
+    input  wire         grant,              // late, from the top's registered return grant
     output reg          head_valid,
     output reg  [2:0]   head_port,
     output reg  [2:0]   head_tag,
     output reg  [255:0] head_data,
+    output reg          next_valid,         // the item that the head loads when it next loads
+    output reg  [2:0]   next_port,
     output wire [2:0]   count
 );
 
+reg          head_full;          // copy of head_valid for the load enable, off the output flop
 reg  [1:0]   buffer_count;
 reg  [1:0]   buffer_read;
 reg  [1:0]   buffer_write;
@@ -25,16 +30,20 @@ wire         buffer_push;
 wire         head_load;
 wire [261:0] head_next;
 
-assign head_free = !head_valid || pop;
+assign head_free = !head_full || grant;
 assign buffer_pop = head_free && (buffer_count != 2'd0);
 assign buffer_push = push && !(head_free && (buffer_count == 2'd0));
 assign head_load = head_free && ((buffer_count != 2'd0) || push);
 assign head_next = (buffer_count == 2'd0) ? {push_port, push_tag, push_data} :
                    (buffer_read == 2'd0) ? buffer_entry[0] :
                    (buffer_read == 2'd1) ? buffer_entry[1] : buffer_entry[2];
-assign count = {2'd0, head_valid} + {1'b0, buffer_count};
+assign count = {2'd0, head_full} + {1'b0, buffer_count};
 
 // BUFFER ENTRIES
+// Every push writes the entry at the write pointer, which moves only if the
+// entry is kept, so the entry gates never wait for the grant. That entry is
+// always free, because the bank grants a read only while the FIFO, head
+// included, has room for every read in flight.
 genvar e;
 generate
 for (e = 0; e < 3; e = e + 1) begin : g_entry
@@ -43,7 +52,7 @@ for (e = 0; e < 3; e = e + 1) begin : g_entry
 
     rde_clock_gate u_gate (
         .clk        (clk),
-        .enable     (buffer_push && (buffer_write == e)),
+        .enable     (push && (buffer_write == e)),
         .test_enable(scan_enable),
         .gated_clk  (entry_clk)
     );
@@ -57,46 +66,80 @@ end
 endgenerate
 
 // HEAD REGISTER
-wire head_clk;
-
-rde_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (head_load),
-    .test_enable(scan_enable),
-    .gated_clk  (head_clk)
-);
-
-always @(posedge head_clk) begin
-    head_port <= head_next[261:259];
-    head_tag <= head_next[258:256];
-    head_data <= head_next[255:0];
+// The head holds with an enable mux, not a clock gate, because the grant
+// arrives too late for a gate's enable.
+always @(posedge clk) begin
+    if (head_load) begin
+        head_port <= head_next[261:259];
+        head_tag <= head_next[258:256];
+        head_data <= head_next[255:0];
+    end
 end
 
 // POINTERS
+wire [1:0] buffer_count_next;
+wire [1:0] buffer_read_next;
+assign buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+assign buffer_read_next = !buffer_pop ? buffer_read : (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+
 always @(posedge clk) begin
     if (reset) begin
         head_valid <= 1'b0;
+        head_full <= 1'b0;
         buffer_count <= 2'd0;
         buffer_read <= 2'd0;
         buffer_write <= 2'd0;
     end else begin
         if (head_free) begin
             head_valid <= head_load;
-        end
-        if (buffer_pop) begin
-            buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+            head_full <= head_load;
         end
         if (buffer_push) begin
             buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
         end
-        buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+        buffer_read <= buffer_read_next;
+        buffer_count <= buffer_count_next;
     end
+end
+
+// ANNOUNCEMENT
+// The next item is the oldest waiting entry, else the response in the read
+// register, which pushes at the next edge.
+reg [2:0] waiting_port;
+always @* begin
+    case (buffer_read_next)
+        2'd0:    waiting_port = buffer_entry[0][261:259];
+        2'd1:    waiting_port = buffer_entry[1][261:259];
+        default: waiting_port = buffer_entry[2][261:259];
+    endcase
+    if (push && buffer_write == buffer_read_next) begin
+        waiting_port = push_port;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset) begin
+        next_valid <= 1'b0;
+    end else begin
+        next_valid <= (buffer_count_next != 2'd0) || incoming_valid;
+    end
+end
+
+always @(posedge clk) begin
+    next_port <= (buffer_count_next != 2'd0) ? waiting_port : incoming_port;
 end
 
 // CHECKS
 always @(posedge clk) begin
     if (!reset) begin
         assert (!(buffer_push && !buffer_pop && buffer_count == 2'd3));
+        assert (!(push && buffer_count == 2'd3));
+        assert (!(grant && !head_valid));
+        assert (!(buffer_count != 2'd0 && !head_valid));
+        assert (head_full == head_valid);
+        assert (!(head_load && !(next_valid && head_next[261:259] == next_port)));
+        assert (!(!$past(reset) && $past(head_valid && !grant) &&
+                  ({head_valid, head_port, head_tag, head_data} != $past({head_valid, head_port, head_tag, head_data}))));
     end
 end
 

@@ -34,12 +34,13 @@ module rde_tile #(
     input  wire [63:0]  core_done_token,
     // port requests
     output wire         pwr_valid,
-    input  wire         pwr_ready,
     output wire [2:0]   pwr_bank,
     output wire [26:0]  pwr_req,
     output wire [255:0] pwr_data,
+    output wire         pwr_next_valid,
+    output wire [2:0]   pwr_next_bank,
+    input  wire         pwr_grant,
     output wire         prd_valid,
-    input  wire         prd_ready,
     output wire [2:0]   prd_bank,
     output wire [26:0]  prd_req,
     input  wire         pret_valid,
@@ -48,16 +49,15 @@ module rde_tile #(
     input  wire [5:0]   pack,
     // bank requests
     input  wire         bwr_valid,
-    output wire         bwr_ready,
     input  wire [2:0]   bwr_port,
     input  wire [26:0]  bwr_req,
     input  wire [255:0] bwr_data,
-    input  wire         brd_valid,
-    output wire         brd_ready,
-    input  wire [2:0]   brd_port,
-    input  wire [26:0]  brd_req,
+    input  wire [5:0]   brd_valid,      // one per source port
+    input  wire [161:0] brd_req,        // 27 bits per source port
     output wire         bret_valid,
-    input  wire         bret_ready,
+    output wire         bret_next_valid,
+    output wire [2:0]   bret_next_port,
+    input  wire         bret_grant,
     output wire [2:0]   bret_port,
     output wire [2:0]   bret_tag,
     output wire [255:0] bret_data,
@@ -77,18 +77,16 @@ module rde_tile #(
 );
 
 // RESET LANDING
-// The landing register resets the tile, and two copies of it gate the ready
-// and valid outputs, so no transfer completes in the cycle that reset
-// arrives. The copies keep these outputs off the reset tree.
+// The landing register resets the tile, and a copy of it gates the core-side
+// ready and valid outputs, so no transfer completes in the cycle that reset
+// arrives. The copy keeps these outputs off the reset tree.
 reg  run;
 reg  run_core_side;
-reg  run_spine_side;
 wire reset;
 
 always @(posedge clk_core) begin
     run <= rst_core_n;
     run_core_side <= rst_core_n;
-    run_spine_side <= rst_core_n;
 end
 
 assign reset = !run;
@@ -147,12 +145,13 @@ rde_core_port #(.OUTSTANDING(OUTSTANDING)) u_core_port (
     .core_done_ready (port_done_ready),
     .core_done_token (core_done_token),
     .pwr_valid       (pwr_valid),
-    .pwr_ready       (pwr_ready),
     .pwr_bank        (pwr_bank),
     .pwr_req         (pwr_req),
     .pwr_data        (pwr_data),
+    .pwr_next_valid  (pwr_next_valid),
+    .pwr_next_bank   (pwr_next_bank),
+    .pwr_grant       (pwr_grant),
     .prd_valid       (prd_valid),
-    .prd_ready       (prd_ready),
     .prd_bank        (prd_bank),
     .prd_req         (prd_req),
     .pret_valid      (pret_valid),
@@ -186,10 +185,11 @@ rde_bank #(.OUTSTANDING(OUTSTANDING)) u_bank (
     .bwr_req    (bwr_req),
     .bwr_data   (bwr_data),
     .brd_valid  (brd_valid),
-    .brd_port   (brd_port),
     .brd_req    (brd_req),
     .bret_valid (bret_valid),
-    .bret_ready (bret_ready),
+    .bret_next_valid(bret_next_valid),
+    .bret_next_port (bret_next_port),
+    .bret_grant (bret_grant),
     .bret_port  (bret_port),
     .bret_tag   (bret_tag),
     .bret_data  (bret_data),
@@ -198,10 +198,6 @@ rde_bank #(.OUTSTANDING(OUTSTANDING)) u_bank (
     .flush_row  (flush_row),
     .busy       (bank_busy)
 );
-
-// The bank queues always have room for what the crossbar sends.
-assign bwr_ready = run_spine_side;
-assign brd_ready = run_spine_side;
 
 // STATUS
 reg busy;
