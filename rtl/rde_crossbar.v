@@ -1,18 +1,19 @@
-// Crossbar between the six core ports and the six banks.
+// Crossbar between the six core ports and the six banks, registered at every arbiter.
 module rde_crossbar (
     input  wire          clk_core,
     input  wire          run,
 
     // PORT WRITE REQUESTS
     input  wire [5:0]    pwr_valid,
-    output wire [5:0]    pwr_ready,
     input  wire [17:0]   pwr_bank,
     input  wire [161:0]  pwr_req,
     input  wire [1535:0] pwr_data,
+    input  wire [5:0]    pwr_next_valid,
+    input  wire [17:0]   pwr_next_bank,
+    output wire [5:0]    pwr_grant,
 
     // PORT READ REQUESTS
     input  wire [5:0]    prd_valid,
-    output wire [5:0]    prd_ready,
     input  wire [17:0]   prd_bank,
     input  wire [161:0]  prd_req,
 
@@ -26,67 +27,75 @@ module rde_crossbar (
 
     // BANK WRITE INPUTS
     output wire [5:0]    bwr_valid,
-    input  wire [5:0]    bwr_ready,
     output wire [17:0]   bwr_port,
     output wire [161:0]  bwr_req,
     output wire [1535:0] bwr_data,
 
     // BANK READ INPUTS
-    output wire [5:0]    brd_valid,
-    input  wire [5:0]    brd_ready,
-    output wire [17:0]   brd_port,
-    output wire [161:0]  brd_req,
+    output wire [35:0]   brd_valid,     // bank b, source port p on bit 6*b + p
+    output wire [971:0]  brd_req,       // every port's request to every bank
 
     // BANK RESPONSES
     input  wire [5:0]    bret_valid,
-    output wire [5:0]    bret_ready,
     input  wire [17:0]   bret_port,
     input  wire [17:0]   bret_tag,
     input  wire [1535:0] bret_data,
+    input  wire [5:0]    bret_next_valid,
+    input  wire [17:0]   bret_next_port,
+    output wire [5:0]    bret_grant,
 
     // BANK WRITE ACKS
     input  wire [35:0]   back
 );
 
-    // GRANTS
-    // Request grants are indexed 6 * bank + port, return grants
-    // 6 * port + bank.
+    // GRANT REGISTERS
+    // Write grants are indexed 6 * bank + port, return grants 6 * port + bank.
     wire [35:0] write_grant;
-    wire [35:0] read_grant;
     wire [35:0] return_grant;
+    wire [35:0] read_valid;         // 6 * port + bank
 
     genvar b;
     genvar p;
 
-    // REQUEST LINKS, ONE PER BANK
+    // GRANTS BACK TO THE SOURCES
+    // At most one arbiter grants a source in a cycle, so the OR is the grant.
     generate
-        for (b = 0; b < 6; b = b + 1) begin : bank_link
-            wire [5:0] write_request;
-            wire [5:0] read_request;
+        for (p = 0; p < 6; p = p + 1) begin : port_grant
+            wire [5:0] by_bank;
 
-            for (p = 0; p < 6; p = p + 1) begin : decode
-                assign write_request[p] = pwr_valid[p] & (pwr_bank[3*p +: 3] == b);
-                assign read_request[p]  = prd_valid[p] & (prd_bank[3*p +: 3] == b);
+            for (b = 0; b < 6; b = b + 1) begin : bank
+                assign by_bank[b] = write_grant[6*b + p];
             end
 
-            rde_link_arbiter u_write_arbiter (
-                .clk_core (clk_core),
-                .run      (run),
-                .request  (write_request),
-                .advance  (bwr_ready[b]),
-                .grant    (write_grant[6*b +: 6])
+            assign pwr_grant[p] = |by_bank;
+        end
+
+        for (b = 0; b < 6; b = b + 1) begin : bank_grant
+            wire [5:0] by_port;
+
+            for (p = 0; p < 6; p = p + 1) begin : port
+                assign by_port[p] = return_grant[6*p + b];
+            end
+
+            assign bret_grant[b] = |by_port;
+        end
+    endgenerate
+
+    // WRITE LINKS, ONE PER BANK
+    generate
+        for (b = 0; b < 6; b = b + 1) begin : bank_link
+            rde_link_arbiter #(.TARGET(b)) u_write_arbiter (
+                .clk_core    (clk_core),
+                .run         (run),
+                .out_valid   (pwr_valid),
+                .out_target  (pwr_bank),
+                .next_valid  (pwr_next_valid),
+                .next_target (pwr_next_bank),
+                .taken       (pwr_grant),
+                .grant       (write_grant[6*b +: 6])
             );
 
-            rde_link_arbiter u_read_arbiter (
-                .clk_core (clk_core),
-                .run      (run),
-                .request  (read_request),
-                .advance  (brd_ready[b]),
-                .grant    (read_grant[6*b +: 6])
-            );
-
-            assign bwr_valid[b] = |write_request;
-            assign brd_valid[b] = |read_request;
+            assign bwr_valid[b] = |write_grant[6*b +: 6];
 
             rde_link_mux #(.WIDTH(3 + 27 + 256)) u_write_mux (
                 .select   (write_grant[6*b +: 6]),
@@ -101,39 +110,36 @@ module rde_crossbar (
                 .data_out ({bwr_port[3*b +: 3], bwr_req[27*b +: 27], bwr_data[256*b +: 256]})
             );
 
-            rde_link_mux #(.WIDTH(3 + 27)) u_read_mux (
-                .select   (read_grant[6*b +: 6]),
-                .data_in  ({
-                    3'd5, prd_req[27*5 +: 27],
-                    3'd4, prd_req[27*4 +: 27],
-                    3'd3, prd_req[27*3 +: 27],
-                    3'd2, prd_req[27*2 +: 27],
-                    3'd1, prd_req[27*1 +: 27],
-                    3'd0, prd_req[27*0 +: 27]
-                }),
-                .data_out ({brd_port[3*b +: 3], brd_req[27*b +: 27]})
-            );
+            // Every bank sees every port's read request and lands each in its own register.
+            assign brd_req[162*b +: 162] = prd_req;
+
+            for (p = 0; p < 6; p = p + 1) begin : read_port
+                assign brd_valid[6*b + p] = read_valid[6*p + b];
+            end
         end
     endgenerate
 
-    // RETURN LINKS, ONE PER PORT
+    // READ DECODE AND RETURN LINKS, ONE PER PORT
     generate
         for (p = 0; p < 6; p = p + 1) begin : port_link
-            wire [5:0] return_request;
-
-            for (b = 0; b < 6; b = b + 1) begin : decode
-                assign return_request[b] = bret_valid[b] & (bret_port[3*b +: 3] == p);
-            end
-
-            rde_link_arbiter u_return_arbiter (
-                .clk_core (clk_core),
-                .run      (run),
-                .request  (return_request),
-                .advance  (1'b1),
-                .grant    (return_grant[6*p +: 6])
+            rde_read_decode u_read_decode (
+                .prd_valid  (prd_valid[p]),
+                .prd_bank   (prd_bank[3*p +: 3]),
+                .bank_valid (read_valid[6*p +: 6])
             );
 
-            assign pret_valid[p] = |return_request;
+            rde_link_arbiter #(.TARGET(p)) u_return_arbiter (
+                .clk_core    (clk_core),
+                .run         (run),
+                .out_valid   (bret_valid),
+                .out_target  (bret_port),
+                .next_valid  (bret_next_valid),
+                .next_target (bret_next_port),
+                .taken       (bret_grant),
+                .grant       (return_grant[6*p +: 6])
+            );
+
+            assign pret_valid[p] = |return_grant[6*p +: 6];
 
             rde_link_mux #(.WIDTH(3 + 256)) u_return_mux (
                 .select   (return_grant[6*p +: 6]),
@@ -150,37 +156,44 @@ module rde_crossbar (
         end
     endgenerate
 
-    // READY TO THE WINNERS
-    generate
-        for (p = 0; p < 6; p = p + 1) begin : port_ready
-            wire [5:0] write_won;
-            wire [5:0] read_won;
-
-            for (b = 0; b < 6; b = b + 1) begin : bank
-                assign write_won[b] = write_grant[6*b + p] & bwr_ready[b];
-                assign read_won[b]  = read_grant[6*b + p] & brd_ready[b];
-            end
-
-            assign pwr_ready[p] = |write_won;
-            assign prd_ready[p] = |read_won;
-        end
-
-        for (b = 0; b < 6; b = b + 1) begin : bank_ready
-            wire [5:0] return_won;
-
-            for (p = 0; p < 6; p = p + 1) begin : port
-                assign return_won[p] = return_grant[6*p + b];
-            end
-
-            assign bret_ready[b] = |return_won;
-        end
-    endgenerate
-
     // WRITE ACKS
     generate
         for (p = 0; p < 6; p = p + 1) begin : ack_port
             for (b = 0; b < 6; b = b + 1) begin : ack_bank
                 assign pack[6*p + b] = back[6*b + p];
+            end
+        end
+    endgenerate
+
+    // CHECKS
+    // The tile outputs are sampled in the granted cycle, so a grant must find
+    // the source's output register holding an item for the arbiter's target.
+    generate
+        for (p = 0; p < 6; p = p + 1) begin : check_port
+            always @(posedge clk_core) begin
+                if (run) begin
+                    // one bank per port
+                    assert ((port_grant[p].by_bank & (port_grant[p].by_bank - 6'd1)) == 6'd0);
+                end
+            end
+
+            for (b = 0; b < 6; b = b + 1) begin : bank
+                always @(posedge clk_core) begin
+                    if (run) begin
+                        // grant finds its item
+                        assert (!write_grant[6*b + p] || (pwr_valid[p] && pwr_bank[3*p +: 3] == b));
+                        assert (!return_grant[6*p + b] || (bret_valid[b] && bret_port[3*b +: 3] == p));
+                    end
+                end
+            end
+        end
+
+        for (b = 0; b < 6; b = b + 1) begin : check_bank
+            always @(posedge clk_core) begin
+                if (run) begin
+                    // one port per bank
+                    assert ((bank_grant[b].by_port & (bank_grant[b].by_port - 6'd1)) == 6'd0);
+                end
             end
         end
     endgenerate

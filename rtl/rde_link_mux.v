@@ -1,19 +1,25 @@
-// One-hot select of one of six link payloads.
+// One-hot select of one of six link payloads, as one balanced AND-OR level.
 module rde_link_mux #(
     parameter WIDTH = 32
 ) (
     input  wire [5:0]         select,
     input  wire [6*WIDTH-1:0] data_in,
-    output reg  [WIDTH-1:0]   data_out
+    output wire [WIDTH-1:0]   data_out
 );
 
-    integer i;
+    // PAIRS
+    wire [WIDTH-1:0] pair [0:2];
 
-    always @(*) begin
-        data_out = {WIDTH{1'b0}};
-        for (i = 0; i < 6; i = i + 1) begin
-            data_out = data_out | (data_in[WIDTH*i +: WIDTH] & {WIDTH{select[i]}});
+    genvar k;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : pair_select
+            assign pair[k] = (data_in[WIDTH*(2*k) +: WIDTH]   & {WIDTH{select[2*k]}}) |
+                             (data_in[WIDTH*(2*k+1) +: WIDTH] & {WIDTH{select[2*k+1]}});
         end
-    end
+    endgenerate
+
+    // OUTPUT
+    assign data_out = pair[0] | pair[1] | pair[2];
 
 endmodule
