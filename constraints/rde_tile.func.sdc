@@ -35,16 +35,16 @@ set_output_delay {*}$core_clock -max 350 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # CROSSBAR LINKS (inner edge)
-set crossbar_inputs [get_ports {pret_valid pret_tag[*] pret_data[*] pack[*] bwr_valid bwr_port[*] bwr_req[*] bwr_data[*] brd_valid brd_port[*] brd_req[*]}]
-set crossbar_outputs [get_ports {pwr_valid pwr_bank[*] pwr_req[*] pwr_data[*] prd_valid prd_bank[*] prd_req[*] bwr_ready brd_ready bret_valid bret_port[*] bret_tag[*] bret_data[*] back[*]}]
+set crossbar_inputs [get_ports {pret_valid pret_tag[*] pret_data[*] pack[*] bwr_valid bwr_port[*] bwr_req[*] bwr_data[*] brd_valid[*] brd_req[*]}]
+set crossbar_outputs [get_ports {pwr_valid pwr_bank[*] pwr_req[*] pwr_data[*] pwr_next_valid pwr_next_bank[*] prd_valid prd_bank[*] prd_req[*] bret_valid bret_port[*] bret_tag[*] bret_data[*] bret_next_valid bret_next_port[*] back[*]}]
 set_input_delay {*}$core_clock -max 704 $crossbar_inputs
 set_input_delay {*}$core_clock -min 0 $crossbar_inputs
 set_output_delay {*}$core_clock -max 704 $crossbar_outputs
 set_output_delay {*}$core_clock -min 0 $crossbar_outputs
 
-# CROSSBAR GRANTS (inner edge, combinational from our own valid outputs)
-set grant_inputs [get_ports {pwr_ready prd_ready bret_ready}]
-set_input_delay {*}$core_clock -max 520 $grant_inputs
+# CROSSBAR GRANTS (inner edge, from the arbiters' registers in the middle of the spine)
+set grant_inputs [get_ports {pwr_grant bret_grant}]
+set_input_delay {*}$core_clock -max 260 $grant_inputs
 set_input_delay {*}$core_clock -min 0 $grant_inputs
 
 # TOKENS, CONTROL AND RESET (inner edge, from the west end of the spine)

@@ -120,18 +120,18 @@ edge and why a response may take a landing register in tile p.
 Crossbar grants
 ~~~~~~~~~~~~~~~
 
-``pwr_ready``, ``prd_ready`` and ``bret_ready`` are combinational from the
-tile's own valid outputs. The arbiters stand in the middle of the spine, at
-most about 225 um from any tile's inner edge.
+The arbiters stand in the middle of the spine and register their grants. A
+tile announces what its link output register will hold next
+(``pwr_next_*``, ``bret_next_*``, crossbar links like the rest), and
+``pwr_grant`` and ``bret_grant`` come back from the arbiters' registers.
 
-- Our valid leaves its register and pin in 140 ps.
-- The round trip is about 120 ps of wire each way and 100 ps of arbiter,
-  357 ps with the 5% derate.
-- The grant reaches our pin at about 497 ps, and we set 520 ps.
+- An arbiter register's clock to output takes about 70 ps.
+- The wire to the farthest tile's inner edge is at most about 225 um, 118 ps
+  with the derate.
+- The skew between the spine's registers and the tile's is 50 ps.
 
-That leaves 324 ps inside the tile for the grant's fan-out to the link
-register and its clock gate, so a grant must reach only a few gates before
-its registers.
+That makes 238 ps, and we set 260 ps. The tile keeps 584 ps for the grant's
+fan-out to the enables of its link output registers.
 
 Tokens, control and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
