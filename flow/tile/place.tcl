@@ -27,7 +27,7 @@ write_def $layout/placed.def
 # REPORTS
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
-report_checks -path_delay max -from [get_ports {pwr_ready prd_ready bret_ready}] -digits 1
+report_checks -path_delay max -from [get_ports {pwr_grant bret_grant}] -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set block [ord::get_db_block]
