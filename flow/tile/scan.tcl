@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLOPS
-# The reset landing register and its two copies stay plain flops, so that in
-# test mode the tile's reset follows the reset pin and never shifted data.
-set unscanned {^run(_core_side|_spine_side)?\$}
+# The reset landing register and its core-side copy stay plain flops, so that
+# in test mode the tile's reset follows the reset pin and never shifted data.
+set unscanned {^run(_core_side)?\$}
 
 proc connections {inst} {
   set found {}
