@@ -30,25 +30,34 @@ module rde_link_arbiter #(
     endgenerate
 
     // ROUND ROBIN
-    // The grant register is the last winner, so the sources above it rank first.
-    // An idle cycle clears it, which starves nobody because nobody was waiting.
-    reg [5:0] priority_mask;
-    reg [5:0] below;
-    reg [5:0] winner;
-    integer i;
+    // The grant register is the last winner, and the sources after it rank
+    // first. The ranks depend on that register alone, so they are settled
+    // before the requests arrive from the far tiles and leave one AND-OR level
+    // behind them. An idle cycle clears the register, which starves nobody
+    // because nobody was waiting.
+    wire [5:0] winner;
 
-    wire [5:0] masked_request = request & priority_mask;
-    wire [5:0] candidates     = (|masked_request) ? masked_request : request;
+    genvar i;
+    genvar j;
+    genvar last;
 
-    always @(*) begin
-        priority_mask[0] = 1'b0;
-        below[0] = 1'b0;
-        for (i = 1; i < 6; i = i + 1) begin
-            priority_mask[i] = priority_mask[i-1] | grant[i-1];
-            below[i] = below[i-1] | candidates[i-1];
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : rank
+            wire [5:0] above;                  // sources that rank above source i
+
+            for (j = 0; j < 6; j = j + 1) begin : other
+                wire [5:0] after_last;         // j ranks above i when bit last wins
+
+                for (last = 0; last < 6; last = last + 1) begin : winner_before
+                    assign after_last[last] = ((j + 5 - last) % 6) < ((i + 5 - last) % 6);
+                end
+
+                assign above[j] = (|(grant & after_last)) | (~|grant & (j < i));
+            end
+
+            assign winner[i] = request[i] & ~|(request & above);
         end
-        winner = candidates & ~below;
-    end
+    endgenerate
 
     // GRANT REGISTER
     always @(posedge clk_core) begin
