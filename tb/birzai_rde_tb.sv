@@ -920,11 +920,16 @@ module birzai_rde_tb;
     wait_displayed(34, 20000);
     dispatch_check = 1'b0;
 
-    // Back to five columns, with a picture boundary in the middle
+    // Five columns: pictures of seven rows put the boundary on every port in turn, each after a slow last row.
     change_width(5);
-    queue_picture(7, 5, 64'h48);
-    queue_picture(7, 5);
-    wait_displayed(48, 30000);
+    for (int p = 0; p < 5; p++)
+      queue_picture(7, 5, 64'h48);
+    wait_displayed(69, 40000);
+
+    // Full width, so that every port reads and writes every slot of every bank
+    change_width(MAX_WIDTH);
+    queue_picture(7, MAX_WIDTH);
+    wait_displayed(76, 40000);
     wait_drained(2000);
     check_next_row();
   endtask
@@ -961,6 +966,7 @@ module birzai_rde_tb;
     reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.IDLE after reset");
     flush();
     set_width(12);
+    gap_percent = 8'd8;
     queue_picture(18, 12);
     enable(1'b1);
     wait_displayed(18, 40000);
@@ -978,20 +984,28 @@ module birzai_rde_tb;
     check_next_row();
   endtask
 
-  task automatic inject_error(input logic [3:0] code, input int core, input logic depends_rows);
-    logic [31:0] previous;
-    previous = injected[core];
-    inject[core] = code;
-    inject_sequence[core]++;
+  // Each core in the mask sends one error in its next suitable row; only their PORT_ERROR bits may be set.
+  task automatic inject_errors(input logic [3:0] code, input logic [5:0] cores, input logic depends_rows);
+    logic [31:0] previous[6];
+    for (int k = 0; k < CORES; k++) begin
+      previous[k] = injected[k];
+      if (cores[k]) begin
+        inject[k] = code;
+        inject_sequence[k]++;
+      end
+    end
     picture++;
     for (int r = 0; r < CORES; r++)
       queue_row(depends_rows, width_now);
-    wait_injected(core, previous, 20000);
-    inject[core] = INJ_NONE;
+    for (int k = 0; k < CORES; k++)
+      if (cores[k]) begin
+        wait_injected(k, previous[k], 20000);
+        inject[k] = INJ_NONE;
+      end
     wait_drained(20000);
     if (displayed != accepted)
       fail("rows lost after an injected error");
-    check_port_errors(6'(1 << core));
+    check_port_errors(cores);
     clear_errors();
   endtask
 
@@ -1044,18 +1058,15 @@ module birzai_rde_tb;
     check_next_row();
 
     // Port checks, one error at a time
-    inject_error(INJ_READ_WRONG_ROW, 1, 1'b1);
-    inject_error(INJ_WRITE_WRONG_ROW, 2, 1'b1);
-    inject_error(INJ_DONE_TWICE, 3, 1'b1);
-    inject_error(INJ_READ_KIND, 4, 1'b1);
-    inject_error(INJ_WRITE_KIND, 5, 1'b1);
-    inject_error(INJ_READ_COLUMN, 0, 1'b1);
-    inject_error(INJ_WRITE_COLUMN, 1, 1'b1);
-    inject_error(INJ_READ_WORD, 2, 1'b1);
-    inject_error(INJ_WRITE_WORD, 3, 1'b1);
-    inject_error(INJ_CONTEXT_READ_WORD, 4, 1'b1);
-    inject_error(INJ_CONTEXT_WRITE_WORD, 5, 1'b1);
-    inject_error(INJ_CONTEXT_READ_INDEPENDENT, 0, 1'b0);
+    inject_errors(INJ_READ_WRONG_ROW, 6'b000010, 1'b1);
+    inject_errors(INJ_WRITE_WRONG_ROW, 6'b000100, 1'b1);
+    inject_errors(INJ_DONE_TWICE, 6'b001000, 1'b1);
+    inject_errors(INJ_READ_KIND, 6'b010000, 1'b1);
+    inject_errors(INJ_WRITE_KIND, 6'b100000, 1'b1);
+    inject_errors(INJ_READ_COLUMN, 6'b000001, 1'b1);
+    for (int code = INJ_READ_WRONG_ROW; code <= INJ_CONTEXT_WRITE_WORD; code++)
+      inject_errors(4'(code), 6'b111111, 1'b1);
+    inject_errors(INJ_CONTEXT_READ_INDEPENDENT, 6'b111111, 1'b0);
 
     // Read from a first row
     enable(1'b0);
@@ -1063,7 +1074,7 @@ module birzai_rde_tb;
     wait_idle();
     flush();
     enable(1'b1);
-    inject_error(INJ_READ_FIRST_ROW, next_number % CORES, 1'b1);
+    inject_errors(INJ_READ_FIRST_ROW, 6'(1 << (next_number % CORES)), 1'b1);
 
     // Read and write with no row at the port
     enable(1'b0);
@@ -1150,6 +1161,7 @@ module birzai_rde_tb;
              core0_column_done);
 
     // After a flush: a first row, an independent row and dependent rows on every port
+    gap_percent = 8'd10;
     change_width(6);
     picture++;
     queue_row(1'b1, 6);

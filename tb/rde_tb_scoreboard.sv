@@ -35,6 +35,7 @@ module rde_tb_scoreboard
   logic [63:0] done_table[ROWS];
   logic        done_seen[ROWS];
   logic        finished[ROWS];
+  logic        first_flag[ROWS];
   int          completed_columns[ROWS];
 
   logic [5:0]  port_active;
@@ -55,6 +56,7 @@ module rde_tb_scoreboard
     for (int r = 0; r < ROWS; r++) begin
       done_seen[r] = 1'b0;
       finished[r] = 1'b0;
+      first_flag[r] = 1'b0;
       completed_columns[r] = 0;
     end
     port_active = 6'd0;
@@ -71,6 +73,16 @@ module rde_tb_scoreboard
 
   function automatic int min_columns();
     return (width < 2) ? int'(width) : 2;
+  endfunction
+
+  // Columns of a row whose word 14 can have been granted: its own writes and those of the row above, which
+  // the slot must hold complete first, have been taken. The row above a first row needs nothing.
+  function automatic int possible_columns(input int row);
+    int above;
+    above = completed_columns[row_above(row)];
+    if (first_flag[row] || above >= completed_columns[row])
+      return completed_columns[row];
+    return above;
   endfunction
 
   always @(posedge clk) begin
@@ -146,12 +158,13 @@ module rde_tb_scoreboard
         end else begin
           if (token[13] !== 1'b0 || token[12] !== token_table[row][0])
             fail($sformatf("row %0d first or depends bit wrong: token %h", row, token));
-          if (token[12] && !finished[row_above(row)] && completed_columns[row_above(row)] < min_columns())
+          if (token[12] && !finished[row_above(row)] && possible_columns(row_above(row)) < min_columns())
             fail($sformatf("row %0d handed out before row %0d completed %0d columns", row, row_above(row),
                            min_columns()));
         end
         finished[row] = 1'b0;
         done_seen[row] = 1'b0;
+        first_flag[row] = token[13];
         completed_columns[row] = 0;
         port_active[found] = 1'b1;
         port_row[found] = row;
@@ -163,7 +176,7 @@ module rde_tb_scoreboard
       if (dispatch_check && enabled && accepted > dispatched && !port_active[dispatch_next % CORES] &&
           dispatched - displayed < 16 &&
           ((first_pending && dispatch_next == first_row) || !token_table[dispatch_next][0] ||
-           finished[row_above(dispatch_next)] || completed_columns[row_above(dispatch_next)] >= min_columns()))
+           finished[row_above(dispatch_next)] || possible_columns(row_above(dispatch_next)) >= min_columns()))
         waiting++;
       else
         waiting = 0;
