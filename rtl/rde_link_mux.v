@@ -8,7 +8,10 @@ module rde_link_mux #(
 );
 
     // PAIRS
-    wire [WIDTH-1:0] pair [0:2];
+    // The pairs are kept because synthesis otherwise folds them into a chain
+    // of three AO cells, which it sees no reason to avoid before the wires
+    // between the tiles exist.
+    (* keep *) wire [WIDTH-1:0] pair [0:2];
 
     genvar k;
 
