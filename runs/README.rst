@@ -21,12 +21,12 @@ clocks, and those through an SRAM rest on its typical-only view.
    * - `tile-place-1 <tile-place-1.rst>`_
      - ``rde_tile``
      - detailed placement
-     - +13.2
+     - +14.1
      - 0
      - not run
      - not run
      - not run
-     - 149.04 x 181.98 um, 62.0% used
+     - 149.04 x 192.24 um, 62.1% used
    * - `top-place-1 <top-place-1.rst>`_
      - ``birzai_rde``
      - placement, first global route

@@ -2,7 +2,7 @@ Tile placement, first runs
 ==========================
 
 The tile was taken through floorplan, power grid, scan and placement from a
-clean checkout of 69e95e9 (tile RTL of 3137dc6) with
+clean checkout of 39dd4a3 (RTL of 650bc4a) with
 ``make synth-tile tile-layout tile-views tile-image``. Timing is at SS
 (0.63 V, 100 C) with 5% OCV, the setup uncertainty and ideal clocks, on wire
 estimates from the placement. The SRAM paths rest on typical-only views
@@ -23,15 +23,15 @@ Results
 Figure                             value
 =================================  ===================
 Stage reached                      detailed placement
-Outline                            149.04 x 181.98 um
-Rows                               674, an even count
-Utilization (cells, taps, SRAM)    62.0%
-Standard cells, taps aside         46,624
-Scan flops, chains                 17,295 in 16 chains
-Longest chain                      1,081 flops
-SLVT share of combinational        12.1%
+Outline                            149.04 x 192.24 um
+Rows                               712, an even count
+Utilization (cells, taps, SRAM)    62.1%
+Standard cells, taps aside         54,724
+Scan flops, chains                 18,038 in 16 chains
+Longest chain                      1,128 flops
+SLVT share of combinational        11.8%
 Off-list cells                     0
-Worst setup slack                  +13.2 ps
+Worst setup slack                  +14.1 ps
 Total negative slack               0 ps
 =================================  ===================
 
@@ -43,30 +43,29 @@ That configuration is not part of the project yet.
 Worst paths
 -----------
 
-All of the worst paths cross the inner edge, where a crossbar link leaves
-140 ps inside the tile.
+The worst paths all leave the tile on the inner edge, where a crossbar link
+keeps 140 ps inside the tile. Each output register drives its pin's 10 fF
+through one inverter.
 
 =========================  ========================================  ========
 Start                      End                                       Slack
 =========================  ========================================  ========
-``pret_tag[2]``            ``u_reorder_table.entry_ready[5]``        +13.2 ps
-``head_valid`` flop        ``bret_valid``                            +14.0 ps
-``pwr_bank[2]`` flop       ``pwr_bank[2]``                           +14.9 ps
-``pwr_data[34]`` flop      ``pwr_data[34]``                          +15.3 ps
+``prd_req[10]`` flop       ``prd_req[10]``                           +14.1 ps
+``prd_req[3]`` flop        ``prd_req[3]``                            +14.1 ps
+``pwr_req[14]`` flop       ``pwr_req[14]``                           +14.8 ps
+``next_valid`` flop        ``bret_next_valid``                       +15.2 ps
 =========================  ========================================  ========
 
-A returned read lands in the reorder table through the tag decode and the
-entry's set logic, four gates after the pin::
+::
 
-   704.0  704.0 v input external delay
-    18.4  731.3 ^ remap9251/Y (NAND2x1p5_ASAP7_75t_SL)
-    14.9  746.2 v remap9252/Y (NOR3x1_ASAP7_75t_SL)
-    22.8  769.0 v rebuffer7695/Y (BUFx3_ASAP7_75t_SL)
-    38.1  807.1 v _62562_/Y (AO332x1_ASAP7_75t_SL)
-   -23.7  820.3   library setup time
+     0.0    0.0 ^ u_core_port.prd_req[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    61.0   61.0 v u_core_port.prd_req[10]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    61.6  122.6 ^ _046865_/Y (INVx1_ASAP7_75t_SL)
+     3.3  125.9 ^ prd_req[10] (out)
+  -704.0  140.0   output external delay
 
-The outputs leave their registers through an inverter that drives the pin's
-10 fF (44 ps after 75 ps of clock to output).
+The grants from the arbiters' registers reach their registers with 91 ps to
+spare.
 
 How we got there
 ----------------
@@ -79,6 +78,7 @@ port registers in bands along their edges              -103.5    -27,885     1,1
 inner-edge budgets by kind of link                     -55.1     -3,296      465
 next RTL, setup repair at placement                    +11.1     0           0
 RTL with the reset landing copies, M5 every 2.7 um     +13.2     0           0
+registered crossbar handshakes, 712 rows               +14.1     0           0
 =====================================================  ========  ==========  =========
 
 - In the first run, spine-side outputs such as ``pwr_data`` missed by 85 ps:
@@ -95,6 +95,10 @@ RTL with the reset landing copies, M5 every 2.7 um     +13.2     0           0
   repair at placement (sizing and Vt swaps) closed what was left. Repair had
   used clock inverters as data inverters, which hid two chains from the
   trace, so clock inverters are now barred outside the tree.
+- The registered handshakes (the tile announces its next link output and
+  the arbiters' registers send the grant back) added about 6,000 cells. The
+  outline grew from 674 to 712 rows, 192 um against the plan's 180 um, at
+  the same 62%.
 - A static drop estimate of the placed tile (0.7 V, activity 0.2, fed at the
   M6 pins) read 2.25% worst and 0.09% average with M5 straps every 5.4 um, and
   1.39% and 0.04% at 2.7 um. The worst points are clock gates that drive
@@ -110,14 +114,31 @@ estimate and not the specification's check, which wants 0.3% for the tile.
 Next
 ----
 
-- The clock tree stage, reading the constraints again with
-  ``::clock_tree_built`` set, and hold repair with unit-drive buffers.
-- Registers in front of the clock gates that inner-edge inputs enable. A
-  trial tree on this placement (the tree builder with BUFx4 and BUFx8, no
-  repair, not yet a flow stage) clocks the gates about 125 ps before the
-  registers' mean, and an ICG needs about 90 ps of enable setup, so the
-  gates fed by ``pret_*`` missed by 168 ps, by ``bwr_valid`` by 81 ps and by
-  ``bret_ready`` by 43 ps. A landing register for ``pret_*`` is allowed by
-  the plan (a read then returns in 9 cycles).
-- The drop after the tree, with the workload's activity; the grid gets
+A trial tree on this placement (the tree builder with BUFx4 and BUFx8, no
+repair, not yet a flow stage) gives a mean latency of 297 ps and a worst
+setup slack of -77 ps. It shows what the tree stage has to take on.
+
+=====================================  ========  ==================================
+End                                    Slack     cause
+=====================================  ========  ==================================
+``u_bank.u_write_in_gate`` enable      -77 ps    ``bwr_valid`` enables the gate
+                                                 straight from the pin
+``u_core_port.u_prd_gate`` enable      -43 ps    17 gates from the read buffer
+``pwr_data``, ``bret_data`` outputs    -38 ps    5% OCV on the tree between the
+                                                 register and the mean
+=====================================  ========  ==================================
+
+- A clock gate is clocked about 125 ps ahead of the registers it drives and
+  needs about 90 ps of enable setup, so an enable cannot come from an
+  inner-edge input in the same cycle. The bank's write input register
+  should land ``bwr_*`` in a plain register or hold it by an enable mux, as
+  the reorder table now does for ``pret_*``.
+- The port paths lose about 40 ps to the tree's OCV, because the port delays
+  count from the register nearest the mean, timed early, while the
+  launching register is timed late. Sign-off allows the port registers only
+  30 ps from the mean, so this margin comes from sizing the port registers
+  and their pin drivers in the tree stage's repair.
+- The tree stage reads the constraints again with ``::clock_tree_built``
+  set, and repairs hold with unit-drive buffers.
+- The drop after the tree, with the workload's activity. The grid gets
   further M2 to M5 stacks if it stays above 0.3%.
