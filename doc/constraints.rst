@@ -36,8 +36,8 @@ Clocks and modes
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF. Cell and net delays get 5% early and late. The SRAM views are
-typical only, so their cells get 10%. The tile's own views have a slow and
-a fast corner, so the top adds no derate on the tiles.
+typical only, so their cells get 10%. The tile's own views cover the slow,
+typical and fast corners, so the top adds no derate on the tiles.
 
 Port delays count from the mean clock arrival at the registers, through
 sign-off's helper. Before the clock tree (``::clock_tree_built`` unset or 0)
@@ -147,6 +147,16 @@ the top's side.
 
 That makes 367 ps, and we set 380 ps each way. The tile keeps 464 ps, enough
 to carry a token from the inner to the outer edge in the same cycle.
+
+Margin for the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port delays count from the register nearest the mean clock arrival, timed
+early, while the register that launches or takes the port's data is timed
+late. On a tree of about 300 ps the 5% derate costs about 40 ps on every
+port path. Sign-off keeps port registers within 30 ps of the mean, so the
+tile's 140 ps share must hold that margin through strong port flops and pin
+drivers, not through clocking the port registers early.
 
 Other tile ports
 ~~~~~~~~~~~~~~~~
