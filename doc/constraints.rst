@@ -154,9 +154,9 @@ Margin for the clock tree
 Port delays count from the register nearest the mean clock arrival, timed
 early, while the register that launches or takes the port's data is timed
 late. On a tree of about 300 ps the 5% derate costs about 40 ps on every
-port path. Sign-off keeps port registers within 30 ps of the mean, so the
-tile's 140 ps share must hold that margin through strong port flops and pin
-drivers, not through clocking the port registers early.
+port path. Sign-off keeps port registers within 5% of the period or 30 ps of
+the mean, so the tile's 140 ps share must hold that margin through strong
+port flops and pin drivers, not through clocking the port registers early.
 
 Other tile ports
 ~~~~~~~~~~~~~~~~

@@ -136,8 +136,8 @@ End                                    Slack     cause
 - The port paths lose about 40 ps to the tree's OCV, because the port delays
   count from the register nearest the mean, timed early, while the
   launching register is timed late. Sign-off allows the port registers only
-  30 ps from the mean, so this margin comes from sizing the port registers
-  and their pin drivers in the tree stage's repair.
+  5% of the period or 30 ps from the mean, so this margin comes from sizing
+  the port registers and their pin drivers in the tree stage's repair.
 - The tree stage reads the constraints again with ``::clock_tree_built``
   set, and repairs hold with unit-drive buffers.
 - The drop after the tree, with the workload's activity. The grid gets
