@@ -1,4 +1,4 @@
-// Top-level testbench of birzai_rde: core, parser, display and register traffic against the specification.
+// Top-level testbench of birzai_rde, checked against the specification.
 `timescale 1ns/1ps
 module birzai_rde_tb;
   import rde_tb_pkg::*;
@@ -565,7 +565,7 @@ module birzai_rde_tb;
     u_parser.push(row_token(depends, columns, slow, late_context, probe));
   endtask
 
-  // A picture's first row does not depend on the row above; the others do.
+  // Only the first row of a picture is independent of the row above.
   task automatic queue_picture(input int rows, input int columns, input logic [63:0] slow_rows = 64'd0,
                                input logic late_context = 1'b0);
     picture++;
@@ -835,7 +835,7 @@ module birzai_rde_tb;
     end
     wait_displayed(60, 40000);
 
-    // WIDTH written while idle, then a fabric reset: the word lands whole or not at all.
+    // A WIDTH write cut by a fabric reset lands whole or not at all.
     enable(1'b0);
     wait_drained(2000);
     wait_idle();
@@ -920,7 +920,7 @@ module birzai_rde_tb;
     wait_displayed(34, 20000);
     dispatch_check = 1'b0;
 
-    // Five columns: pictures of seven rows put the boundary on every port in turn, each after a slow last row.
+    // Pictures of seven rows put the boundary on every port in turn, each after a slow last row.
     change_width(5);
     for (int p = 0; p < 5; p++)
       queue_picture(7, 5, 64'h48);
@@ -943,7 +943,7 @@ module birzai_rde_tb;
     wait_displayed(18, 40000);
     wait_drained(2000);
 
-    // Latency on a quiet engine: the probe row reads one word at a time once the row above is done.
+    // The probe row reads one word at a time on a quiet engine, once the row above is done.
     quiet = 1'b0;
     queue_row(1'b1, 6);
     queue_row(1'b1, 6, 1'b0, 1'b0, 1'b1);
@@ -984,7 +984,7 @@ module birzai_rde_tb;
     check_next_row();
   endtask
 
-  // Each core in the mask sends one error in its next suitable row; only their PORT_ERROR bits may be set.
+  // Each core in the mask sends one error in its next suitable row, and only the bits of those ports may be set.
   task automatic inject_errors(input logic [3:0] code, input logic [5:0] cores, input logic depends_rows);
     logic [31:0] previous[6];
     for (int k = 0; k < CORES; k++) begin
@@ -1040,7 +1040,7 @@ module birzai_rde_tb;
     enable(1'b0);
     reg_expect(REG_CTRL, 32'h1, 32'h0, "CTRL");
 
-    // Core reset: writes refused, reads answered at once
+    // Core reset with writes refused and reads answered at once
     enter_core_reset(0.25);
     check_core_reset_registers();
     leave_core_reset(0.8);
@@ -1116,7 +1116,7 @@ module birzai_rde_tb;
     wait_drained(2000);
     check_next_row();
 
-    // Display held off: exactly 16 rows go out, then the rest wait.
+    // With the display held off exactly 16 rows go out and the rest wait.
     display_stall = 8'd100;
     watchdog_pause = 1'b1;
     queue_picture(24, 2);
@@ -1160,7 +1160,7 @@ module birzai_rde_tb;
     $display("row 1 offered column 0 at cycle %0d, row 0 finished it at cycle %0d", core1_first_write,
              core0_column_done);
 
-    // After a flush: a first row, an independent row and dependent rows on every port
+    // A first row, an independent row and dependent rows on every port after a flush
     gap_percent = 8'd10;
     change_width(6);
     picture++;

@@ -1,4 +1,4 @@
-// Display sink: takes display tokens, with optional back pressure.
+// Display sink that takes display tokens, with optional back pressure.
 `timescale 1ns/1ps
 module rde_tb_display
   import rde_tb_pkg::*;

@@ -1,4 +1,4 @@
-// Slice parser model: sends queued row start tokens in order.
+// Slice parser model that sends queued row start tokens in order.
 `timescale 1ns/1ps
 module rde_tb_parser
   import rde_tb_pkg::*;

@@ -1,4 +1,4 @@
-// Row scoreboard: numbering, dispatch rules, done tokens and display order.
+// Row scoreboard for numbering, dispatch rules, done tokens and display order.
 `timescale 1ns/1ps
 module rde_tb_scoreboard
   import rde_tb_pkg::*;
@@ -75,8 +75,8 @@ module rde_tb_scoreboard
     return (width < 2) ? int'(width) : 2;
   endfunction
 
-  // Columns of a row whose word 14 can have been granted: its own writes and those of the row above, which
-  // the slot must hold complete first, have been taken. The row above a first row needs nothing.
+  // Counts the columns of a row whose word 14 can have been granted. Its own writes and those of the row above,
+  // which the slot must hold complete first, must have been taken. The row above a first row needs nothing.
   function automatic int possible_columns(input int row);
     int above;
     above = completed_columns[row_above(row)];

@@ -1,4 +1,4 @@
-// Single-port 256x128 SRAM: synchronous read of the old word, plain write.
+// Single-port 256x128 SRAM with a synchronous read of the old word and a plain write.
 `timescale 1ns/1ps
 module fakeram_256x128 (
   output reg  [127:0] rd_out,

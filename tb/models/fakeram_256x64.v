@@ -1,4 +1,4 @@
-// Single-port 256x64 SRAM: synchronous read of the old word, plain write.
+// Single-port 256x64 SRAM with a synchronous read of the old word and a plain write.
 `timescale 1ns/1ps
 module fakeram_256x64 (
   output reg  [63:0]  rd_out,
