@@ -233,10 +233,22 @@ assign incoming_port = select_port;
 assign reads_in_flight = {1'b0, select_valid} + {1'b0, data_valid};
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
 // The grant registers drive the SRAM pins, so every grant must select its
 // SRAM in the cycle after the grant.
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
         assert (!(read_sram && !(read_group == 2'd2 ? side_select : pair_select[read_group[0]])));
         assert (!(write_valid && !(write_group == 2'd2 ? side_select : pair_select[write_group[0]])));
         assert ({1'b0, beat_valid} + {1'b0, side_read} + {1'b0, side_write} <= 2'd1);
@@ -244,5 +256,6 @@ always @(posedge clk) begin
         assert (!(write_valid && (write_select & (write_select - 1'b1)) != 0));
     end
 end
+`endif
 
 endmodule

@@ -191,8 +191,20 @@ always @(posedge clk) begin
 end
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert ((read_grant & (read_grant - 6'd1)) == 6'd0);
         assert ((write_grant & (write_grant - 6'd1)) == 6'd0);
         assert ((read_grant & ~(read_request | read_input)) == 6'd0);
@@ -200,5 +212,6 @@ always @(posedge clk) begin
         assert ((read_request & read_input) == 6'd0);
     end
 end
+`endif
 
 endmodule

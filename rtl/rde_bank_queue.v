@@ -86,11 +86,24 @@ always @(posedge clk) begin
 end
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert (!(push && !pop && count == FULL));
         assert (!(pop && !push && count == 4'd0));
     end
 end
+`endif
 
 endmodule

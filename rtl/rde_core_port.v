@@ -302,29 +302,12 @@ always @(posedge clk) begin
     end
 end
 
-// READ LANDING
-wire        read_accept;
-wire        read_head_valid;
-wire [26:0] read_head;
-wire [1:0]  read_buffer_count;
-wire        read_pop;
-
-assign read_accept = core_rd_valid && core_rd_ready;
-
-rde_link_buffer #(.WIDTH(27)) u_read_buffer (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_enable(scan_enable),
-    .push       (read_accept),
-    .push_data  (core_rd_addr),
-    .pop        (read_pop),
-    .head_valid (read_head_valid),
-    .head_data  (read_head),
-    .count      (read_buffer_count)
-);
-
 // READ ISSUE
-// A pending context release goes ahead of the reads of the new row.
+// A read is checked, mapped and given its reorder tag in the cycle it is
+// accepted, and goes straight into the read request register. A pending
+// context release takes that register ahead of the reads of the new row,
+// and the read ready stays low while it waits.
+wire        read_accept;
 wire        read_error;
 wire [2:0]  read_bank;
 wire [23:0] read_request;
@@ -335,8 +318,10 @@ wire [2:0]  allocate_tag;
 wire [2:0]  bank_above;
 wire        table_full;
 
+assign read_accept = core_rd_valid && core_rd_ready;
+
 rde_port_checker u_read_checker (
-    .header          (read_head),
+    .header          (core_rd_addr),
     .context_bank    (bank_above),
     .width           (width),
     .active_valid    (active_valid),
@@ -351,41 +336,52 @@ rde_port_checker u_read_checker (
 
 assign release_issue = release_pending && !table_full;
 assign release_taken = release_issue;
-assign read_fail = !release_pending && read_head_valid && read_error && !table_full;
-assign read_issue = !release_pending && read_head_valid && !read_error && !table_full;
-assign read_pop = read_fail || read_issue;
+assign read_fail = read_accept && read_error;
+assign read_issue = read_accept && !read_error;
 assign bank_above = (tile_id == 3'd0) ? 3'd5 : tile_id - 3'd1;
+
+// A failed read sets its zero flag and the error flag a cycle later, so the
+// check reaches only prd_valid and this register in the acceptance cycle.
+reg read_failed;
+
+always @(posedge clk) begin
+    if (reset) begin
+        read_failed <= 1'b0;
+    end else begin
+        read_failed <= read_fail;
+    end
+end
 
 // The read link has no backpressure: a port holds at most OUTSTANDING reads
 // and each bank queues that many for every port, so prd_valid is a one-cycle
 // pulse per request.
-wire [29:0] prd_issue_data;
-wire        prd_issue;
-
-assign prd_issue = read_issue || release_issue;
-assign prd_issue_data = release_issue ? {bank_above, allocate_tag, 5'd0, 5'd0, release_row, 2'd2} :
-                                        {read_bank, allocate_tag, read_request};
-
 always @(posedge clk) begin
     if (reset) begin
         prd_valid <= 1'b0;
     end else begin
-        prd_valid <= prd_issue;
+        prd_valid <= read_issue || release_issue;
     end
 end
 
+// The gate enable leaves out the check, which keeps it off the core input
+// path. A failing read loads the register with prd_valid low.
 wire prd_clk;
 
 rde_clock_gate u_prd_gate (
     .clk        (clk),
-    .enable     (prd_issue),
+    .enable     (read_accept || release_issue),
     .test_enable(scan_enable),
     .gated_clk  (prd_clk)
 );
 
 always @(posedge prd_clk) begin
-    prd_bank <= prd_issue_data[29:27];
-    prd_req <= prd_issue_data[26:0];
+    if (release_pending) begin
+        prd_bank <= bank_above;
+        prd_req <= {allocate_tag, 5'd0, 5'd0, release_row, 2'd2};
+    end else begin
+        prd_bank <= read_bank;
+        prd_req <= {allocate_tag, read_request};
+    end
 end
 
 // REORDER TABLE
@@ -396,8 +392,8 @@ rde_reorder_table #(.DEPTH(DEPTH)) u_reorder_table (
     .clk             (clk),
     .reset           (reset),
     .scan_enable     (scan_enable),
-    .allocate        (read_pop || release_issue),
-    .allocate_zero   (read_fail),
+    .allocate        (read_accept || release_issue),
+    .zero_last       (read_failed),
     .allocate_release(release_issue),
     .allocate_tag    (allocate_tag),
     .pret_valid      (pret_valid),
@@ -414,14 +410,14 @@ rde_reorder_table #(.DEPTH(DEPTH)) u_reorder_table (
 // READ CREDIT
 // Reads and releases count from acceptance until their entry frees. An entry
 // that frees at this edge already counts for the ready of the next cycle.
-// A release can arrive in the cycle of an accepted read, so issue also waits
-// for a free entry.
+// A release counts from its start token and holds the ready low until it
+// has taken the request register.
 reg  [3:0] reads_open;
 wire [3:0] reads_open_next;
-wire [1:0] read_buffer_next;
+wire       release_pending_next;
 
 assign reads_open_next = reads_open + {3'd0, read_accept} + {3'd0, release_start} - {3'd0, entry_free};
-assign read_buffer_next = read_buffer_count + {1'b0, read_accept} - {1'b0, read_pop};
+assign release_pending_next = release_start || (release_pending && !release_issue);
 
 always @(posedge clk) begin
     if (reset) begin
@@ -429,38 +425,51 @@ always @(posedge clk) begin
         core_rd_ready <= 1'b0;
     end else begin
         reads_open <= reads_open_next;
-        core_rd_ready <= (reads_open_next < LIMIT) && (read_buffer_next != 2'd2);
+        core_rd_ready <= (reads_open_next < LIMIT) && !release_pending_next;
     end
 end
 
 // ERROR AND STATUS
-assign requests_drained = !write_head_valid && !read_head_valid;
+assign requests_drained = !write_head_valid;
 
 always @(posedge clk) begin
     if (reset) begin
         error <= 1'b0;
-    end else if (write_drop || read_fail || done_error) begin
+    end else if (write_drop || read_failed || done_error) begin
         error <= 1'b1;
     end else if (clear_error) begin
         error <= 1'b0;
     end
 end
 
-assign busy = active_valid || core_start_valid || release_pending || write_head_valid || read_head_valid ||
+assign busy = active_valid || core_start_valid || release_pending || write_head_valid ||
               pwr_full || pwr_next_valid || prd_valid || (writes_open != 4'd0) || table_busy || (progress_count != 3'd0) || tok_progress;
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert (writes_open <= LIMIT);
         assert (reads_open <= LIMIT + 4'd1);
         assert (!(write_accept && write_buffer_count == 2'd2));
-        assert (!(read_accept && read_buffer_count == 2'd2));
+        assert (!(read_accept && release_issue));
         assert (!(pwr_grant && !pwr_valid));
         assert (pwr_full == pwr_valid);
         assert (!(!$past(reset) && $past(pwr_valid && !pwr_grant) &&
                   ({pwr_valid, pwr_bank, pwr_req, pwr_data} != $past({pwr_valid, pwr_bank, pwr_req, pwr_data}))));
     end
 end
+`endif
 
 endmodule

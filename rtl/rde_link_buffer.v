@@ -63,11 +63,24 @@ assign head_valid = (count != 2'd0);
 assign head_data = entry_data[read_pointer];
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert (!(push && !pop && count == 2'd2));
         assert (!(pop && count == 2'd0));
     end
 end
+`endif
 
 endmodule

@@ -36,18 +36,29 @@ assign error = bad_kind || !active_valid || bad_row || bad_border || bad_context
 
 // ADDRESS MAP
 // Column pairs go round the six banks, so a bank holds 15 pairs of slots.
+// The map is a table rather than a division, which keeps it shallow on the
+// read path from the core pins. Columns from 180 up fail the width check,
+// so their bank and slot do not matter.
 wire [6:0] column_pair;
 wire [4:0] slot;
-/* verilator lint_off UNUSEDSIGNAL */
-wire [6:0] pair_bank;     // below 6
-wire [6:0] pair_index;    // below 15 for a column below 180
-/* verilator lint_on UNUSEDSIGNAL */
+wire [2:0] pair_bank;
+wire [3:0] pair_index;
+wire [6:0] pair_map [0:127];
 
 assign column_pair = column[7:1];
-assign pair_bank = column_pair % 7'd6;
-assign pair_index = column_pair / 7'd6;
-assign slot = {pair_index[3:0], column[0]};
-assign bank = (kind == 2'd0) ? pair_bank[2:0] : context_bank;
+
+genvar p;
+generate
+for (p = 0; p < 128; p = p + 1) begin : g_pair
+    localparam integer INDEX = (p < 90) ? p / 6 : 0;
+    localparam integer BANK = (p < 90) ? p % 6 : 0;
+    assign pair_map[p] = {INDEX[3:0], BANK[2:0]};
+end
+endgenerate
+
+assign {pair_index, pair_bank} = pair_map[column_pair];
+assign slot = {pair_index, column[0]};
+assign bank = (kind == 2'd0) ? pair_bank : context_bank;
 assign request = {word, (kind == 2'd0) ? slot : 5'd0, row, kind};
 assign column_end = (kind == 2'd0) && (word == 5'd14);
 

@@ -6,7 +6,7 @@ module rde_reorder_table #(
     input  wire         reset,
     input  wire         scan_enable,
     input  wire         allocate,
-    input  wire         allocate_zero,      // failed read, returns zeros
+    input  wire         zero_last,          // the read allocated at the last edge failed, returns zeros
     input  wire         allocate_release,   // context release, returns nothing
     output reg  [2:0]   allocate_tag,
     input  wire         pret_valid,
@@ -105,6 +105,12 @@ assign full = ((entry_busy & allocate_select) != {DEPTH{1'b0}});
 assign busy = (entry_busy != {DEPTH{1'b0}}) || ret_valid || landing_valid;
 
 // ENTRY STATE
+// A failed read is marked in the cycle after its allocation, which keeps the
+// read check off these flags. Its entry is the one behind the allocation
+// pointer.
+wire [DEPTH-1:0] last_select;
+assign last_select = {allocate_select[0], allocate_select[DEPTH-1:1]};
+
 integer i;
 always @(posedge clk) begin
     if (reset) begin
@@ -123,11 +129,15 @@ always @(posedge clk) begin
             if (landing_valid && tag_select[i]) begin
                 entry_ready[i] <= 1'b1;
             end
+            if (zero_last && last_select[i]) begin
+                entry_ready[i] <= 1'b1;
+                entry_zero[i] <= 1'b1;
+            end
             // A head that frees through the landing can be allocated again at once.
             if (allocate && allocate_select[i]) begin
                 entry_busy[i] <= 1'b1;
-                entry_ready[i] <= allocate_zero;
-                entry_zero[i] <= allocate_zero;
+                entry_ready[i] <= 1'b0;
+                entry_zero[i] <= 1'b0;
                 entry_release[i] <= allocate_release;
             end
         end
@@ -173,12 +183,26 @@ always @(posedge clk) begin
 end
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert (!(allocate && full && !(entry_free && head_select == allocate_select)));
         assert (!(landing_valid && (tag_select & ~entry_busy) != {DEPTH{1'b0}}));
         assert (!(landing_valid && (tag_select & entry_ready) != {DEPTH{1'b0}}));
+        assert (!(zero_last && !$past(allocate)));
     end
 end
+`endif
 
 endmodule

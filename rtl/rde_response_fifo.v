@@ -1,4 +1,4 @@
-// Four-entry response FIFO whose head is the bank's return output register.
+// Five-entry response FIFO whose head is the bank's return output register.
 module rde_response_fifo (
     input  wire         clk,
     input  wire         reset,
@@ -20,10 +20,10 @@ module rde_response_fifo (
 );
 
 reg          head_full;          // copy of head_valid for the load enable, off the output flop
-reg  [1:0]   buffer_count;
+reg  [2:0]   buffer_count;
 reg  [1:0]   buffer_read;
 reg  [1:0]   buffer_write;
-wire [261:0] buffer_entry [0:2];
+wire [261:0] buffer_entry [0:3];
 wire         head_free;
 wire         buffer_pop;
 wire         buffer_push;
@@ -31,13 +31,11 @@ wire         head_load;
 wire [261:0] head_next;
 
 assign head_free = !head_full || grant;
-assign buffer_pop = head_free && (buffer_count != 2'd0);
-assign buffer_push = push && !(head_free && (buffer_count == 2'd0));
-assign head_load = head_free && ((buffer_count != 2'd0) || push);
-assign head_next = (buffer_count == 2'd0) ? {push_port, push_tag, push_data} :
-                   (buffer_read == 2'd0) ? buffer_entry[0] :
-                   (buffer_read == 2'd1) ? buffer_entry[1] : buffer_entry[2];
-assign count = {2'd0, head_full} + {1'b0, buffer_count};
+assign buffer_pop = head_free && (buffer_count != 3'd0);
+assign buffer_push = push && !(head_free && (buffer_count == 3'd0));
+assign head_load = head_free && ((buffer_count != 3'd0) || push);
+assign head_next = (buffer_count == 3'd0) ? {push_port, push_tag, push_data} : buffer_entry[buffer_read];
+assign count = {2'd0, head_full} + buffer_count;
 
 // BUFFER ENTRIES
 // Every push writes the entry at the write pointer, which moves only if the
@@ -46,7 +44,7 @@ assign count = {2'd0, head_full} + {1'b0, buffer_count};
 // included, has room for every read in flight.
 genvar e;
 generate
-for (e = 0; e < 3; e = e + 1) begin : g_entry
+for (e = 0; e < 4; e = e + 1) begin : g_entry
     wire      entry_clk;
     reg [261:0] data;
 
@@ -77,16 +75,16 @@ always @(posedge clk) begin
 end
 
 // POINTERS
-wire [1:0] buffer_count_next;
+wire [2:0] buffer_count_next;
 wire [1:0] buffer_read_next;
-assign buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
-assign buffer_read_next = !buffer_pop ? buffer_read : (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+assign buffer_count_next = buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
+assign buffer_read_next = buffer_read + {1'b0, buffer_pop};
 
 always @(posedge clk) begin
     if (reset) begin
         head_valid <= 1'b0;
         head_full <= 1'b0;
-        buffer_count <= 2'd0;
+        buffer_count <= 3'd0;
         buffer_read <= 2'd0;
         buffer_write <= 2'd0;
     end else begin
@@ -95,7 +93,7 @@ always @(posedge clk) begin
             head_full <= head_load;
         end
         if (buffer_push) begin
-            buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
+            buffer_write <= buffer_write + 2'd1;
         end
         buffer_read <= buffer_read_next;
         buffer_count <= buffer_count_next;
@@ -104,43 +102,66 @@ end
 
 // ANNOUNCEMENT
 // The next item is the oldest waiting entry, else the response in the read
-// register, which pushes at the next edge.
-reg [2:0] waiting_port;
-always @* begin
-    case (buffer_read_next)
-        2'd0:    waiting_port = buffer_entry[0][261:259];
-        2'd1:    waiting_port = buffer_entry[1][261:259];
-        default: waiting_port = buffer_entry[2][261:259];
-    endcase
-    if (push && buffer_write == buffer_read_next) begin
-        waiting_port = push_port;
-    end
-end
+// register, which pushes at the next edge. Both outcomes of the late grant
+// are prepared, and the grant only picks one of them.
+wire [1:0] held_read;
+wire [1:0] free_read;
+wire       held_waiting;
+wire       free_waiting;
+wire [2:0] held_port;
+wire [2:0] free_port;
+
+assign held_read = buffer_read;
+assign free_read = buffer_read + {1'b0, buffer_count != 3'd0};
+assign held_waiting = (buffer_count != 3'd0) || push;
+assign free_waiting = (buffer_count > 3'd1) || ((buffer_count != 3'd0) && push);
+assign held_port = (push && buffer_write == held_read) ? push_port : buffer_entry[held_read][261:259];
+assign free_port = (push && buffer_write == free_read) ? push_port : buffer_entry[free_read][261:259];
 
 always @(posedge clk) begin
     if (reset) begin
         next_valid <= 1'b0;
+    end else if (head_free) begin
+        next_valid <= free_waiting || incoming_valid;
     end else begin
-        next_valid <= (buffer_count_next != 2'd0) || incoming_valid;
+        next_valid <= held_waiting || incoming_valid;
     end
 end
 
 always @(posedge clk) begin
-    next_port <= (buffer_count_next != 2'd0) ? waiting_port : incoming_port;
+    if (head_free) begin
+        next_port <= free_waiting ? free_port : incoming_port;
+    end else begin
+        next_port <= held_waiting ? held_port : incoming_port;
+    end
 end
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
-        assert (!(buffer_push && !buffer_pop && buffer_count == 2'd3));
-        assert (!(push && buffer_count == 2'd3));
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
+        assert (!(buffer_push && !buffer_pop && buffer_count == 3'd4));
+        assert (!(push && buffer_count == 3'd4));
         assert (!(grant && !head_valid));
-        assert (!(buffer_count != 2'd0 && !head_valid));
+        assert (!(buffer_count != 3'd0 && !head_valid));
         assert (head_full == head_valid);
+        assert (!(!$past(reset) && next_valid != ($past(buffer_count_next) != 3'd0 || $past(incoming_valid))));
         assert (!(head_load && !(next_valid && head_next[261:259] == next_port)));
         assert (!(!$past(reset) && $past(head_valid && !grant) &&
                   ({head_valid, head_port, head_tag, head_data} != $past({head_valid, head_port, head_tag, head_data}))));
     end
 end
+`endif
 
 endmodule

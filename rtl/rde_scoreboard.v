@@ -125,8 +125,20 @@ assign context_complete = pending_set ? (pending_after_count == 5'd8) : set_comp
 assign context_consumed = pending_set ? 1'b0 : (pending_consume || set_consumed);
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert (!(write_set && read_consume));
         assert (!(write_set && write_slot != 30'd0));
         assert ((write_slot & (write_slot - 30'd1)) == 30'd0);
@@ -134,5 +146,6 @@ always @(posedge clk) begin
         assert (!(flush && (pending_slot != 30'd0 || pending_set || pending_consume)));
     end
 end
+`endif
 
 endmodule

@@ -1,6 +1,6 @@
 // One tile of the engine: the core port and the bank of one decoder core.
 module rde_tile #(
-    parameter OUTSTANDING = 6
+    parameter OUTSTANDING = 4
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,

@@ -135,11 +135,24 @@ always @(posedge clk) begin
 end
 
 // CHECKS
+`ifndef SYNTHESIS
+// Checks wait until reset has acted, because the state is unknown before.
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
 always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
+always @(posedge clk) begin
+    if (reset_seen && !reset) begin
         assert (!(tok_start_valid && core_start_valid));
         assert (!(start_new && release_pending && !release_taken));
     end
 end
+`endif
 
 endmodule
