@@ -220,19 +220,6 @@ assign side_busy = (read_granted && read_granted_group == 2'd2) || (write_grante
 // the pipeline still leave room for a grant, and reads stream one a cycle.
 assign read_room = ({1'b0, fifo_count} + {3'd0, read_granted} + {2'd0, reads_in_flight}) <= 4'd4;
 
-`ifndef SYNTHESIS
-// Checks wait until reset has acted, because the state is unknown before.
-reg reset_seen;
-
-initial reset_seen = 1'b0;
-
-always @(posedge clk) begin
-    if (reset) begin
-        reset_seen <= 1'b1;
-    end
-end
-`endif
-
 // PORT QUEUES
 wire [5:0]         read_request;
 wire [5:0]         read_input_slot;
@@ -506,16 +493,6 @@ for (p = 0; p < 6; p = p + 1) begin : g_port
         end
     end
 
-    // CHECKS
-`ifndef SYNTHESIS
-    always @(posedge clk) begin
-        if (reset_seen && !reset) begin
-            assert (!(read_queued && read_head_key != key_of(read_head[28:27], read_head[1:0], read_head[18:14])));
-            assert (!(write_queued && write_head_fields != {write_head[28:27], write_head[18:0]}));
-        end
-    end
-`endif
-
     assign queue_busy[p] = read_queued || write_queued;
 end
 endgenerate
@@ -692,11 +669,33 @@ assign busy = (read_in_valid != 6'd0) || write_in_valid || (queue_busy != 6'd0) 
               (reads_in_flight != 2'd0) || (fifo_count != 3'd0);
 
 // CHECKS
+// Checks wait until reset has acted, because the state is unknown before.
 `ifndef SYNTHESIS
+reg reset_seen;
+
+initial reset_seen = 1'b0;
+
+always @(posedge clk) begin
+    if (reset) begin
+        reset_seen <= 1'b1;
+    end
+end
+
 always @(posedge clk) begin
     if (reset_seen && !reset) begin
         assert (!(read_grant != 6'd0 && !read_room));
         assert (!(update_set && update_consume));
+    end
+end
+
+genvar c;
+
+for (c = 0; c < 6; c = c + 1) begin : g_check
+    always @(posedge clk) begin
+        if (reset_seen && !reset) begin
+            assert (!(g_port[c].read_queued && g_port[c].read_head_key != key_of(g_port[c].read_head[28:27], g_port[c].read_head[1:0], g_port[c].read_head[18:14])));
+            assert (!(g_port[c].write_queued && g_port[c].write_head_fields != {g_port[c].write_head[28:27], g_port[c].write_head[18:0]}));
+        end
     end
 end
 `endif
