@@ -13,6 +13,8 @@ TILE := rde_tile
 
 include tools/tools.mk
 -include flow/layout.mk
+-include tb/bench.mk
+-include models/model.mk
 
 # RTL FILES
 # The file list comes from the design description once it exists, else from rtl/.
@@ -34,7 +36,7 @@ TOP_SDC ?= $(or $(call func_sdc,$(TOP)),$(BUILD)/$(TOP)/synth/clock.sdc)
 AUDIT_TILE_NETLIST ?= $(BUILD)/$(TILE)/synth/synth.v
 AUDIT_TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/synth.v
 
-.PHONY: all cells synth synth-tile synth-top audit test-audit test-cells test FORCE
+.PHONY: all cells synth synth-tile synth-top audit test-audit test-cells test ci FORCE
 
 all: synth audit
 
@@ -93,6 +95,11 @@ $(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/synth/files.f $(TOP_RTL) $(TOP_SD
 audit: $(CELLS_DIR)/stamp
 	$(PYTHON) scripts/cells/audit.py --cells $(CELLS_DIR) --macro 'fakeram_*' --block $(TILE) \
 		--level $(TILE)=$(AUDIT_TILE_NETLIST) --level $(TOP)=$(AUDIT_TOP_NETLIST)
+
+# CONTINUOUS INTEGRATION
+# Every check that a landing must pass, with a count at the end.
+ci: | $(BUILD)/.exists
+	bash scripts/ci/run_checks.sh
 
 # TESTS
 AUDIT_CASES := tests/cases/audit
