@@ -216,3 +216,17 @@ Layout review
        output register from a one-item announcement, so no ready crosses
        the die. Writes gain one cycle; reads keep theirs.
      - Top placement after the change, ``workload`` figures
+   * - R13
+     - The workload (six wavefront cores, 24 columns) measured 36 cycles per
+       border each way at ``OUTSTANDING`` 6, a product of 216 against 180.
+       Each core runs ``WIDTH / 6`` columns behind the one above, so two
+       cores often read one bank, which returns one word per cycle. A port
+       there gets half a word per cycle whatever its credits, so the product
+       is about ``38 x OUTSTANDING``. A credit-bound port's product is
+       ``19 x`` its read loop, which was 9 cycles with no contention.
+     - high
+     - ``OUTSTANDING`` set to 4, a read checked and mapped in its accepting
+       cycle (loop 8), and a response FIFO that lets a bank stream one read
+       a cycle. Measured: 40 and 41 cycles (products 160 and 164). A tile
+       then has about 40,000 cells against the estimate of 43,000.
+     - ``workload`` (figures)

@@ -481,7 +481,7 @@ Read data returns on ``core{k}_ret_data`` in the order in which the reads
 were accepted, whichever banks answer them. A core port holds at most
 ``OUTSTANDING`` reads that have been accepted and not returned, and at most
 ``OUTSTANDING`` writes that have been accepted and not granted in their
-bank. ``core{k}_wr_ready`` never depends on ``core{k}_ret_ready``.
+bank. ``OUTSTANDING`` is 4. ``core{k}_wr_ready`` never depends on ``core{k}_ret_ready``.
 
 Without contention a border read returns within 9 cycles: if
 ``core{k}_rd_valid`` and ``core{k}_rd_ready`` are high at edge ``t``,

@@ -127,58 +127,83 @@ Pipeline
 --------
 
 Reads and writes have their own links from the port to the bank. Only the
-read data shares the 256-bit return link.
+read data shares the 256-bit return link. Every path between tiles starts
+at a register and ends at a register, and no ready crosses the die (see the
+crossbar under Units).
 
-.. list-table::
+.. list-table:: Read without contention (t is the accepting edge)
    :header-rows: 1
 
    * - edge
-     - read (no contention)
+     - read
      - place
-   * - E0
-     - request accepted into the link register
-     - tile p, outer edge
-   * - E1
-     - address map, reorder tag, port read request register
+   * - t
+     - check, address map and reorder tag in the accepting cycle; the
+       request lands in the read request register
      - tile p
-   * - E2
-     - read link arbitration for bank b, 6:1 mux, bank read input register
+   * - t+1
+     - broadcast read link, bank decoded in the spine; the request lands in
+       bank b's input register for port p
      - spine, tile b inner edge
-   * - E3
-     - bank read grant among the per-port read queue heads
+   * - t+2
+     - bank read grant among the per-port queue heads and input registers
      - tile b
-   * - E4
+   * - t+3
      - SRAM select and address
      - tile b
-   * - E5
+   * - t+4
      - SRAM data into the read register (side word: first beat)
      - tile b
-   * - E6
-     - bank response register (side word: second beat from the SRAM
-       output, beside the first)
+   * - t+5
+     - bank response register (side word: second beat straight from the
+       SRAM, beside the first)
      - tile b, inner edge
-   * - E7
-     - per-port return arbitration and mux, reorder table entry
+   * - t+6
+     - return link under a registered grant; data lands in tile p's
+       landing register
      - spine, tile p inner edge
-   * - E8
-     - read return register, ``ret_valid`` rises
+   * - t+7
+     - read return register loads from the landing register or the reorder
+       table; ``ret_valid`` rises
      - tile p, outer edge
 
-- A border word returns 8 cycles after acceptance, sample and side words
-  alike, within the specification's 9. The second beat of a side or context
-  word goes straight from the SRAM output into the response register, so a
-  landing register may still be added at E7 if the crossing from E6 needs
-  it. The grant reaches SRAM select in one cycle. Neither path may gain
-  another stage.
+- A border word, sample or side, is on ``ret_data`` 7 cycles after
+  acceptance, within the specification's 9. The grant reaches SRAM select
+  in one cycle.
 - The read credit loop, from one acceptance to the acceptance that the freed
-  reorder entry allows, is at most 9 cycles, because ``rd_ready`` looks ahead
-  to an entry that frees in the same cycle. 19 words then take
-  19 x 9 / 6 = 28.5 cycles at ``OUTSTANDING`` = 6, against about 30 in the
-  specification.
-- A write follows E0 to E4 on its own link. The bank acknowledges it at its
-  grant with a one-cycle pulse on a point-to-point wire to its port. Writes
-  are limited by their own count of ``OUTSTANDING`` unacknowledged writes and
+  reorder entry allows, is 8 cycles, because ``rd_ready`` looks ahead to an
+  entry that frees in the same cycle.
+- A write lands in a two-entry link buffer, is checked and mapped into an
+  announced register S, moves to the link's output register O, crosses to
+  the bank under a registered grant, waits in its per-port queue and is
+  granted. The bank acknowledges it at its grant with a one-cycle pulse on a
+  point-to-point wire to its port. Writes are limited by their own count of
+  ``OUTSTANDING`` unacknowledged writes, with a loop of about 8 cycles, and
   never wait on ``ret_ready``.
+
+Throughput and OUTSTANDING
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port that is limited by its credits moves 19 words in ``19 x L /
+OUTSTANDING`` cycles, L being the read loop, so the product of cycles per
+border and ``OUTSTANDING`` is about ``19 x L``. The specification's limit of
+180 therefore asks for a mean loop of at most 9.5 cycles under load.
+
+A bank returns one word per cycle, since each bank has one 256-bit return
+link. Columns ``2k`` and ``2k+1`` share bank ``k mod 6``, and in a full
+wavefront each core runs ``WIDTH / 6`` columns behind the one above, so two
+cores often read one bank at once (at a width of 24, rows three apart share
+a bank all the time). Each then gets at most half a word per cycle: 38
+cycles per border, and a product of ``38 x OUTSTANDING``. The product stays
+within 180 only for ``OUTSTANDING`` of 4 or less, where two ports together
+ask for at most ``2 x 4 / 8`` = 1 word per cycle.
+
+We therefore set ``OUTSTANDING`` to 4 and took one cycle out of the read
+path to bring L to 8. The workload run measures 40 cycles per border read
+and 41 per border written at 4 (products 160 and 164). At 6 it measured 36
+(216), and at 5 it measured 41 (205). 5 would come nearest the
+specification's estimate of 43,000 cells a tile (about 43,500), and 4 gives
+about 40,000.
 
 Units
 -----
@@ -202,18 +227,25 @@ Core port (tile)
   Registers every core link on entry and exit, checks each request and done
   token against the row that it relayed (see :doc:`interface`), maps the
   address to bank and slot, and issues reads and writes in arrival order on
-  their own links. The reorder table at the tile's inner edge returns reads
+  their own links. A read is checked and mapped in its accepting cycle and
+  goes straight into the read request register. The reorder table at the tile's inner edge returns reads
   in request order. The port relays row-start tokens to its core and done
   tokens to the reorder buffer, sends a progress pulse when the write of a
   column's word 14 is acknowledged, and sends a context release for the row
   above when it relays a row that neither depends on it nor is a first row.
 
 Crossbar (top)
-  A 256-bit write link and a narrow read link per bank, and a 256-bit return
-  link per port, each with a round-robin arbiter. The arbiters stand together
-  in the middle of the spine, so each valid-to-ready round trip is short, and
-  the muxes stand near their destination tile. The ready handshakes are the
-  only combinational paths between tiles.
+  A read request is broadcast from its port to every bank, with the bank
+  decoded in the spine, and lands in the bank's input register for that
+  port, so the read link needs no arbiter. Each bank has a 256-bit write
+  link and each port a 256-bit return link, each with a round-robin arbiter
+  whose grant is a register. A source (a port's write output or a bank's
+  response output) announces the item that its output register will hold
+  next, and the arbiter predicts the register from the announcement and its
+  own last grant, so the grant for a cycle is known at its start. The
+  arbiter and the AND-OR mux of each link stand near the destination tile.
+  A source takes its grant straight into its output register's load enable;
+  nothing else crosses the die without landing in a register.
 
 Row dispatcher (top)
   Numbers rows, marks the first row after a reset or flush, and gives row
