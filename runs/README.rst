@@ -21,12 +21,12 @@ clocks, and those through an SRAM rest on its typical-only view.
    * - `tile-place-1 <tile-place-1.rst>`_
      - ``rde_tile``
      - detailed placement
-     - +14.1
+     - +38.2
      - 0
      - not run
      - not run
      - not run
-     - 149.04 x 192.24 um, 62.1% used
+     - 149.04 x 170.10 um, 62.5% used
    * - `top-place-1 <top-place-1.rst>`_
      - ``birzai_rde``
      - placement, first global route

@@ -2,7 +2,7 @@ Tile placement, first runs
 ==========================
 
 The tile was taken through floorplan, power grid, scan and placement from a
-clean checkout of 39dd4a3 (RTL of 650bc4a) with
+clean checkout of 10376a9 (RTL of 39e1615, ``OUTSTANDING`` = 4) with
 ``make synth-tile tile-layout tile-views tile-image``. Timing is at SS
 (0.63 V, 100 C) with 5% OCV, the setup uncertainty and ideal clocks, on wire
 estimates from the placement. The SRAM paths rest on typical-only views
@@ -23,15 +23,15 @@ Results
 Figure                             value
 =================================  ===================
 Stage reached                      detailed placement
-Outline                            149.04 x 192.24 um
-Rows                               712, an even count
-Utilization (cells, taps, SRAM)    62.1%
-Standard cells, taps aside         54,724
-Scan flops, chains                 18,038 in 16 chains
-Longest chain                      1,128 flops
-SLVT share of combinational        11.8%
+Outline                            149.04 x 170.10 um
+Rows                               630, an even count
+Utilization (cells, taps, SRAM)    62.5%
+Standard cells, taps aside         46,549
+Scan flops, chains                 13,868 in 16 chains
+Longest chain                      867 flops
+SLVT share of combinational        14.4%
 Off-list cells                     0
-Worst setup slack                  +14.1 ps
+Worst setup slack                  +38.2 ps
 Total negative slack               0 ps
 =================================  ===================
 
@@ -43,29 +43,27 @@ That configuration is not part of the project yet.
 Worst paths
 -----------
 
-The worst paths all leave the tile on the inner edge, where a crossbar link
-keeps 140 ps inside the tile. Each output register drives its pin's 10 fF
-through one inverter.
+The worst paths leave the tile on the inner edge, where a crossbar link
+keeps 140 ps inside the tile. Repair drives the pin from a strong flop
+through two cells.
 
 =========================  ========================================  ========
 Start                      End                                       Slack
 =========================  ========================================  ========
-``prd_req[10]`` flop       ``prd_req[10]``                           +14.1 ps
-``prd_req[3]`` flop        ``prd_req[3]``                            +14.1 ps
-``pwr_req[14]`` flop       ``pwr_req[14]``                           +14.8 ps
-``next_valid`` flop        ``bret_next_valid``                       +15.2 ps
+``pwr_data[91]`` flop      ``pwr_data[91]``                          +38.2 ps
+``pwr_data[135]`` flop     ``pwr_data[135]``                         +41.1 ps
+``pwr_data[161]`` flop     ``pwr_data[161]``                         +42.9 ps
+``read_in_req[2]`` flop    ``g_port[5].u_read_queue.count[2]``       +49.0 ps
 =========================  ========================================  ========
 
 ::
 
-     0.0    0.0 ^ u_core_port.prd_req[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-    61.0   61.0 v u_core_port.prd_req[10]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-    61.6  122.6 ^ _046865_/Y (INVx1_ASAP7_75t_SL)
-     3.3  125.9 ^ prd_req[10] (out)
+     0.0    0.0 ^ u_core_port.pwr_data[91]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_L)
+    49.0   49.0 v u_core_port.pwr_data[91]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L)
+    21.6   70.6 v rebuffer7633/Y (BUFx6f_ASAP7_75t_SL)
+    11.3   81.9 ^ rebuffer7013/Y (INVx8_ASAP7_75t_SL)
+    19.9  101.8 ^ pwr_data[91] (out)
   -704.0  140.0   output external delay
-
-The grants from the arbiters' registers reach their registers with 91 ps to
-spare.
 
 How we got there
 ----------------
@@ -79,6 +77,7 @@ inner-edge budgets by kind of link                     -55.1     -3,296      465
 next RTL, setup repair at placement                    +11.1     0           0
 RTL with the reset landing copies, M5 every 2.7 um     +13.2     0           0
 registered crossbar handshakes, 712 rows               +14.1     0           0
+``OUTSTANDING`` = 4, reads straight to the request     +38.2     0           0
 =====================================================  ========  ==========  =========
 
 - In the first run, spine-side outputs such as ``pwr_data`` missed by 85 ps:
@@ -96,13 +95,15 @@ registered crossbar handshakes, 712 rows               +14.1     0           0
   used clock inverters as data inverters, which hid two chains from the
   trace, so clock inverters are now barred outside the tree.
 - The registered handshakes (the tile announces its next link output and
-  the arbiters' registers send the grant back) added about 6,000 cells. The
-  outline grew from 674 to 712 rows, 192 um against the plan's 180 um, at
-  the same 62%.
+  the arbiters' registers send the grant back) added about 6,000 cells, and
+  the outline grew from 674 to 712 rows. With four outstanding requests
+  a port in place of six, the queues shrink and the tile is 630 rows
+  (170 um) at 62.5%.
 - A static drop estimate of the placed tile (0.7 V, activity 0.2, fed at the
   M6 pins) read 2.25% worst and 0.09% average with M5 straps every 5.4 um, and
-  1.39% and 0.04% at 2.7 um. The worst points are clock gates that drive
-  their whole gated clock until the tree is built.
+  1.39% and 0.04% at 2.7 um. The final placement reads 1.12% and 0.04%
+  (61.6 mW in all). The worst points are clock gates that drive their whole
+  gated clock until the tree is built.
 
 Not checked
 -----------
@@ -115,30 +116,26 @@ Next
 ----
 
 A trial tree on this placement (the tree builder with BUFx4 and BUFx8, no
-repair, not yet a flow stage) gives a mean latency of 297 ps and a worst
-setup slack of -77 ps. It shows what the tree stage has to take on.
+repair, not yet a flow stage) gives a mean latency of 278 ps. One endpoint
+then misses setup, by 82 ps. The gate's clock arrives 118 ps before that of
+the reference register at the mean::
 
-=====================================  ========  ==================================
-End                                    Slack     cause
-=====================================  ========  ==================================
-``u_bank.u_write_in_gate`` enable      -77 ps    ``bwr_valid`` enables the gate
-                                                 straight from the pin
-``u_core_port.u_prd_gate`` enable      -43 ps    17 gates from the read buffer
-``pwr_data``, ``bret_data`` outputs    -38 ps    5% OCV on the tree between the
-                                                 register and the mean
-=====================================  ========  ==================================
+   704.0 1002.3 ^ input external delay
+    10.7 1013.0 ^ bwr_valid (in)
+     4.3 1017.3 ^ u_bank.u_write_in_gate.u_cell/ENA (ICGx8DC_ASAP7_75t_L)
+         1049.3 ^ u_bank.u_write_in_gate.u_cell/CLK (ICGx8DC_ASAP7_75t_L)
+   -25.0 1024.3   clock uncertainty
+   -88.9  935.4   library setup time
 
-- A clock gate is clocked about 125 ps ahead of the registers it drives and
-  needs about 90 ps of enable setup, so an enable cannot come from an
-  inner-edge input in the same cycle. The bank's write input register
-  should land ``bwr_*`` in a plain register or hold it by an enable mux, as
-  the reorder table now does for ``pret_*``.
-- The port paths lose about 40 ps to the tree's OCV, because the port delays
-  count from the register nearest the mean, timed early, while the
-  launching register is timed late. Sign-off allows the port registers only
-  5% of the period or 30 ps from the mean, so this margin comes from sizing
-  the port registers and their pin drivers in the tree stage's repair.
+- A clock gate is clocked well ahead of the registers it drives and needs
+  about 90 ps of enable setup, so its enable cannot come from an inner-edge
+  input in the same cycle. The bank's write input register should land
+  ``bwr_*`` in a plain register or hold it by an enable mux, as the reorder
+  table now does for ``pret_*``.
+- Port paths lose about 40 ps to the tree's OCV (Birzai-RDE constraints,
+  Margin for the clock tree). With +38 ps at placement the tree stage's
+  repair still has to size some port flops and pin drivers.
 - The tree stage reads the constraints again with ``::clock_tree_built``
-  set, and repairs hold with unit-drive buffers.
+  set, and repairs hold (-68 ps on the trial tree) with unit-drive buffers.
 - The drop after the tree, with the workload's activity. The grid gets
   further M2 to M5 stacks if it stays above 0.3%.
