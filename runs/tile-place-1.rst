@@ -137,5 +137,9 @@ the reference register at the mean::
   repair still has to size some port flops and pin drivers.
 - The tree stage reads the constraints again with ``::clock_tree_built``
   set, and repairs hold (-68 ps on the trial tree) with unit-drive buffers.
-- The drop after the tree, with the workload's activity. The grid gets
-  further M2 to M5 stacks if it stays above 0.3%.
+- The drop. On the trial tree the same estimate reads 0.77% worst on VDD and
+  0.84% on VSS (0.05% average, 72.6 mW), at the root buffers of gated
+  clocks, against the tile's 0.3%. The stacks from M2 to M5 under the
+  tree's buffers set it, so the tree stage should spread those buffers, and
+  the grid may need a closer M5 pitch or M3 straps where the tree stands.
+  The estimate takes the platform's via resistances, sign-off the kit's.
