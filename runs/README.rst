@@ -24,7 +24,7 @@ clocks, and those through an SRAM rest on its typical-only view.
      - +38.2
      - 0
      - not run
-     - not run
+     - 0 (trial global route)
      - not run
      - 149.04 x 170.10 um, 62.5% used
    * - `top-place-1 <top-place-1.rst>`_

@@ -108,9 +108,12 @@ registered crossbar handshakes, 712 rows               +14.1     0           0
 Not checked
 -----------
 
-Hold, clock latency and skew need the tree. Global routing was not run, so
-there is no overflow figure, and no router DRC. The drop above is an
-estimate and not the specification's check, which wants 0.3% for the tile.
+Hold, clock latency and skew need the tree, and no detailed route was run,
+so there is no router DRC. A trial global route of the placement (M2 to M6,
+a quarter of each layer held back) left no overflow: 370 gcell edges passed
+the reduced capacity, all within the full one, mostly over the SRAMs where
+only M5 and M6 are free. The drop figures are estimates and not the
+specification's check, which wants 0.3% for the tile.
 
 Next
 ----
