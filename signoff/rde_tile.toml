@@ -27,3 +27,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[timing.port]]
+name = ["pwr_grant", "bret_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = ["core_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["pwr_*", "prd_*", "pret_*", "pack*", "bwr_*", "brd_*", "bret_*", "back*"]
+modes = ["func"]
+input_ns = [0.0, 0.704]
+output_ns = [0.0, 0.704]
+
+[[timing.port]]
+name = ["rst_core_n", "tok_*", "ctl_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["tile_id*", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
