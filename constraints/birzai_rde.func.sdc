@@ -89,3 +89,9 @@ foreach clock [list $core_clock $fabric_clock] {
   set_output_delay {*}$clock -add_delay -max 100 [get_ports {scan_out[*]}]
   set_output_delay {*}$clock -add_delay -min 0 [get_ports {scan_out[*]}]
 }
+# scan_en is 0 in this mode, so a scan input reaches no register and a chain
+# end carries a functional register that no receiver reads. The chains are
+# timed in mode shift, at 10 ns.
+set_false_path -from [get_ports {scan_in[*]}]
+# The same holds for the chain ends, described above.
+set_false_path -to [get_ports {scan_out[*]}]

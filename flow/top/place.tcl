@@ -137,6 +137,12 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# SETUP REPAIR
+# Sizing and buffering of the die crossings, legalized again.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # TIMING AT SS
@@ -152,7 +158,7 @@ report_design_area
 
 # CROSSINGS BETWEEN FAR TILES
 # The worst request (port register to bank input register) and return (bank
-# response register to reorder table) paths between tiles 0 and 5 and between
+# response register to landing register) paths between tiles 0 and 5 and between
 # tiles 2 and 3, in both directions, pin to pin through the tile views.
 set crossings [open $reports/crossings.rpt w]
 file delete $reports/crossings_paths.rpt
@@ -171,13 +177,21 @@ foreach {source destination} {0 5 5 0 2 3 3 2} {
       [sta::format_time [$path data_required_time] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
   }
 }
+# The registered grants into each far tile, and the announcements that
+# leave it for the arbiters near the other tiles.
 foreach tile {0 2 3 5} {
-  set paths [find_timing_paths -path_delay max \
-    -through [get_pins "u_tile$tile/pwr_ready u_tile$tile/prd_ready u_tile$tile/bret_ready"]]
-  set path [lindex $paths 0]
-  puts $crossings [format "grant    to u_tile%d         slack %7s  arrival %7s  required %7s  %s -> %s" \
-    $tile [sta::format_time [$path slack] 1] [sta::format_time [$path data_arrival_time] 1] \
-    [sta::format_time [$path data_required_time] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  foreach {kind pins} {grant {pwr_grant bret_grant} announce {pwr_valid pwr_next_* bret_valid bret_next_*}} {
+    set through [get_pins [lmap pin $pins {string cat u_tile$tile/ $pin}]]
+    set paths [find_timing_paths -path_delay max -through $through]
+    if {[llength $paths] == 0} {
+      puts $crossings "$kind u_tile$tile: no path"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $crossings [format "%-8s u_tile%d          slack %7s  arrival %7s  required %7s  %s -> %s" \
+      $kind $tile [sta::format_time [$path slack] 1] [sta::format_time [$path data_arrival_time] 1] \
+      [sta::format_time [$path data_required_time] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
 }
 close $crossings
 foreach {source destination} {0 5 2 3} {
