@@ -78,6 +78,8 @@ module birzai_rde_tb;
   logic [3:0]              inject[6];
   logic [7:0]              inject_sequence[6];
   logic [5:0]              hold_idle_read;
+  logic [5:0]              hold_return;
+  logic [5:0]              hold_write;
   int                      picture;
 
   // MODEL STATUS
@@ -370,6 +372,8 @@ module birzai_rde_tb;
       .inject               (inject[k]),
       .inject_sequence      (inject_sequence[k]),
       .hold_idle_read       (hold_idle_read[k]),
+      .hold_return          (hold_return[k]),
+      .hold_write           (hold_write[k]),
       .measure              (measure),
       .injected             (injected[k]),
       .read_interval_sum    (read_interval_sum[k]),
@@ -936,6 +940,8 @@ module birzai_rde_tb;
 
   task automatic test_links();
     int latency;
+    int first;
+    int rows;
     set_width(6);
     gap_percent = 8'd0;
     queue_picture(18, 6, 64'd0, 1'b1);
@@ -951,6 +957,43 @@ module birzai_rde_tb;
     wait_core(50);
     quiet = 1'b1;
     wait_displayed(20, 20000);
+    wait_drained(2000);
+
+    // A full-width probe row on core 0 reaches every slot of every bank, the far tiles included.
+    quiet = 1'b0;
+    change_width(MAX_WIDTH);
+    first = next_number;
+    rows = finished_rows;
+    for (int r = first; r == first || r % CORES != 0; r++) begin
+      queue_row(1'b1, MAX_WIDTH);
+      rows++;
+    end
+    queue_row(1'b1, MAX_WIDTH, 1'b0, 1'b0, 1'b1);
+    wait_finished(rows, 40000);
+    wait_core(50);
+    quiet = 1'b1;
+    wait_displayed(rows + 1, 80000);
+
+    // Core 1 pauses inside column 144 until the independent row below it on core 2 offers that column, so the
+    // first write of core 2 waits in bank 0 for the row above to complete the slot.
+    queue_row(1'b1, MAX_WIDTH);
+    queue_row(1'b0, MAX_WIDTH);
+    for (int waited = 0; !(wr_valid[1] && wr_header[1][1:0] == KIND_BORDER && wr_header[1][21:14] == 8'd144);
+         waited++) begin
+      if (waited > 40000)
+        fail("core 1 never wrote column 144");
+      step();
+    end
+    hold_write[1] = 1'b1;
+    for (int waited = 0; !(wr_valid[2] && wr_header[2][1:0] == KIND_BORDER && wr_header[2][21:14] == 8'd144);
+         waited++) begin
+      if (waited > 3000)
+        fail("core 2 never offered column 144");
+      step();
+    end
+    wait_core(50);
+    hold_write[1] = 1'b0;
+    wait_displayed(rows + 3, 40000);
     latency = 0;
     for (int k = 0; k < CORES; k++)
       if (int'(latency_max[k]) > latency)
@@ -1096,8 +1139,36 @@ module birzai_rde_tb;
     check_port_errors(6'b001000);
     clear_errors();
 
-    // Everything still runs
+    // Release behind a full read table
+    // Core 4 sends idle reads until its read ready falls and holds their data, and then gets the first row of a
+    // picture, so the context release of that row waits for a read entry. The later rows of the picture write
+    // that context slot again, which hangs if the release was lost.
+    hold_return[4] = 1'b1;
+    for (int waited = 0; rd_ready[4]; waited++) begin
+      if (waited > 16)
+        fail("core 4 read ready stayed high with its returns held");
+      previous = injected[4];
+      inject[4] = INJ_READ_IDLE;
+      inject_sequence[4]++;
+      wait_injected(4, previous, 2000);
+      inject[4] = INJ_NONE;
+      wait_core(2);
+    end
+    for (int r = next_number; r % CORES != 4; r++)
+      queue_row(1'b1, 4);
     enable(1'b1);
+    queue_picture(12, 4);
+    while (!(start_valid[4] && start_ready[4]))
+      step();
+    if (start_token[4][12] || start_token[4][13])
+      fail("core 4 did not get an independent row that is not a first row");
+    wait_core(60);
+    hold_return[4] = 1'b0;
+    wait_drained(20000);
+    check_port_errors(6'b010000);
+    clear_errors();
+
+    // Everything still runs
     queue_picture(12, 4);
     wait_drained(20000);
     check_next_row();
@@ -1176,14 +1247,29 @@ module birzai_rde_tb;
   task automatic test_wrap();
     int lead;
     int total;
+    int wide_first;
+    int wide_last;
     lead = 4060;
     total = 4100;
+    wide_first = 520;
+    wide_last = 526;
     set_width(1);
     picture++;
-    for (int r = 0; r < total; r++)
-      queue_row(r >= lead, 1);
+    for (int r = 0; r < wide_first; r++)
+      queue_row(1'b0, 1);
     dispatch_check = 1'b1;
     enable(1'b1);
+    wait_displayed(wide_first, 100000);
+
+    // Wide rows with bit 9 of the row number set. Row 524 is slow, so the reads of row 525 wait in the banks.
+    change_width(86);
+    for (int r = wide_first; r < wide_last; r++)
+      queue_row(1'b1, 86, r == 524);
+    wait_displayed(wide_last, 40000);
+
+    change_width(1);
+    for (int r = wide_last; r < total; r++)
+      queue_row(r >= lead, 1);
     wait_displayed(total, 400000);
     wait_drained(2000);
     check_next_row();
@@ -1217,6 +1303,8 @@ module birzai_rde_tb;
     enable_allowed = 1'b0;
     dispatch_check = 1'b0;
     hold_idle_read = 6'd0;
+    hold_return = 6'd0;
+    hold_write = 6'd0;
     picture = 0;
     for (int k = 0; k < CORES; k++) begin
       inject[k] = INJ_NONE;

@@ -13,6 +13,8 @@ module rde_tb_core
   input  logic [3:0]   inject,
   input  logic [7:0]   inject_sequence,
   input  logic         hold_idle_read,
+  input  logic         hold_return,       // ret_ready low while set
+  input  logic         hold_write,        // no new write offered while set
   input  logic         measure,
   output logic [31:0]  injected,
   output logic [31:0]  read_interval_sum,
@@ -100,7 +102,7 @@ module rde_tb_core
   logic        last_write_valid;
 
   assign start_ready = 1'b1;
-  assign ret_ready = ret_ready_reg & ((ret_mode == 2'd2) ? (!wr_valid || wr_ready) : 1'b1);
+  assign ret_ready = ret_ready_reg & !hold_return & ((ret_mode == 2'd2) ? (!wr_valid || wr_ready) : 1'b1);
 
   function automatic logic [31:0] read_header(input int position);
     int border;
@@ -392,7 +394,7 @@ module rde_tb_core
         write_is_idle = 1'b0;
         if (write_gap > 0) begin
           write_gap--;
-        end else if (active && write_position < write_total) begin
+        end else if (active && write_position < write_total && !hold_write) begin
           border = write_border(write_position);
           column = (border >= 0) ? border / BORDER_WORDS : 0;
           if (!reading || border < 0 || border % BORDER_WORDS != 0 ||
