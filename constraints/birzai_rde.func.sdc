@@ -78,20 +78,36 @@ set_max_delay -ignore_clock_latency 869 -from [get_clocks clk_fabric] -to [get_c
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # TEST PORTS
-# These ports are idle in this mode, and their delays only keep the scan inputs
-# and chain ends timed. A chain may belong to either clock, so the scan ports
-# count from both.
+# These ports are idle in this mode. Each scan port counts from the clock of
+# its chain: chain 3 holds the fabric registers, every other chain the core
+# registers (the top's chains 0 to 2 and the tiles' chains 4 to 99).
 set_input_delay {*}$core_clock -max 100 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
-foreach clock [list $core_clock $fabric_clock] {
-  set_input_delay {*}$clock -add_delay -max 100 [get_ports {scan_in[*]}]
-  set_input_delay {*}$clock -add_delay -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clock -add_delay -max 100 [get_ports {scan_out[*]}]
-  set_output_delay {*}$clock -add_delay -min 0 [get_ports {scan_out[*]}]
+set fabric_scan_in [get_ports {scan_in[3]}]
+set fabric_scan_out [get_ports {scan_out[3]}]
+set core_scan_in {}
+set core_scan_out {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne {scan_in[3]}} {
+    lappend core_scan_in $port
+  }
 }
-# scan_en is 0 in this mode, so a scan input reaches no register and a chain
-# end carries a functional register that no receiver reads. The chains are
-# timed in mode shift, at 10 ns.
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne {scan_out[3]}} {
+    lappend core_scan_out $port
+  }
+}
+set_input_delay {*}$fabric_clock -max 100 $fabric_scan_in
+set_input_delay {*}$fabric_clock -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_clock -max 100 $fabric_scan_out
+set_output_delay {*}$fabric_clock -min 0 $fabric_scan_out
+set_input_delay {*}$core_clock -max 100 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 100 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+# A scan input reaches a register only through its scan mux, which scan_en
+# holds closed in this mode. The chains are timed in mode shift, at 10 ns.
 set_false_path -from [get_ports {scan_in[*]}]
-# The same holds for the chain ends, described above.
+# A chain end carries a functional register that no receiver reads while
+# scan_en is 0. The chains are timed in mode shift, at 10 ns.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -63,9 +63,3 @@ set_input_delay {*}$core_clock -max 380 $static_inputs
 set_input_delay {*}$core_clock -min 0 $static_inputs
 set_output_delay {*}$core_clock -max 380 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
-# scan_en is 0 in this mode, so a scan input reaches no register and a chain
-# end carries a functional register that no receiver reads. The chains are
-# timed in mode shift, at 10 ns.
-set_false_path -from [get_ports {scan_in[*]}]
-# The same holds for the chain ends, described above.
-set_false_path -to [get_ports {scan_out[*]}]

@@ -70,14 +70,16 @@ port.
      - ``clk_fabric``
      - 1100 ps
    * - ``scan_in``, ``scan_out``
-     - both clocks
-     - 100 ps in ``func``, 4000 ps in ``shift``
+     - the clock of the chain
+     - 100 ps in ``func`` (not timed, see Exceptions), 4000 ps in ``shift``
    * - every other port
      - its own clock
      - 4000 ps in ``shift``
 
-A scan chain belongs to one clock, either one, so the scan ports carry a
-delay on both clocks and each chain is timed against its own.
+A scan chain belongs to one clock. Chain 3 holds the top's fabric
+registers and every other chain core registers, so each scan port counts
+from the clock of its own chain, and no path through a scan port crosses
+between the clocks.
 
 Tile budgets
 ------------
@@ -164,9 +166,10 @@ Other tile ports
 ``tile_id`` is tied to a constant at the top, and the scan ports carry no
 data in ``func``. They also come from the top with no logic on its side, so
 they take the token links' 380 ps, which keeps the scan inputs and chain
-ends constrained. At the top the scan ports take 100 ps in ``func``, since
-the wire from the east edge to a tile pin uses most of what the tile leaves.
-In ``shift`` every port has 4000 ps.
+ends constrained in the tile's views. At the top the scan ports are not
+timed in ``func`` (see Exceptions), since a wire from the east edge to the
+far tiles takes more than the cycle leaves and carries nothing while
+``scan_en`` is 0. In ``shift`` every port has 4000 ps.
 
 Exceptions
 ----------
@@ -194,6 +197,14 @@ Exceptions
      - register writes, acknowledges and status snapshots cross by
        handshake, and each held word settles within a core cycle, well
        before its request is synchronized
+   * - ``set_false_path`` from ``scan_in`` and to ``scan_out``
+     - top, ``func``
+     - a scan input reaches a register only through the scan mux of a scan
+       flop, which ``scan_en`` holds closed in this mode (the scan stage
+       connects each scan input to a scan-in pin alone, and the floorplan
+       check traces every chain from its port), and a chain end carries a
+       register that no receiver reads while ``scan_en`` is 0
+       (:doc:`interface`). Both are timed in ``shift``
    * - the same with 10000 ps
      - top, ``shift``
      - while shifting, scan flops load their scan inputs, so a crossing

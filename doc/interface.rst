@@ -379,7 +379,9 @@ Test ports
      - test mode; 0 in mode ``func``, bypasses the reset synchronizers
    * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
      - in, out
-     - scan chains: the top's own chains, then each tile's
+     - scan chains, N = 100: bits 0 to 3 are the top's own (3 holds the
+       fabric registers), bits ``4 + 16k`` to ``19 + 16k`` tile k's.
+       ``scan_out`` carries nothing while ``scan_en`` is 0
 
 Operation
 ---------
