@@ -60,15 +60,13 @@ set arbiter_box [list [expr {$die_middle - round(20 * $dbu)}] [expr {$spine_midd
   [expr {$die_middle + round(20 * $dbu)}] [expr {$spine_middle + round(8 * $dbu)}]]
 make_group crossbar_arbiters $arbiter_box [cells_named {^u_crossbar\..*_arbiter\.}]
 
-# CONTROL AT THE WEST END
-# The dispatcher, reorder buffer, registers and reset entry sit by their pins.
-# At 100 um wide the area pushed the crossbar's western traffic into one
-# corner, and the first global route overflowed there on 23,936 edges.
+# CONTROL LOGIC
+# The dispatcher, reorder buffer, registers and reset entry are placed freely.
+# Held in a 70 um area at the west end between the mux bands, their wires to
+# the tiles overflowed the global route on about 2,000 gcell edges along the
+# area's east side, and with the placer free to spread them the same netlist
+# routes with 2.
 set band [expr {round($::env(MUX_BAND) * $dbu)}]
-set control_box [list [$die xMin] [expr {$spine_low + $halo + $band}] \
-  [expr {[$die xMin] + round(70 * $dbu)}] [expr {$spine_high - $halo - $band}]]
-make_group control $control_box \
-  [cells_named {^(u_dispatcher|u_reorder_buffer|u_registers|u_reg_crossing|u_core_control|u_core_reset_sync|u_fabric_reset_sync)\.|^(core|fabric)_run}]
 
 # CROSSBAR MUXES
 # The synthesized muxes keep no names, so each one is found from the tile pins
