@@ -9,6 +9,14 @@ TOP_THREADS := 4
 TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/$(TILE)_ss.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/$(TILE)_ff.lib
+
+# From the clock tree on, the tile's views go through a copy that gives the clock
+# pin of a view without insertion delay the load of one BUFx16f_ASAP7_75t_L (SS).
+TILE_TREE_VIEWS := $(BUILD)/$(TOP)/tile_views
+TILE_TREE_LIB_SLOW := $(TILE_TREE_VIEWS)/$(TILE)_ss.lib
+TILE_TREE_LIB_FAST := $(TILE_TREE_VIEWS)/$(TILE)_ff.lib
+TILE_CLOCK_PIN_CAP := 2.256
 
 # The abstract is written in the same session as the slow view.
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_ss.lib ;
@@ -25,11 +33,18 @@ TOP_MUX_BAND := 45
 # M1 holds the cells' pins and rails, so signals start on M2. M8 and M9 are the
 # supply mesh.
 TOP_ROUTING_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+
+# CLOCK TREE
+TOP_CLOCK_SKEW_LIMIT := 40
+TOP_HOLD_MARGIN := 5
 
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
 	SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=$(TOP_TILE_CHANNEL) TILE_HALO=$(TOP_TILE_HALO) \
-	MUX_BAND=$(TOP_MUX_BAND) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) LAYOUT_DIR=$(TOP_LAYOUT) CELLS_DIR=$(CELLS_DIR)
+	MUX_BAND=$(TOP_MUX_BAND) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) LAYOUT_DIR=$(TOP_LAYOUT) CELLS_DIR=$(CELLS_DIR) \
+	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST)
 
 # $(call top_stage,NAME)
 define top_stage
@@ -38,7 +53,8 @@ $(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
 	|| { tail -n 40 $(TOP_LAYOUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-picture floorplan-check test-floorplan-check
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-picture floorplan-check \
+	test-floorplan-check
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-pdn: $(TOP_LAYOUT)/pdn.odb
@@ -60,6 +76,20 @@ $(TOP_LAYOUT)/scan.odb: $(TOP_SCRIPTS)/scan.tcl $(TOP_LAYOUT)/pdn.odb
 $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/placed.def &: $(TOP_SCRIPTS)/place.tcl $(TOP_LAYOUT)/scan.odb \
                                                    $(CELLS_DIR)/dont_use_cells.txt
 	$(call top_stage,place)
+
+$(TILE_TREE_LIB_SLOW): $(TILE_LIB_SLOW) $(TOP_SCRIPTS)/clock_pin_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(TOP_SCRIPTS)/clock_pin_view.py --view $< --out $@ --capacitance $(TILE_CLOCK_PIN_CAP)
+
+$(TILE_TREE_LIB_FAST): $(TILE_LIB_FAST) $(TOP_SCRIPTS)/clock_pin_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(TOP_SCRIPTS)/clock_pin_view.py --view $< --out $@ --capacitance $(TILE_CLOCK_PIN_CAP)
+
+top-cts: $(TOP_LAYOUT)/cts.odb
+
+$(TOP_LAYOUT)/cts.odb: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/place.odb \
+                       $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST)
+	$(call top_stage,cts)
 
 # PICTURE
 # The router draws no pictures, so OpenROAD renders the placed DEF.

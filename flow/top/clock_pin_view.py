@@ -1,0 +1,42 @@
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--view", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--pin", default="clk_core")
+parser.add_argument("--capacitance", type=float, required=True)
+args = parser.parse_args()
+
+text = open(args.view).read()
+start = text.find(f'pin("{args.pin}")')
+if start < 0:
+    sys.exit(f"{args.view}: no pin {args.pin}")
+end = text.find("timing()", start)
+if end < 0:
+    sys.exit(f"{args.view}: pin {args.pin} has no timing group")
+
+# A view written before the tile's tree has no insertion delay, and its clock
+# pin carries the whole unbuffered clock net. Such a view gets the load of one
+# clock buffer on the pin, so that the top's tree is built as for a tile with
+# its own tree. A view with insertion delay is copied unchanged.
+paths = re.findall(r"timing_type : m(?:ax|in)_clock_tree_path;.*?values\(\"([-0-9.]+)\"\)", text[end:], re.S)
+if not paths:
+    sys.exit(f"{args.view}: pin {args.pin} has no clock tree path")
+placed = all(float(value) == 0.0 for value in paths)
+
+if placed:
+    value = f"{args.capacitance:.6f}"
+    head = text[start:end]
+    head, count = re.subn(r"(\n\s*(?:rise_|fall_)?capacitance : )[0-9.]+;", rf"\g<1>{value};", head)
+    head = re.sub(r"((?:rise|fall)_capacitance_range \()[0-9.]+, [0-9.]+\)", rf"\g<1>{value}, {value})", head)
+    if count != 3:
+        sys.exit(f"{args.view}: expected 3 capacitance lines on {args.pin}, found {count}")
+    text = text[:start] + head + text[end:]
+    print(f"{args.out}: view without a clock tree, {args.pin} set to {value} fF")
+else:
+    print(f"{args.out}: view with insertion delay {max(float(v) for v in paths):.1f} ps, copied unchanged")
+
+with open(args.out, "w") as out:
+    out.write(text)

@@ -1,0 +1,85 @@
+set platform $::env(PLATFORM_DIR)
+
+# SS AND FF LIBERTY
+# Setup is judged at SS and hold at FF, so both corners are loaded from the
+# clock tree on and every repair sees both.
+define_corners ss ff
+foreach corner {ss ff} {
+  set tag [string toupper $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                   SIMPLE_%_@_nldm_211120.lib.gz SEQ_%_@_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $tag] $group]
+    }
+  }
+}
+read_liberty -corner ss $::env(TILE_TREE_LIB_SLOW)
+read_liberty -corner ff $::env(TILE_TREE_LIB_FAST)
+
+set_thread_count $::env(THREADS)
+
+# CELL LIST
+# The list also names the SRAM flavour, which is not loaded.
+proc bar_listed_cells {} {
+  set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
+  set_dont_use [get_lib_cells -quiet [split [string trim [read $handle]] "\n"]]
+  close $handle
+}
+
+# STAGE SET-UP
+# Reads a checkpoint with the constraints as they stand once the tree is built.
+proc open_stage {checkpoint} {
+  read_db $::env(LAYOUT_DIR)/$checkpoint.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  bar_listed_cells
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# HOLD REPAIR
+# Hold is padded with the unit-drive buffer alone, so every other buffer is
+# barred for the repair, and the cell list is applied again after it.
+proc repair_hold {margin} {
+  set others {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {[get_property $cell name] ne "BUFx2_ASAP7_75t_R"} {
+      lappend others $cell
+    }
+  }
+  set_dont_use $others
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $others
+  bar_listed_cells
+}
+
+# CLOCK FIGURES
+# Late clock arrival (SS) at every register clock pin and at each tile's clock
+# pin, written one pin a line, with a summary for each clock.
+proc report_clock_arrivals {file} {
+  set out [open $file w]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      puts $out [format "%-10s %8.1f  %s" $name $arrival [get_full_name $pin]]
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock %s: %d register pins, arrival %.1f to %.1f ps, mean %.1f, spread %.1f" \
+      $name [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+      [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+  foreach pin [get_pins u_tile*/clk_core] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $out [format "%-10s %8.1f  %s" tile $arrival [get_full_name $pin]]
+    puts [format "clock at %s: %.1f ps" [get_full_name $pin] $arrival]
+  }
+  close $out
+}
