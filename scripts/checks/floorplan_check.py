@@ -441,7 +441,10 @@ def trace_chains(design, macros):
                         continue
                     master = design.components[component].master
                     if macros[master].kind.startswith("BLOCK"):
-                        return "block", component
+                        # A chain enters a block only at its scan input; other block pins are functional loads.
+                        if pin.startswith("scan_in"):
+                            return "block", component
+                        continue
                     if pin == "SI" and is_scan_flop(master):
                         return "flop", component
                     if re.match(r"(BUF|INV|HB|DLL|DHL)", master):
