@@ -10,6 +10,7 @@ clocks, and those through an SRAM rest on its typical-only view.
    :header-rows: 1
 
    * - run
+     - commit
      - level
      - stage reached
      - WNS (ps)
@@ -19,6 +20,7 @@ clocks, and those through an SRAM rest on its typical-only view.
      - DRC
      - area
    * - `tile-place-1 <tile-place-1.rst>`_
+     - ``10376a9``
      - ``rde_tile``
      - detailed placement
      - +38.2
@@ -28,6 +30,7 @@ clocks, and those through an SRAM rest on its typical-only view.
      - not run
      - 149.04 x 170.10 um, 62.5% used
    * - `top-place-1 <top-place-1.rst>`_
+     - ``a397fcf``
      - ``birzai_rde``
      - placement, first global route
      - -277.6
@@ -36,3 +39,23 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 0 gcell edges
      - not routed
      - 467.856 x 507.33 um, 4,626 um2 of cells
+   * - `place-2 <place-2.rst>`_
+     - ``abd476a``
+     - ``rde_tile``
+     - detailed placement
+     - +38.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 149.04 x 170.10 um, 62.5% used
+   * - `place-2 <place-2.rst>`_
+     - ``abd476a``
+     - ``birzai_rde``
+     - detailed placement
+     - +53.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 467.856 x 480.330 um

@@ -103,3 +103,29 @@ Notes
   ``rde_response_fifo.v`` line 32). Simulation gives x there while the netlist may take
   any value, which an equivalence check can trip on.
 - Hold, the shift mode and the fast corner were not timed at this stage.
+
+Synthesis at OUTSTANDING 4
+--------------------------
+
+After the registered crossbar, the shorter read path and the choice of
+``OUTSTANDING`` (see ``place-2.rst`` and the plan's throughput section), a
+clean checkout of ``abd476a`` gave, with ``make synth audit``:
+
+=================================  ============  ==================
+Figure                             ``rde_tile``  ``birzai_rde``
+=================================  ============  ==================
+Standard cells                     40,041        19,399
+Flops                              13,870        1,969
+Buffers and inverters              5,651         1,232
+SLVT share of combinational        12.6%         1.0%
+Off-list instances                 0             0
+Standard-cell area (um2)           6,907         2,469
+=================================  ============  ==================
+
+The tile's size follows ``OUTSTANDING``. With the same RTL otherwise, the
+tile synthesized to 36,152 cells at 3, 39,862 at 4 and 49,223 at 6 (the last
+before the read-path change). 5 would come nearest the specification's
+estimate of 43,000, but its workload product is 205 against the limit of
+180, so the parameter is 4. The top stays at about 19,400 cells against the
+estimate of 34,000: its crossbar is muxes and 72 grant registers, and nothing
+is added to reach a size.
