@@ -14,8 +14,8 @@ CONTEXT_WORDS = 8
 MAX_WIDTH = 180
 BORDER_ORDER = [0, 15, 1, 16, 2, 17, 3, 18] + list(range(4, 15))
 
-READ_CREDIT_LOOP = 9       # cycles from one read acceptance to the one its entry allows
-WRITE_CREDIT_LOOP = 5      # cycles from one write acceptance to the one its ack allows
+READ_CREDIT_LOOP = 8       # cycles from one read acceptance to the one its entry allows
+WRITE_CREDIT_LOOP = 8      # cycles from one write acceptance to the one its ack allows
 LINK_CYCLES = BORDER_WORDS  # one word per cycle on a link
 PRODUCT_LIMIT = 180         # cycles per border times OUTSTANDING
 
