@@ -82,8 +82,9 @@ commit ``abd476a``:
      - 28 of 30, 20 of 20
      - 85%, 70%
 
-Line and branch coverage (99.7% and 99.3%) was measured once on a scratch
-configuration and is not yet part of CI, which takes it from RTL freeze on.
+``signoff run --only coverage`` at the top gave 99.7% of lines and 99.3% of
+branches at commit ``8c9c820`` (RTL of ``abd476a``), against 90%. Coverage
+joins CI at RTL freeze, which has not been declared.
 
 Surviving mutants
 -----------------
