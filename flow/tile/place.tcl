@@ -21,6 +21,12 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# Every placed cell must sit on both rails.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 write_db $layout/place.odb
 write_def $layout/placed.def
 

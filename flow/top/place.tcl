@@ -143,6 +143,12 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# SUPPLIES
+# Every placed cell must sit on both rails.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 # TIMING AT SS
 estimate_parasitics -placement
 set reports $::env(LAYOUT_DIR)/place_reports
