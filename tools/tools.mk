@@ -8,6 +8,13 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS)
 EQUIV := eqcheck
 
+# LAYOUT SETTINGS
+# The tree keeps a reserve for routing within its skew limit, and setup repair
+# goes on past the ends that stay behind.
+export CTS_ARGS := -max_skew 45
+export PRE_CTS_TCL := tools/hooks/repair.tcl
+export PRE_GLOBAL_ROUTE_TCL := tools/hooks/repair.tcl
+
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,BLACKBOXES)
 define synthesize
