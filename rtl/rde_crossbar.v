@@ -168,10 +168,22 @@ module rde_crossbar (
     // CHECKS
     // The tile outputs are sampled in the granted cycle, so a grant must find
     // the source's output register holding an item for the arbiter's target.
+    // Checks wait until reset has acted, because the state is unknown before.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!run) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     generate
         for (p = 0; p < 6; p = p + 1) begin : check_port
             always @(posedge clk_core) begin
-                if (run) begin
+                if (run && reset_seen) begin
                     // one bank per port
                     assert ((port_grant[p].by_bank & (port_grant[p].by_bank - 6'd1)) == 6'd0);
                 end
@@ -179,7 +191,7 @@ module rde_crossbar (
 
             for (b = 0; b < 6; b = b + 1) begin : bank
                 always @(posedge clk_core) begin
-                    if (run) begin
+                    if (run && reset_seen) begin
                         // grant finds its item
                         assert (!write_grant[6*b + p] || (pwr_valid[p] && pwr_bank[3*p +: 3] == b));
                         assert (!return_grant[6*p + b] || (bret_valid[b] && bret_port[3*b +: 3] == p));
@@ -190,12 +202,13 @@ module rde_crossbar (
 
         for (b = 0; b < 6; b = b + 1) begin : check_bank
             always @(posedge clk_core) begin
-                if (run) begin
+                if (run && reset_seen) begin
                     // one port per bank
                     assert ((bank_grant[b].by_port & (bank_grant[b].by_port - 6'd1)) == 6'd0);
                 end
             end
         end
     endgenerate
+`endif
 
 endmodule
