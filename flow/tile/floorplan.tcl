@@ -56,7 +56,8 @@ set x 0.0
 for {set pair 0} {$pair < 3} {incr pair} {
   set right [on_site [expr {$x + $sram_width + $channel}]]
   lappend sram_x $x $right
-  set x [on_site [expr {$right + $sram_width}]]
+  # Two sites between pairs: 20 nm left the SRAMs' M4 obstructions too close.
+  set x [on_site [expr {$right + $sram_width + 2 * $site_width}]]
 }
 set width $x
 set rows [expr {int(ceil($core_area / $width / $row_height))}]
@@ -100,8 +101,9 @@ foreach pair $pairs {left_x right_x} $sram_x {
   if {[[$right findITerm {addr_in[0]}] getNet] ne [[$left findITerm {addr_in[0]}] getNet]} {
     puts "WARNING: [$left getName] and [$right getName] do not share an address net"
   }
-  place_macro -macro_name [$left getName] -location [list $left_x $band_bottom] -orientation MY -exact
-  place_macro -macro_name [$right getName] -location [list $right_x $band_bottom] -orientation R0 -exact
+  # The placer nudges each SRAM so that its M4 pins stand on tracks, or the router finds no access to them.
+  place_macro -macro_name [$left getName] -location [list $left_x $band_bottom] -orientation MY
+  place_macro -macro_name [$right getName] -location [list $right_x $band_bottom] -orientation R0
 }
 
 # Rows stop 2 um short of every SRAM to keep its pins free, and the halo records that keep-out.
