@@ -11,7 +11,7 @@ EQUIV := eqcheck
 # LAYOUT SETTINGS
 # The tree keeps a reserve for routing within its skew limit, and setup repair
 # goes on past the ends that stay behind.
-export CTS_ARGS := -max_skew 45
+export CTS_ARGS := -max_skew 45 -clone_clock_gates
 export PRE_CTS_TCL := tools/hooks/repair.tcl
 export PRE_GLOBAL_ROUTE_TCL := tools/hooks/repair.tcl
 
