@@ -26,6 +26,14 @@ proc bar_listed_cells {} {
   close $handle
 }
 
+# CORE LINKS
+# Each core link port stands over the tile pin that it feeds, at the die edge
+# where the tile leaves no room for a buffer. A repair buffer there was placed
+# in the spine and wired back across the tile, so repairs leave these nets alone.
+proc keep_core_links {} {
+  set_dont_touch [get_nets -quiet {core*}]
+}
+
 # STAGE SET-UP
 # Reads a checkpoint with the constraints as they stand once the tree is built.
 proc open_stage {checkpoint} {
@@ -36,6 +44,7 @@ proc open_stage {checkpoint} {
   set_wire_rc -clock -layer M5
   bar_listed_cells
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+  keep_core_links
 }
 
 # HOLD REPAIR

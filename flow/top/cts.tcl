@@ -33,6 +33,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # SETUP AND HOLD REPAIR
+keep_core_links
 repair_timing -setup
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
