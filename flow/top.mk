@@ -10,6 +10,7 @@ TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/$(TILE)_ss.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/$(TILE)_ff.lib
+TILE_GDS ?= $(BUILD)/$(TILE)/final.gds
 
 # From the clock tree on, the tile's views go through a copy that gives the clock
 # pin of a view without insertion delay the load of one BUFx16f_ASAP7_75t_L (SS).
@@ -34,6 +35,10 @@ TOP_MUX_BAND := 45
 # supply mesh.
 TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
+# Detailed routing starts from a global route with no overflow and at most this
+# setup miss (ps), and stops after this many seconds.
+TOP_ROUTE_SLACK_LIMIT := -20
+TOP_ROUTE_TIME_LIMIT := 3000
 
 # CLOCK TREE
 TOP_CLOCK_SKEW_LIMIT := 40
@@ -44,7 +49,8 @@ TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=$(TOP_TILE_CHANNEL) TILE_HALO=$(TOP_TILE_HALO) \
 	MUX_BAND=$(TOP_MUX_BAND) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) LAYOUT_DIR=$(TOP_LAYOUT) CELLS_DIR=$(CELLS_DIR) \
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
-	HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST)
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) \
+	ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
 
 # $(call top_stage,NAME)
 define top_stage
@@ -53,8 +59,8 @@ $(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
 	|| { tail -n 40 $(TOP_LAYOUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-picture floorplan-check \
-	test-floorplan-check
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-picture top-final-picture \
+	floorplan-check test-floorplan-check
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-pdn: $(TOP_LAYOUT)/pdn.odb
@@ -91,12 +97,40 @@ $(TOP_LAYOUT)/cts.odb: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_L
                        $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST)
 	$(call top_stage,cts)
 
+top-route: $(TOP_LAYOUT)/route.odb
+
+$(TOP_LAYOUT)/route.odb: $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/cts.odb
+	$(call top_stage,route)
+
+# FINAL LAYOUT AND GDS
+# KLayout streams the final DEF with the platform's technology (layer map, and
+# pins on datatype 251), and merges the cells' GDS and the tile's once it exists.
+KLAYOUT ?= klayout
+TOP_GDS := $(BUILD)/$(TOP)/final.gds
+PLATFORM_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(abspath $(TILE_LEF))
+
+top-final: $(TOP_GDS)
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/route.odb
+	$(call top_stage,final)
+
+$(TOP_GDS): $(TOP_SCRIPTS)/merge_gds.py $(TOP_LAYOUT)/final.def $(PLATFORM_GDS) $(wildcard $(TILE_GDS))
+	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/merge_gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		-rd def=$(TOP_LAYOUT)/final.def -rd lefs="$(TOP_GDS_LEFS)" \
+		-rd gds="$(PLATFORM_GDS) $(abspath $(wildcard $(TILE_GDS)))" \
+		-rd open_cells="$(if $(wildcard $(TILE_GDS)),,$(TILE))" -rd top=$(TOP) -rd out=$@ \
+		> $(TOP_LAYOUT)/gds.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/gds.log; exit 1; }
+	@grep '^merge_gds' $(TOP_LAYOUT)/gds.log
+
 # PICTURE
 # The router draws no pictures, so OpenROAD renders the placed DEF.
 OPENROAD ?= openroad
 TOP_PICTURE := $(TOP_LAYOUT)/placed.png
+TOP_FINAL_PICTURE := $(TOP_LAYOUT)/final.png
 
 top-picture: $(TOP_PICTURE)
+top-final-picture: $(TOP_FINAL_PICTURE)
 
 $(TOP_PICTURE): $(TOP_SCRIPTS)/picture.tcl $(TOP_LAYOUT)/placed.def
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_LAYOUT)/placed.def \
@@ -104,6 +138,14 @@ $(TOP_PICTURE): $(TOP_SCRIPTS)/picture.tcl $(TOP_LAYOUT)/placed.def
 	$(OPENROAD) -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
 		|| { tail -n 20 $(TOP_LAYOUT)/picture.log; exit 1; }
 	@test -s $@
+
+# The routed picture is reduced to a small copy for the run records.
+$(TOP_FINAL_PICTURE): $(TOP_SCRIPTS)/picture.tcl $(TOP_LAYOUT)/final.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
+	PICTURE_PNG=$(TOP_LAYOUT)/final_full.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LAYOUT)/final_picture.log 2>&1 \
+		|| { tail -n 20 $(TOP_LAYOUT)/final_picture.log; exit 1; }
+	convert $(TOP_LAYOUT)/final_full.png -resize 900x -colors 64 PNG8:$@
 
 # FLOORPLAN CHECK
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

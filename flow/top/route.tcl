@@ -1,0 +1,83 @@
+source [file dirname [info script]]/corners.tcl
+open_stage cts
+
+set reports $::env(LAYOUT_DIR)/route_reports
+file mkdir $reports
+
+# Entries of a congestion or DRC report: for the global route, the regions
+# that it left short of tracks.
+proc report_entries {file} {
+  set handle [open $file]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc report_stage_timing {label} {
+  puts "timing at $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# GLOBAL ROUTE
+global_route -allow_congestion -congestion_report_file $reports/congestion_first.rpt
+puts "route: [report_entries $reports/congestion_first.rpt] overflow regions after the first global route"
+estimate_parasitics -global_routing
+report_stage_timing "global route"
+
+# REPAIR ON GLOBAL ROUTES
+# Two rounds: the first round's reroute of the repaired nets lengthens some of
+# the critical ones again.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_hold $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing "global route after repair $round"
+}
+
+report_clock_skew -include_internal_latency -digits 1
+report_wire_length -summary -global_route
+write_db $::env(LAYOUT_DIR)/global_route.odb
+write_def $::env(LAYOUT_DIR)/global_route.def
+
+# Detailed routing starts only from a clean global route that nearly meets setup.
+set overflow [report_entries $reports/congestion.rpt]
+set setup_slack [sta::worst_slack -max]
+puts [format "route: %d overflow regions, worst setup slack %.1f ps at global route" $overflow $setup_slack]
+if {$overflow > 0} {
+  error "global route overflows in $overflow regions, see $reports/congestion.rpt"
+}
+if {$setup_slack < $::env(ROUTE_SLACK_LIMIT)} {
+  error "setup slack [format %.1f $setup_slack] ps at global route is below $::env(ROUTE_SLACK_LIMIT) ps"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+set violations 0
+if {[file exists $reports/drc.rpt]} {
+  set violations [report_entries $reports/drc.rpt]
+}
+puts "route: $violations router violations"
+
+write_db $::env(LAYOUT_DIR)/route.odb
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(LAYOUT_DIR)/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(LAYOUT_DIR)/route.spef
+}
+report_stage_timing "detailed route"
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -include_internal_latency -digits 1
+report_clock_arrivals $reports/clock_arrivals.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/hold.rpt
+report_wire_length -summary -detailed_route
