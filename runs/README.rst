@@ -59,3 +59,13 @@ clocks, and those through an SRAM rest on its typical-only view.
      - not run
      - not run
      - 467.856 x 480.330 um
+   * - `top-route-1 <top-route-1.rst>`_
+     - ``46ae321``
+     - ``birzai_rde``
+     - global route (stops before the detailed route)
+     - -114.2
+     - -2,687
+     - -50.6 ps at FF (core link inputs)
+     - 3 regions
+     - not routed
+     - 467.856 x 480.330 um
