@@ -6,9 +6,10 @@ set layout [expr {[info exists ::env(TILE_LAYOUT)] ? $::env(TILE_LAYOUT) : "buil
 set_thread_count 4
 
 # LIBERTY
+# The first release of each group, as in the platform: a later SIMPLE RVT FF file lacks the XOR arcs from A.
 foreach flavour {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] end]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
   }
 }
 # The SRAM models have a typical view only, which serves every corner.
