@@ -1,41 +1,57 @@
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 TILE_LAYOUT := $(BUILD)/$(TILE)/layout
 TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_NETLIST ?= $(BUILD)/$(TILE)/synth/synth.v
 TILE_FUNC_SDC := constraints/$(TILE).func.sdc
 TILE_SETUP := flow/tile/setup.tcl $(CELLS_DIR)/dont_use_cells.txt
+TILE_CORNERS := flow/tile/corners.tcl $(CELLS_DIR)/dont_use_cells.txt
 
-.PHONY: tile-layout tile-views tile-image
+.PHONY: tile-layout tile-views tile-image tile-cts tile-route tile-final
 
 tile-layout: $(TILE_LAYOUT)/place.odb
+tile-cts: $(TILE_LAYOUT)/cts.odb
+tile-route: $(TILE_LAYOUT)/route.odb
+tile-final: $(TILE_LAYOUT)/final.odb $(BUILD)/$(TILE)/final.gds
 tile-views: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
-tile-image: $(TILE_LAYOUT)/placed.png
+tile-image: $(TILE_LAYOUT)/placed.png $(TILE_LAYOUT)/routed.png
 
 # Each stage reads the checkpoint of the one before and writes its own.
 $(TILE_LAYOUT)/floorplan.odb: flow/tile/floorplan.tcl $(TILE_SETUP) $(TILE_NETLIST) $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/pdn.odb: flow/tile/pdn.tcl $(TILE_LAYOUT)/floorplan.odb
 $(TILE_LAYOUT)/scan.odb: flow/tile/scan.tcl $(TILE_LAYOUT)/pdn.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/place.odb: flow/tile/place.tcl $(TILE_LAYOUT)/scan.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/cts.odb: flow/tile/cts.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/route.odb: flow/tile/route.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/cts.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/final.odb: flow/tile/final.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
 
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
 	$(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
-	@grep -h '^place:\|^scan: [0-9]\|^outline' $(TILE_LAYOUT)/logs/$*.log || true
+	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb
+$(TILE_LAYOUT)/final.def: $(TILE_LAYOUT)/final.odb
+
+# The kit's cell layouts replace the DEF's abstracts. The SRAMs have none.
+$(BUILD)/$(TILE)/final.gds: flow/tile/stream.py $(TILE_LAYOUT)/final.def
+	$(KLAYOUT) -zz -rd platform=$(FLOW_HOME)/platforms/asap7 -rd in_def=$(TILE_LAYOUT)/final.def -rd out_gds=$@ \
+	  -rd top=$(TILE) -r flow/tile/stream.py > $(TILE_LAYOUT)/logs/stream.log 2>&1 || { tail -n 20 $(TILE_LAYOUT)/logs/stream.log; exit 1; }
 
 # One session a corner. Sign-off reads the typical view too.
-$(TILE_VIEWS)/$(TILE)_%.lib: flow/tile/views.tcl $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
+$(TILE_VIEWS)/$(TILE)_%.lib: flow/tile/views.tcl $(TILE_LAYOUT)/final.odb $(TILE_FUNC_SDC)
 	@mkdir -p $(TILE_VIEWS)
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_$*.log 2>&1 \
 	  || { tail -n 30 $(TILE_LAYOUT)/logs/views_$*.log; exit 1; }
 
-# OpenROAD renders the placed DEF, and ImageMagick makes a small copy to commit.
-$(TILE_LAYOUT)/placed.png: flow/tile/image.tcl $(TILE_LAYOUT)/placed.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_LAYOUT)/placed.def IMAGE_PNG=$(TILE_LAYOUT)/placed_full.png \
-	  $(OPENROAD) -no_splash -exit flow/tile/image.tcl > $(TILE_LAYOUT)/logs/image.log 2>&1 \
-	  || { tail -n 20 $(TILE_LAYOUT)/logs/image.log; exit 1; }
-	convert $(TILE_LAYOUT)/placed_full.png -resize 600x -colors 32 PNG8:$@
+# OpenROAD renders a DEF, and ImageMagick makes a small copy to commit.
+$(TILE_LAYOUT)/placed.png: $(TILE_LAYOUT)/placed.def
+$(TILE_LAYOUT)/routed.png: $(TILE_LAYOUT)/final.def
+$(TILE_LAYOUT)/%.png: flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(filter %.def,$^) IMAGE_PNG=$(TILE_LAYOUT)/$*_full.png \
+	  $(OPENROAD) -no_splash -exit flow/tile/image.tcl > $(TILE_LAYOUT)/logs/image_$*.log 2>&1 \
+	  || { tail -n 20 $(TILE_LAYOUT)/logs/image_$*.log; exit 1; }
+	convert $(TILE_LAYOUT)/$*_full.png -resize 600x -colors 32 PNG8:$@
 
 -include flow/top.mk

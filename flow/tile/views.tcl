@@ -1,7 +1,7 @@
 # One corner a session: with both loaded, the fast view would get the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 source flow/tile/setup.tcl
-read_db $layout/place.odb
+read_db $layout/final.odb
 source $platform/setRC.tcl
 
 set views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/rde_tile/views"}]
@@ -16,9 +16,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $views/rde_tile.view.sdc
 
-estimate_parasitics -placement
+read_spef $layout/final.spef
 set name rde_tile_[string tolower $corner]
 write_timing_model -library_name $name -cell_name rde_tile $views/$name.lib
 if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $views/rde_tile.lef }
