@@ -29,23 +29,36 @@ if top is None:
     fail(f"{names['def']} has no cell {names['top']}")
 
 # CELL LAYOUTS
+# Each cell takes its layout from the last GDS that holds it, in place of the
+# LEF pins that the reader drew. A block's GDS carries its own copies of the
+# standard cells, so a cell is cleared before each read that brings it again,
+# or its shapes would be drawn twice.
+macros = set()
+for path in names["lefs"].split():
+    with open(path) as lef:
+        macros |= {line.split()[1] for line in lef if line.startswith("MACRO ")}
 provided = set()
 for path in names["gds"].split():
     probe = pya.Layout()
     probe.read(path)
-    provided |= {cell.name for cell in probe.each_cell()}
+    brought = {cell.name for cell in probe.each_cell()}
+    for name in brought:
+        if layout.has_cell(name):
+            layout.cell(name).clear()
     layout.read(path)
+    provided |= brought
     print(f"merge_gds: read {path}")
 
-# Every cell that the DEF places needs a layout from some GDS, except those left
-# open on purpose (a block whose GDS does not exist yet).
+# Every LEF macro that the DEF places needs a layout from some GDS, except those
+# left open on purpose (a block whose GDS does not exist yet). The DEF's own vias
+# are drawn by the reader.
 allowed_open = set(names["open_cells"].split())
-placed = {layout.cell(index).name for index in top.each_child_cell()}
+placed = {layout.cell(index).name for index in top.each_child_cell()} & macros
 missing = sorted(placed - provided - allowed_open)
 if missing:
     fail(f"no layout for {len(missing)} cells: {' '.join(missing[:20])}")
 for name in sorted((placed - provided) & allowed_open):
-    print(f"merge_gds: {name} left open, with its outline only")
+    print(f"merge_gds: {name} left open, with its LEF pins and outline only")
 
 # Cells that the top does not use are dropped.
 used = set(top.called_cells()) | {top.cell_index()}
