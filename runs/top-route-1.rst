@@ -134,14 +134,19 @@ ports must allow for it.
 Not run
 -------
 
-Detailed routing and the router's DRC count, the final stage (fillers, final
-DEF) on a routed database, the GDS merge and the sign-off run. The final stage
-and the merge were tried on a copy of the global route checkpoint: the fillers
-(FILLER and FILLERxp5 of each flavour) and ``check_placement`` passed, and the
-merge with the cells' GDS wrote a GDS with ``rde_tile`` left as its outline.
-Given only the LVT cells' GDS the merge failed, naming the 99 cells that had no
-layout. The platform's layer map puts pins on datatype 251, so no copy from 16
-to 20 is needed.
+Detailed routing and the router's DRC count, the final stage on a routed
+database, the GDS merge of a routed top and the sign-off run, whose configuration
+names ``final.def`` and ``final.gds``. The final stage and the merge were tried on
+a copy of the global route checkpoint. The fillers (FILLER and FILLERxp5 of each
+flavour, 1.87 million of them in the mostly empty spine) and ``check_placement``
+passed. The merge wrote a GDS with ``rde_tile`` left as its LEF pins and outline,
+and another with the tile's GDS from its own flow merged in. The tile's GDS
+carries its own copies of the standard cells, which the first merge drew twice
+(174 shapes in place of 79 in AND2x2_ASAP7_75t_R), so each cell is now cleared
+before a GDS brings it again. Given only the LVT cells' GDS, or without the tile's
+GDS and without leaving the tile open, the merge fails and names the cells that
+have no layout. The platform's layer map puts pins on datatype 251, so no copy
+from 16 to 20 is needed.
 
 Next
 ----
