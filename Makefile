@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include tb/bench.mk
 -include models/model.mk
+-include tools/equiv.mk
 -include scripts/checks/scan.mk
 
 # RTL FILES
