@@ -14,6 +14,8 @@ EQUIV := eqcheck
 export CTS_ARGS := -max_skew 45 -clone_clock_gates
 export PRE_CTS_TCL := tools/hooks/repair.tcl
 export PRE_GLOBAL_ROUTE_TCL := tools/hooks/repair.tcl
+# scan_en is held by case analysis in the functional mode, and its net is still buffered.
+export REPAIR_DESIGN_ARGS := -case_ports
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,BLACKBOXES)
