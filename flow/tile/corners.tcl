@@ -20,6 +20,11 @@ foreach corner {SS FF} {
   read_liberty -corner [string tolower $corner] $platform/lib/NLDM/fakeram_256x64.lib
 }
 
+# REPAIR
+# The router's own options for repair_design, such as buffering the nets of
+# ports under case analysis (scan_en), come from the environment.
+set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
+
 # CELL LIST
 set dont_use_file [open build/cells/dont_use_cells.txt]
 set dont_use [get_lib_cells -quiet [split [string trim [read $dont_use_file]]]]
@@ -38,7 +43,7 @@ proc repair_hold_unit_drive {} {
     }
   }
   set_dont_use $large_buffers
-  repair_timing -hold -max_buffer_percent 40
+  repair_timing -hold -hold_margin 2 -max_buffer_percent 40
   unset_dont_use $large_buffers
 }
 

@@ -89,7 +89,7 @@ read_sdc constraints/rde_tile.func.sdc
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10 {*}$repair_design_args
 repair_timing -setup -setup_margin 10
 
 # Every input has a least delay of 0 from the mean arrival, so most port

@@ -14,7 +14,7 @@ global_route -guide_file $layout/route.guide -congestion_report_file $layout/con
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 stage_figures global_route_before_repair
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10 {*}$repair_design_args
 repair_timing -setup -setup_margin 5
 
 repair_hold_unit_drive
