@@ -21,10 +21,11 @@ if end < 0:
 # pin carries the whole unbuffered clock net. Such a view gets the load of one
 # clock buffer on the pin, so that the top's tree is built as for a tile with
 # its own tree. A view with insertion delay is copied unchanged.
-paths = re.findall(r"timing_type : m(?:ax|in)_clock_tree_path;.*?values\(\"([-0-9.]+)\"\)", text[end:], re.S)
-if not paths:
+tables = re.findall(r"timing_type : m(?:ax|in)_clock_tree_path;.*?values\(([^;]*)\);", text[end:], re.S)
+if not tables:
     sys.exit(f"{args.view}: pin {args.pin} has no clock tree path")
-placed = all(float(value) == 0.0 for value in paths)
+paths = [float(value) for table in tables for value in re.findall(r"-?[0-9.]+", table)]
+placed = all(value == 0.0 for value in paths)
 
 if placed:
     value = f"{args.capacitance:.6f}"
@@ -36,7 +37,7 @@ if placed:
     text = text[:start] + head + text[end:]
     print(f"{args.out}: view without a clock tree, {args.pin} set to {value} fF")
 else:
-    print(f"{args.out}: view with insertion delay {max(float(v) for v in paths):.1f} ps, copied unchanged")
+    print(f"{args.out}: view with insertion delay {min(paths):.1f} to {max(paths):.1f} ps, copied unchanged")
 
 with open(args.out, "w") as out:
     out.write(text)
