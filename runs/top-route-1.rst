@@ -12,7 +12,8 @@ propagated from the clock tree on.
 
 The flow stopped where it should: the global route still overflows and misses
 setup by over 100 ps, so the detailed route, the fillers, the GDS and the sign-off
-run were not reached.
+run were not reached. A second pass with the routed tile's views, which appeared
+during the run, is described at the end and stops at the same point.
 
 .. image:: top-route-1.png
    :width: 100%
@@ -131,6 +132,36 @@ budgets: the tile's core inputs must hold for the top's skew to its clock pin
 (a negative least input delay at the tile), or the top's least delay on these
 ports must allow for it.
 
+With the routed tile's views
+----------------------------
+
+The tile's flow wrote views from its routed layout (149.364 x 169.56 um) while
+this run was under way, and the top was taken again through every stage with
+them, from the same netlist. Their clock pin gives 233.5 to 348.7 ps of
+insertion delay at SS (a table over the pin's slew), and the tree balances
+against it.
+
+==================================  ======================  ======================
+Figure                              placed tile views       routed tile views
+==================================  ======================  ======================
+Overflow after placement            2 gcell edges           50 gcell edges
+Clock at the tile pins, SS          234.0 to 255.5 ps       255.4 to 286.5 ps
+Clock at the top's registers, SS    234.0 to 275.2 ps       539.3 to 556.0 ps
+Setup after the tree, SS            -3.0 ps                 -32.8 ps (TNS -863 ps)
+Hold after the tree, FF             -33.6 ps                -33.2 ps
+Setup at global route, SS           -114.2 ps               -260.1 ps (TNS -146.7 ns)
+Hold at global route, FF            -50.6 ps                -28.7 ps
+Overflow at global route            3 regions               1,708 regions
+==================================  ======================  ======================
+
+The tile pins are now clocked about 280 ps ahead of the top's registers, so a
+tile's flops see 490 to 635 ps of insertion delay by the view's table, within
+the 650 ps limit but with little to spare at the slow end. The worst paths are
+again the crossbar returns between far tiles (``u_tile3`` to
+``u_tile2/pret_data[18]``), and the overflow lies in the mux bands of the west
+and east tiles. These figures are not in the table at the top of this record,
+and the stages were not tuned to them.
+
 Not run
 -------
 
@@ -160,5 +191,5 @@ Next
   register in the middle. The tile asks for it 200 ps or more before the edge.
 - Give the tile's core inputs a hold budget for the top's clock skew (see
   Hold).
-- Rerun from the routed tile views, whose insertion delay the tree balances
-  against, and merge the tile GDS.
+- Tune the stages to the routed tile's views, whose crossings miss by 260 ps
+  at the global route and whose bands overflow, and merge the tile's GDS.
