@@ -89,7 +89,11 @@ read_sdc constraints/rde_tile.func.sdc
 
 # TIMING REPAIR
 estimate_parasitics -placement
+# The held test pins are freed for this repair, or their nets would count
+# as constants and keep their slew, which sign-off judges in every mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 10 {*}$repair_design_args
+read_sdc constraints/rde_tile.func.sdc
 repair_timing -setup -setup_margin 10
 
 # Every input has a least delay of 0 from the mean arrival, so most port

@@ -14,7 +14,11 @@ global_route -guide_file $layout/route.guide -congestion_report_file $layout/con
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 stage_figures global_route_before_repair
+# The held test pins are freed for this repair, or their nets would count
+# as constants and keep their slew, which sign-off judges in every mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 10 {*}$repair_design_args
+read_sdc constraints/rde_tile.func.sdc
 repair_timing -setup -setup_margin 5
 
 repair_hold_unit_drive
