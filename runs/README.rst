@@ -70,12 +70,12 @@ clocks, and those through an SRAM rest on its typical-only view.
      - not routed
      - 467.856 x 480.330 um
    * - `tile-route-1 <tile-route-1.rst>`_
-     - ``5e08514``
+     - ``0da4fd8``
      - ``rde_tile``
      - final DEF and GDS
-     - -70.9
-     - -20,671
-     - +2.2 ps at FF
+     - -71.8
+     - -19,383
+     - +1.2 ps at FF
      - 0 gcell edges
      - 0 router violations
-     - 149.364 x 169.560 um, 68.5% used
+     - 149.364 x 169.560 um, 68.3% used

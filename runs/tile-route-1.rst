@@ -3,7 +3,7 @@ Tile clock tree and routing, first runs
 
 The tile was taken from its placement through the clock tree, global and
 detailed routing, fillers and the GDS merge with ``make tile-final`` at commit
-``5e08514``, and the result was checked with
+``0da4fd8``, and the result was checked with
 ``signoff run signoff/rde_tile.toml --only timing,layout``. Setup is repaired
 at SS and hold at FF in one session, on extracted parasitics after detailed
 routing. The SRAM paths rest on typical-only views with a 10% derate, so they
@@ -23,19 +23,19 @@ Figure                             value
 =================================  ==============================================
 Stage reached                      final DEF and GDS
 Outline                            149.364 x 169.560 um, 620 rows
-Utilization after routing          68.5% (cells, taps, SRAM)
+Utilization after routing          68.3% (cells, taps, SRAM)
 Clock buffers                      968, and 124 copies of clock gates
 Port buffers                       1,161 on inputs, 1,004 on outputs
-Hold buffers (``BUFx2``)           22,800
+Hold buffers (``BUFx2``)           22,092
 Insertion delay at SS              280 to 301 ps at the flops (tree builder)
 Skew at SS, registers and SRAMs    107 ps with the 5% derates, about 77 ps
                                    without
-Global route overflow              0 (423 gcell edges over the adjusted
+Global route overflow              0 (350 gcell edges over the adjusted
                                    capacity, all within the full one)
 Router violations                  0
-Wire                               643,168 um, 698,211 vias, M2 to M6
-Setup at SS (router)               WNS -70.9 ps, TNS -20,671 ps
-Hold at FF (router)                WNS +2.2 ps
+Wire                               637,687 um, 693,234 vias, M2 to M6
+Setup at SS (router)               WNS -71.8 ps, TNS -19,383 ps
+Hold at FF (router)                WNS +1.2 ps
 =================================  ==============================================
 
 Sign-off
@@ -47,25 +47,21 @@ signoff/rde_tile.toml --only timing,layout``)::
     PASS  placement    4 of 4 items passed
     PASS  grid         7 of 7 items passed
     PASS  macros       11 of 11 items passed
-    FAIL  electrical   6 of 13 items passed
-            fail slew/func/SS: 33 pins over; worst u_core_port.u_reorder_table.g_entry[3].u_gate.u_cell/SE
-                 0.6073 ns (at most 0.32)
-            fail slew/func/TT: 8 pins over; ... fail slew/func/FF: 3 pins over (the same in shift)
-            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rd_addr[16]
     PASS  parasitics   3 of 3 items passed
-    PASS  corners      11 of 11 items passed
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rd_addr[16]
     FAIL  slack        34 of 36 items passed
-            fail setup/func/SS: -0.073067 ns (at least 0), bwr_valid to u_bank.u_write_in_gate.u_cell/ENA;
-                 727 of 28649 endpoints miss, by 21.95 ns in all
-            fail setup/func/TT: -0.009696 ns (at least 0), bwr_valid to u_bank.u_write_in_gate.u_cell/ENA
-    PASS  routing      5 of 5 items passed
+            fail setup/func/SS: -0.071678 ns (at least 0), bwr_valid to u_bank.u_write_in_gate.u_cell/ENA;
+                 797 of 28649 endpoints miss, by 17.98 ns in all
+            fail setup/func/TT: -0.007547 ns (at least 0), bwr_valid to u_bank.u_write_in_gate.u_cell/ENA
+    PASS  corners      11 of 11 items passed
 
-Hold passes at every corner and in both modes. The run before this one
-(commit ``e77c39e``, hold aimed at 0 and ``scan_en`` left alone) passed
-``power`` and ``ir`` with the workload on its final netlist (``BENCH PASS``),
-and failed slew on 30 pins and hold at FF on one scan input by 0.02 ps. The
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` items had not
-reported when this record was written.
+Hold passes at every corner and in both modes, and slew, capacitance and the
+port buffers but one pass. An earlier run of this record (commit
+``e77c39e``) also passed ``routing``, and ``power`` and ``ir`` with the
+workload on its final netlist (``BENCH PASS``). For this run ``routing``,
+``power``, ``ir``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+had not reported when this record was written.
 
 How we got there
 ----------------
@@ -84,6 +80,7 @@ SRAM clocks free-running, LVT padding,     -73.6     -18,912     -0.2      0
 port buffers, extracted
 more slew margin, hold aimed 2 ps past     -70.9     -20,671     +2.2      0
 zero, ``scan_en`` buffered
+test pins freed while repairing slew       -71.8     -19,383     +1.2      0
 =========================================  ========  ==========  ========  ==========
 
 - The first tree met its own skew (22 ps at SS) but clocked the write gate
@@ -95,7 +92,7 @@ zero, ``scan_en`` buffered
   port register needs about 25 ps of padding at FF (the capture register's
   late clock against the reference's early one, and 10 ps of uncertainty).
   The same padding costs four to five times as much at SS, where the
-  crossbar inputs keep only 140 ps. About 720 ends of ``bwr_*``,
+  crossbar inputs keep only 140 ps. About 800 ends of ``bwr_*``,
   ``brd_*`` and ``pret_*`` miss setup by up to 45 ps for it. Padding with
   ``BUFx2_ASAP7_75t_L`` in place of the RVT buffer, whose delay grows more
   from FF to SS, took a quarter off the total negative slack in a trial.
@@ -108,6 +105,10 @@ zero, ``scan_en`` buffered
   gates. Each SRAM now takes the nearest leaf net with no gate ahead of it.
 - Sign-off found 116 ports that met logic with no buffer, so every port
   now gets one before the tree.
+- Sign-off then found 33 pins over the slew limit at SS, most of them the
+  ``SE`` pins of the reorder table's clock gates. Under case analysis the
+  ``scan_en`` nets counted as constants, and repair left them alone. The
+  test pins are now freed while repair_design runs.
 
 Not met or not checked
 ----------------------
@@ -119,10 +120,6 @@ Not met or not checked
   across registers and SRAMs is then 77 ps against the 60 ps of the plan.
   A buffer of its own at each SRAM's pin, fed from one level higher in the
   tree, did not help in a trial (354 ps at SS).
-- Slew at SS on 33 pins, most of them the ``SE`` pins of the reorder
-  table's clock gates on the ``scan_en`` net. Repair now buffers that net,
-  which the functional mode holds, but these gates still sit at the end of
-  a long branch. The net needs a tree of its own from the pin.
 - One port, ``core_rd_addr[16]``, lost its buffer in a later repair.
 - ``drc`` and ``lvs`` were not run, since the sign-off run was limited to
   timing and layout.
