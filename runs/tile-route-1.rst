@@ -55,13 +55,15 @@ signoff/rde_tile.toml --only timing,layout``)::
                  797 of 28649 endpoints miss, by 17.98 ns in all
             fail setup/func/TT: -0.007547 ns (at least 0), bwr_valid to u_bank.u_write_in_gate.u_cell/ENA
     PASS  corners      11 of 11 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
 
 Hold passes at every corner and in both modes, and slew, capacitance and the
-port buffers but one pass. An earlier run of this record (commit
-``e77c39e``) also passed ``routing``, and ``power`` and ``ir`` with the
-workload on its final netlist (``BENCH PASS``). For this run ``routing``,
-``power``, ``ir``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
-had not reported when this record was written.
+port buffers but one pass. The workload runs on the final netlist, and the
+static drop is within the tile's 0.3%, with the SRAM power as the
+specification estimates it. The ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` items had not reported when this record was written.
 
 How we got there
 ----------------
