@@ -49,11 +49,25 @@ step four-state           make xcheck xcheck-case
 step synthesis            make synth audit
 
 # LAYOUT, AS FAR AS EACH LEVEL GOES
-step tile-layout          make tile-layout tile-views
+# The tile routes, so it goes to its final layout and GDS, and the top is
+# placed against the routed tile's views.
+step tile-layout          make tile-final tile-views
 step top-layout           make top-place
 step floorplan-check      make floorplan-check
 step early-tile           signoff_step ci_rde_tile_early signoff/rde_tile.toml --early build/rde_tile/layout/placed.def
 step early-top            signoff_step ci_birzai_rde_early signoff/birzai_rde.toml --early build/birzai_rde/layout/placed.def
+
+# ROUTED TILE
+# Router violations and negative slack fail here unless signoff/pending lists them.
+step routed-tile          signoff_step ci_rde_tile_routed signoff/rde_tile.toml --only slack,routing -j 8
+
+# LAST NETLIST OF EACH LEVEL
+step scan-shift           make scan-shift SCAN_TILE_DB=build/rde_tile/layout/final.odb
+step scan-shift-test      make test-scan-shift SCAN_TILE_DB=build/rde_tile/layout/final.odb
+# The routed tile's netlist is not proved yet (signoff/pending), so the
+# placed netlists of both levels are.
+step equivalence          make equiv
+step equivalence-test     make test-equiv
 
 # SUMMARY
 if [ ${#failures[@]} -gt 0 ]; then
