@@ -279,6 +279,19 @@ Floorplan
 - Tiles route M1 to M6. The top routes to M7 and carries power on M8 and M9.
 - Channels between tiles are at most 12 um.
 
+Main sizes
+~~~~~~~~~~
+
+- Tile: 7,918 um2 of cells after synthesis and 7,022 um2 of SRAM. At the
+  specification's 62% after placement the outline is 149.04 x 170.10 um
+  (630 rows, an even count for the mirrored copies), and the placed tile
+  uses 62.5% (``runs/place-2.rst``).
+- Die: three tile widths and two 10.4 um channels across (467.9 um), two
+  tile heights and the spine down (480.3 um).
+- Spine: 140 um. Its busiest cut, through the first channel, is crossed by
+  about 5,100 nets at the first global route, and M2, M4 and M6 give about
+  30 usable tracks per micron after power (``runs/top-place-1.rst``).
+
 Clocks in the layout
 --------------------
 
