@@ -40,7 +40,7 @@ typical only, so their cells get 10%. The tile's own views cover the slow,
 typical and fast corners, so the top adds no derate on the tiles.
 
 Port delays count from the mean clock arrival at the registers, through
-sign-off's helper. Before the clock tree (``::clock_tree_built`` unset or 0)
+the sign-off command's SDC procedures. Before the clock tree (``::clock_tree_built`` unset or 0)
 they count from the clock edge. The flow sets ``::clock_tree_built`` to 1
 and reads the constraints again once the tree is built, and the clocks are
 then propagated.

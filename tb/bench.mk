@@ -12,7 +12,7 @@ BENCH_RUNS := workload reset_core reset_fabric reset_async+seed=3 reset_async+se
 # model in the build folder.
 BENCH_CELLS := $(BENCH_DIR)/cells/clock_gate_cell.v
 
-.PHONY: bench bench-build bench-poppy xcheck xcheck-case
+.PHONY: bench bench-build bench-four-state xcheck xcheck-case
 
 # build/ may be a link into a cache folder that does not exist yet.
 $(BENCH_CELLS):
@@ -51,7 +51,7 @@ bench: bench-build
 	  grep '^FIGURE' $$log || true; \
 	done; exit $$status
 
-bench-poppy: $(BENCH_CELLS)
+bench-four-state: $(BENCH_CELLS)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args="+test=$$(echo $$run | sed 's/+/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  log=$(BENCH_DIR)/$$run.four-state.log; \
