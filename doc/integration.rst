@@ -1,52 +1,515 @@
 Integration notes
 =================
 
-Birzai-RDE is delivered as one block, ``birzai_rde``, that holds six copies of
-the hardened tile ``rde_tile``. These notes say what a chip integrator needs
-beyond :doc:`interface`. The design is not signed off yet, and every figure
-here names the run behind it in ``runs/``.
+Birzai-RDE is delivered as one hardened block, ``birzai_rde``, which holds
+six copies of the tile ``rde_tile`` and the spine logic between them. Each
+tile stands at the die edge in front of the decoder core that it serves, so
+a core abuts the block and its links run straight into the tile's
+registers. These notes give what the chip team needs to place the block,
+feed it, time its ports and test it. What is seen at the ports and registers
+is in :doc:`interface`, and the constraints are derived in
+:doc:`constraints`.
 
-Placement on the die
---------------------
+The design is not signed off yet. Every figure below names the run in
+``runs/`` that it comes from. The top is being laid out again with a band of
+port buffers along its north and south edges (see `Outline`_), so figures
+taken on the previous outline are marked as such, and a figure that no run
+has measured yet reads "to be measured on the release run".
 
-- The block is near square (467.9 x 507.3 um in the first placement,
-  ``runs/top-place-1.rst``). Tiles 0 to 2 stand on the north edge and 3 to 5
-  on the south edge, each with its core's links on the die edge above or
-  below it, so a decoder core abuts its tile. The ``core{k}_*`` pins lie over
-  tile k's outer edge.
-- Row starts, display tokens, AHB, clocks and resets enter on the west edge.
-  The scan ports are on the east edge.
-- Signals route on M2 to M7. M8 and M9 carry the supply mesh, fed at bump
-  sites about 50 um apart per rail.
+Outline
+-------
 
-Timing
+Tiles 0 to 2 stand on the north edge, west to east, and tiles 3 to 5 on the
+south edge, mirrored about the x axis (MX), so that every tile's outer edge,
+which carries its core links, faces the die edge. The spine between the two
+rows holds the crossbar and, at its west end, the dispatcher, the reorder
+buffer, the registers and the clock and reset entry.
+
+Between each tile's outer edge and the die edge the top now keeps a band of
+16 rows (4.32 um) for port buffers. Every port that switches gets one
+buffer, placed in the band next to the port. The core ports still stand
+straight over the tile pins that they feed, on the same layer, so the x of
+every core link is that of its tile pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - derivation
+   * - tile
+     - 149.364 x 169.560
+     - routed tile (``runs/tile-route-2.rst``)
+   * - tile pitch, channel
+     - 159.408, 10.044
+     - tile width and a 10 um channel, rounded up to 0.432 um
+   * - spine
+     - 170
+     - set from the global route (``runs/top-route-2.rst``)
+   * - port band
+     - 4.32 at the north and south edges
+     - 16 rows of 0.27 um
+   * - die
+     - 468.180 x 517.860
+     - two pitches and a tile across, two tiles, the spine and two bands
+       down, rounded up to whole rows
+   * - tile origins
+     - x at 0, 159.408 and 318.816, y at 343.980 (north, R0) and 4.320
+       (south, MX)
+     - from the outline above
+
+The die was 468.180 x 509.220 um without the bands, and every run so far
+(``runs/top-route-2.rst``, ``runs/top-route-3.rst``) used that outline. The
+new area, 242,452 um2, stays within the die-area goal of 243,100 um2 in
+``signoff/birzai_rde.limits.toml``.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - place
+   * - north
+     - ``core0_*`` to ``core2_*`` (714 each)
+     - M3 (431 a core) or M5 (283), as the tile pin below
+     - over tile k's outer edge, x from 0.576 to 148.752 um past the tile
+       origin
+   * - south
+     - ``core3_*`` to ``core5_*``
+     - as north
+     - as north
+   * - west
+     - ``row_start_*``, ``disp_*``, ``ahb_*``, ``clk_core``,
+       ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
+     - M4
+     - along the spine, 2 um clear of the tiles' keep-outs, with
+       ``clk_core`` on the spine's centre line
+   * - east
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M4
+     - along the spine, as west
+
+The specification's 350 ps budget on the core links assumes that each
+decoder core abuts the block and meets these ports at the die edge, with no
+channel between. The side ports keep to M4 because the grid's M6 straps cut
+through side ports on M6 in an earlier layout (``runs/top-route-3.rst``).
+
+Keep-outs
+~~~~~~~~~
+
+Inside the block every tile has a placement keep-out of half a channel
+(5.022 um) on its channel sides and 2 um towards the spine, with no rows in
+it. Tiles route M1 to M6 and the top routes signals on M2 to M7, with the
+supply mesh on M8 and M9 over the whole die. The block's abstract
+(``make handoff``) blocks every layer that the block occupies, M1 to M9,
+over its whole outline, so the chip must not route across the block.
+Outside the outline the block asks for no keep-out. The bands belong to the
+block.
+
+Supply
 ------
 
-- ``clk_core`` runs at 869 ps and ``clk_fabric`` at 2.5 ns, asynchronous to
-  each other. Port budgets are the specification's: 350 ps on the core
-  links (abutting), 430 ps on row starts, 475 ps on display tokens and
-  1.1 ns on AHB, counted from the mean clock arrival at the port registers.
-- The core links are registered on entry and exit inside the tiles, at the
-  die edge, with no logic between pin and register except the read request,
-  which is checked in the accepting cycle (see :doc:`plan`).
-- The clock tree is planned for at most 650 ps of insertion delay, to match
-  the cores' trees across the unretimed links. It is not built yet.
+The block has one supply pair, ``VDD`` and ``VSS``. Tiles have M1 and M2
+rails, M5 straps every 2.7 um and M6 straps every 5.4 um, which are the
+tile's supply pins. The top gives the spine the same lower grid, joins the
+tiles' M6 pins through M7 straps, and lays M8 and M9 straps 1.6 um wide
+every 10 um (the two rails alternate, 5 um apart) over the whole die. The
+block's supply pins are its M9 straps.
 
-Resets and test
----------------
+Bump model
+~~~~~~~~~~
 
-- ``rst_core_n`` and ``rst_fabric_n`` may be asserted and released at any
-  time. Each is synchronized in the block on both edges, and the core side
-  enters and leaves reset 4 ``clk_core`` cycles later (3 ``clk_fabric``
-  cycles for the fabric side).
-- ``test_mode`` bypasses both reset synchronizers. ``scan_en`` shifts 100
-  chains of at most 1,200 flops each, at 100 MHz in mode ``shift``: chains
-  0 to 3 are the top's (chain 3 on ``clk_fabric``), chains ``4 + 16k`` to
-  ``19 + 16k`` tile k's. In mode ``func`` both are held 0.
+The static IR figures assume the supply arrives at package bumps, each
+modelled at its real size as a set of ideal sources on the rail's M9
+straps. ``flow/top/pdn.tcl`` writes the feed points, and sign-off reads the
+committed copy in ``signoff/birzai_rde.power.toml``.
 
-Build
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bump
+     - 16 um across, one rail each
+   * - grid
+     - 50 um per rail. ``VDD`` bumps at (25 + 50i, 25 + 50j) um, ``VSS``
+       bumps at (50 + 50i, 50 + 50j) um from the die's lower left corner,
+       every bump that fits inside the die
+   * - feed points
+     - every 4 um along each M9 strap of the rail under the bump, 10 points
+       a bump
+   * - bumps
+     - 90 per rail, 900 feed points per rail in the committed copy
+       (468.180 x 509.220 um die)
+   * - M8 and M9 resistance
+     - the platform's extraction rules, set in ``flow/top/pdn.tcl`` because
+       the platform leaves both layers at zero
+
+On the 517.860 um die the grid still holds 90 bumps a rail, because the
+next row of each rail would reach past the die edge. The committed copy will
+be written again with ``make power-sources`` once the new outline is laid
+out, and CI compares it with the grid that the flow builds. The M8 and M9
+resistance is our own setting and the SRAM power is the specification's
+estimate, so the top's IR figure is an estimate.
+
+IR drop
+~~~~~~~
+
+The specification allows 2% of static IR drop per rail from the package
+bumps to any cell. The drops of the two levels add, so we share it out as
+0.3% inside a tile and 1.7% at the top. The block uses the whole 2%, and no
+part of it is left to the chip. The sources are ideal, so the chip must
+deliver the nominal voltage at every bump, and any drop in the package and
+the chip's network ahead of the bumps is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+   * - tile (own grid, its M6 pins held at the supply)
+     - 0.3%
+     - sign-off ``ir`` passed (``runs/tile-route-2.rst``), figure to be
+       measured on the release run
+   * - top (bumps to the tiles' M6 pins and the spine's cells)
+     - 1.7%
+     - to be measured on the release run
+   * - chip, package to bumps
+     - outside the 2%
+     - the chip's own budget
+
+The tile draws 48.98 mW with the workload run's activity
+(``runs/signoff.csv``). The block's total power is to be measured on the
+release run.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, as the sign-off command's SDC procedures take it, and the block
+meets it against the driver and load below. The budgets are the
+specification's, and :doc:`constraints` derives the tiles' shares from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input and output delay
+     - left to the block
+     - least delay
+   * - core links
+     - ``core{k}_*``
+     - ``clk_core``
+     - 350 ps
+     - 494 ps
+     - 0
+   * - row starts
+     - ``row_start_*``
+     - ``clk_core``
+     - 430 ps
+     - 414 ps
+     - 0
+   * - display tokens
+     - ``disp_*``
+     - ``clk_core``
+     - 475 ps
+     - 369 ps
+     - 0
+   * - registers
+     - ``ahb_*``
+     - ``clk_fabric``
+     - 1.1 ns
+     - 1,325 ps
+     - 0
+   * - resets
+     - ``rst_core_n``, ``rst_fabric_n``
+     - their own
+     - asynchronous, at most one cycle of their clock from the pin to the
+       first synchronizer stage
+     - not applicable
+     - no hold check
+   * - test
+     - ``scan_*``, ``test_mode``
+     - the chain's
+     - 4 ns in mode ``shift``, not timed in mode ``func``
+     - 5.9 ns in ``shift``
+     - 0
+
+The block's share is the period less the budget and the setup uncertainty
+(25 ps on ``clk_core``, 75 ps on ``clk_fabric`` and in ``shift``). An input
+budget is the time the outside takes from its clock edge to the pin, and an
+output budget the time it needs from the pin to its capturing register,
+setup included. A least delay of 0 means that the outside changes an input
+no earlier than the block's mean clock arrival, and needs an output held
+until then.
+
+The block assumes that a ``BUFx4_ASAP7_75t_L`` drives every input and that
+every output drives 10 fF, and sign-off holds every pin to a slew of
+320 ps. With the port buffers in, an input presents one buffer's input pin
+to the chip and an output is driven by one buffer. The buffer cell and the
+load that it presents are to be measured on the release run.
+
+Slack left at each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup at SS
+     - hold at FF
+     - source
+   * - core links
+     - -6.5 ps (``core0_done_valid`` to its tile pin)
+     - -9.8 ps (``core2_rd_addr[24]``), -0.2 ps at TT
+     - sign-off on the 509.220 um layout without port buffers
+       (``runs/top-route-3.rst``), to be measured on the release run
+   * - row starts
+     - to be measured on the release run
+     - to be measured on the release run
+     -
+   * - display tokens
+     - to be measured on the release run
+     - to be measured on the release run
+     -
+   * - registers
+     - to be measured on the release run
+     - to be measured on the release run
+     -
+   * - resets and test, mode ``shift``
+     - met
+     - -34.9 ps at SS (``rst_fabric_n``), -35.3 ps at FF (``scan_in[51]``)
+     - as the core links, and listed in ``signoff/pending``
+
+Clocks
+------
+
+``clk_core`` enters on the west edge at the spine's centre line and runs
+as two branches from the port. One feeds the six tile clock pins, which sit
+in the middle of each tile's inner edge and are balanced within 20 ps. The
+other feeds the spine's registers, delayed so that they meet the tiles'
+registers. ``clk_fabric`` enters on the west edge and clocks only the AHB
+slave and its half of the register crossing.
+
+The core links are registered in the tiles at the die edge and are not
+retimed, so the cores' trees must put their own link registers at the
+block's insertion delay. Any skew between a core's link registers and the
+block's mean arrival comes straight out of the 350 ps budget for setup and
+out of the least delay of 0 for hold. Row starts and display tokens are
+registered at the west end of the spine and carry the same condition
+against the spine's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - arrival at SS
+     - arrival at FF
+     - source
+   * - the six tile clock pins, from ``clk_core``
+     - 283.0 to 284.9 ps (1.9 ps apart)
+     - to be measured on the release run
+     - router's extraction, 509.220 um layout (``runs/top-route-3.rst``)
+   * - tile registers and SRAMs, from the tile clock pin
+     - 298.7 to 332.7 ps (34.0 ps spread)
+     - 174.5 to 196.0 ps (21.5 ps spread)
+     - routed tile (``runs/tile-route-2.rst``)
+   * - tile registers and SRAMs, core link registers among them, from
+       ``clk_core``
+     - about 582 to 618 ps, the sum of the two rows above
+     - to be measured on the release run
+     - sum of the two runs
+   * - spine registers, the row start and display registers among them
+     - up to 653.7 ps, mean 579.1 ps
+     - to be measured on the release run
+     - router's figure (``runs/top-route-3.rst``)
+   * - core link registers alone, and the block-wide spread
+     - to be measured on the release run
+     - to be measured on the release run
+     - ``make clock-skew`` on the routed top
+   * - ``clk_fabric`` registers
+     - to be measured on the release run
+     - to be measured on the release run
+     -
+
+The specification limits insertion delay to 650 ps and skew to 120 ps
+across the block and 60 ps in a tile. The spine's latest register at
+653.7 ps is over that limit by the router's figure, and the block-wide skew
+has not been measured on a routed top.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous, active low, and each
+is synchronized on both edges in its own domain. The logic behind them
+resets synchronously, so both clocks must run while a reset is low.
+
+- At power-up both resets are asserted with the clocks running. They may be
+  released in either order. The testbench releases ``rst_fabric_n`` first.
+- ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles. The core
+  side is in reset from the 4th edge at which the pin is sampled low until
+  the 4th at which it is sampled high, and the fabric side from the 3rd to
+  the 3rd on ``clk_fabric``.
+- A core reset alone empties the engine. Every row handed out and every row
+  start not yet handed out is lost, ``CTRL`` and ``WIDTH`` return to their
+  defaults, and numbering restarts at row 0. The cores must drop their rows
+  and the slice parser must send its row starts again. Software sees
+  ``STATUS.CORE_WAS_RESET`` and writes ``WIDTH`` and ``CTRL`` again.
+- A fabric reset alone resets the AHB slave only, and the engine runs on
+  with its configuration.
+- Inside the block each reset reaches the first stage of its synchronizer
+  within one cycle of its clock, a maximum delay with no hold check, so the
+  chip may change it at any point of the cycle.
+
+:doc:`interface` gives each domain's reset exactly, with the first cycle in
+which each port takes a transfer again.
+
+Test
+----
+
+The scan ports stand on the east edge. All 100 chains have their own
+``scan_in`` and ``scan_out`` bit and keep to one clock. ``test_mode``
+bypasses both reset synchronizers, whose flops, with the reset distribution
+and landing registers, stay out of the chains (13 flops in the top, 2 in
+each tile).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - part
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk_core``
+     - top
+     - 633
+     - inverted
+   * - 1, 2
+     - ``clk_core``
+     - top
+     - 634
+     - true
+   * - 3
+     - ``clk_fabric``
+     - top
+     - 55
+     - inverted
+   * - ``4 + 16k + i``, i = 0, 4, 8, 12
+     - ``clk_core``
+     - tile k
+     - 866
+     - true
+   * - ``4 + 16k + i``, other i
+     - ``clk_core``
+     - tile k
+     - 867
+     - inverted
+
+Each flop drives the next from its inverting output, so a chain of odd
+length inverts. The table is the scan stages' count (1,956 flops in the top
+and 13,868 in each tile, 85,164 in all), and ``make scan-shift`` shifted
+every one of the 100 chains with these lengths and polarities on the placed
+layouts behind ``runs/top-route-3.rst``. The chains are stitched by location
+after the first placement, so the order of flops in a chain changes with
+the layout, and the lengths hold as long as the flop count does. The
+lengths and polarities are to be measured again on the release run.
+
+Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode``
+held at 1 (``constraints/*.shift.sdc``). Every port has 4 ns of input and
+output delay against either clock, with a least delay of 0. Paths between
+the two clocks are bounded by one shift cycle and get no hold check, so the
+tester need not keep the clocks in phase. The tiles keep their functional
+least delays in this mode.
+
+In mode ``func`` ``scan_en`` and ``test_mode`` must be held at 0, tied or
+driven by a register that stays still. The functional constraints hold both
+by case analysis, so a change of either in mission mode is not timed. The
+scan inputs are not timed in ``func`` and may sit at any steady level, and
+the scan outputs carry nothing that a receiver may use. Leaving mode
+``shift`` leaves the block in an unknown state, so both resets must follow.
+No capture mode is constrained, so capture cycles with ``test_mode`` high
+and ``scan_en`` low are timed by neither mode.
+
+Cells
 -----
 
-``make`` builds every result from the committed files and the installed
-tools into ``build/``. The tools that run each step are listed in
-``tools/README.rst``.
+The block uses only the restricted cell list, which
+``scripts/cells/cell_list.py`` builds from the installed ASAP7 kit at build
+time (``make cells``, into ``build/cells/``). The script only removes cells,
+so the kit's decks still apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - removed
+     - cells
+   * - the SRAM flavour, which the block does not use
+     - 212
+   * - logic cells below unit drive (the ``xp`` sizes)
+     - 171
+   * - the hold buffers
+     - 12
+   * - combinational cells with four or more series transistors in a stack,
+       read from the kit's cell netlists
+     - 45
+   * - SLVT flops, latches and clock cells
+     - 43
+
+Of the kit's 848 cells 462 are removed (a cell may meet several reasons) and
+386 remain, 36 of them fill, decap, tap and tie cells. ``build/cells/``
+holds the allowed list, the list that the tools must not use, and a table
+with the reason for each cell. ``scripts/cells/audit.py`` counts off-list
+instances and the SLVT share of combinational cells at each level. The
+synthesized netlists have no off-list cell, and SLVT stands at 12.6% of the
+tile's combinational cells and 1.0% of the top's, against 25%
+(``runs/synthesis.rst``). The audit of the release netlists is to be
+measured on the release run.
+
+SRAM models
+-----------
+
+Each tile holds the platform's example SRAMs. They have no layout in the
+kit and stay black boxes in the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - per tile
+     - size (um)
+     - views
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - abstract, Liberty at typical only (0.7 V, 25 C), behavioural model
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - as above
+
+Every figure that rests on these views is an estimate. Timing through an
+SRAM uses the typical view with a 10% derate both ways at every corner. SRAM
+power is the specification's estimate, 1.8 mW per 256x128 and 1.1 mW per
+256x64, and enters the power and IR figures. The platform's behavioural
+models OR each write into the old word and start unknown, so the testbench
+uses its own models (``tb/models``). A production memory needs its own
+views and a new timing and IR run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``:
+the GDS, the abstract, Liberty at SS, TT and FF, the netlist, the SPEF and
+the constraints of both modes. The Liberty views are written from the
+functional constraints without their driving cell, because the timing model
+would count it into every arc. ``make handoff`` takes both levels through
+every stage from the committed files and the installed tools, and
+``tools/README.rst`` lists the tools that run each step.
