@@ -190,7 +190,7 @@ row 4079.
      - the row that is done
    * - 63:12
      - payload
-     - free for the core; the display token is the done token unchanged
+     - free for the core. The display token is the done token unchanged.
 
 Row and display tokens
 ----------------------
@@ -340,9 +340,11 @@ or 5 wait states in the testbench, and one that does not cross has none.
   sets every border slot to hold row ``NEXT_ROW`` - 1 complete and every
   context slot free, and marks the next row handed out as a first row. A
   row start that waits in the engine becomes that row. The row counter is
-  unchanged. With ``ENABLE`` set, a row start that arrives as the flush is
-  applied can be handed out while the flush acts on the banks, and the
-  context read or context release of that row may then never be granted.
+  unchanged. With ``ENABLE`` set, a row start that the engine takes in the
+  cycle before the flush is applied is handed out as the flush acts, as
+  neither a first row nor a flushed one. Its context release, or its
+  context read if it depends on the row above, is then never granted, and
+  ``IDLE`` stays clear until a core reset, so no later flush is accepted.
 - ``CLEAR_ERRORS`` clears every ``PORT_ERROR`` bit. A failure that its port
   checks while the write is in progress may or may not leave its bit set,
   so that order is free. A failure checked after the write has ended sets
@@ -424,10 +426,10 @@ Test ports
      - meaning
    * - ``scan_en``
      - in
-     - scan shift enable; 0 in mode ``func``
+     - scan shift enable, 0 in mode ``func``
    * - ``test_mode``
      - in
-     - test mode; 0 in mode ``func``, bypasses the reset synchronizers
+     - test mode, 0 in mode ``func``. It bypasses the reset synchronizers.
    * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
      - in, out
      - scan chains, N = 100: bits 0 to 3 are the top's own (3 holds the
@@ -791,8 +793,9 @@ meeting, or states that the order is free.
      - whether taken before or after the flush, the row start becomes the
        first row after the flush
    * - a row start and a flush, ``ENABLE`` set
-     - not allowed (rule 7). The row may be handed out as the flush acts,
-       and its context read or release may never be granted
+     - not allowed (rule 7). A row start taken in the cycle before the
+       flush is applied leaves a context release or read that is never
+       granted (see ``FLUSH``)
    * - a write that clears ``ENABLE`` and a hand-out
      - a row may be handed out before the write ends, and none after
    * - a write to ``WIDTH`` while rows are handed out
