@@ -666,12 +666,25 @@ assign busy = (read_in_valid != 6'd0) || write_in_valid || (queue_busy != 6'd0) 
 // CHECKS
 // Checks wait until reset has acted, because the state is unknown before.
 `ifndef SYNTHESIS
-reg reset_seen;
+// reset comes through unreset registers in the top and the tile, so from an
+// unknown start it can read high for up to four cycles and then low again
+// before the real reset. Reset counts as seen once it has been high for
+// eight cycles in a row, the shortest core reset that the interface allows.
+reg       reset_seen;
+reg [3:0] reset_cycles;
 
-initial reset_seen = 1'b0;
+initial begin
+    reset_seen = 1'b0;
+    reset_cycles = 4'd0;
+end
 
 always @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+        reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset && reset_cycles >= 4'd7) begin
         reset_seen <= 1'b1;
     end
 end
