@@ -102,6 +102,18 @@ unreset registers and read low and then high again while reset was still
 held; they now count reset as seen once ``run`` has been low for eight
 cycles.
 
+The top's gate-level runs then failed from the third random start, at the
+second ``clk_core`` edge, in the write-grant check of a core port inside
+``u_tile5``. The tile's reset passes through four unreset registers, and
+from that start it read high for one edge and low for the next, which armed
+the tile's checks while the top's grant registers still held a grant from
+the random state. Reset then stayed high from the third edge until the real
+reset ended, at 54.3 ns. The tile's checks now also count reset as seen
+only after eight cycles of it, and a grant forced high without an item
+after reset still fails them. With ``--only gatesim`` at commit ``9e7f831``
+the top passes 24 of 24 runs, and with ``--only bench,gatesim`` on the same
+RTL the tile passes 15 of 15 and 24 of 24.
+
 Surviving mutants
 -----------------
 
