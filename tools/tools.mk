@@ -19,6 +19,9 @@ export POST_DETAIL_ROUTE_TCL := tools/hooks/routed.tcl
 # The top's stages: layers of the long spine nets, and the price of area.
 export TOP_STAGE_TCL := tools/hooks/top_stage.tcl
 export TOP_WIRES_TCL := tools/hooks/top_wires.tcl
+# The ECO stages' repair of each routed level.
+export TILE_ECO_TCL := tools/hooks/routed.tcl
+export TOP_ECO_TCL := tools/hooks/top_eco.tcl
 # scan_en is held by case analysis in the functional mode, and its net is still buffered.
 export REPAIR_DESIGN_ARGS := -case_ports
 
