@@ -29,9 +29,12 @@ set core_clock [at_mean_arrival clk_core]
 # CORE LINKS (outer edge)
 set core_inputs [get_ports {core_wr_valid core_wr_header[*] core_wr_data[*] core_rd_valid core_rd_addr[*] core_ret_ready core_start_ready core_done_valid core_done_token[*]}]
 set core_outputs [get_ports {core_wr_ready core_rd_ready core_ret_valid core_ret_data[*] core_start_valid core_start_token[*] core_done_ready}]
-set_input_delay {*}$core_clock -max 350 $core_inputs
-# The top's ports drive these pins with no cell between, and the tile's clock pin
-# lags the top's mean arrival by up to 35 ps at FF, so the tile holds them.
+# The top's 350 ps reaches these pins through a port buffer, with the flat
+# derates on both sides of the tile's edge, so the tile keeps less than the
+# top's budget (doc/constraints.rst, Core links).
+set_input_delay {*}$core_clock -max 385 $core_inputs
+# The tile's clock pin lags the top's mean arrival by up to 35 ps at FF, so
+# the tile holds these pins.
 set_input_delay {*}$core_clock -min -35 $core_inputs
 set_output_delay {*}$core_clock -max 350 $core_outputs
 set_output_delay {*}$core_clock -min -15 $core_outputs

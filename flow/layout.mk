@@ -8,11 +8,12 @@ TILE_FUNC_SDC := constraints/$(TILE).func.sdc
 TILE_SETUP := flow/tile/setup.tcl $(CELLS_DIR)/dont_use_cells.txt
 TILE_CORNERS := flow/tile/corners.tcl $(CELLS_DIR)/dont_use_cells.txt
 
-.PHONY: tile-layout tile-views tile-image tile-cts tile-route tile-final
+.PHONY: tile-layout tile-views tile-image tile-cts tile-route tile-eco tile-final
 
 tile-layout: $(TILE_LAYOUT)/place.odb
 tile-cts: $(TILE_LAYOUT)/cts.odb
 tile-route: $(TILE_LAYOUT)/route.odb
+tile-eco: $(TILE_LAYOUT)/eco.odb
 tile-final: $(TILE_LAYOUT)/final.odb $(BUILD)/$(TILE)/final.gds
 tile-views: $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 tile-image: $(TILE_LAYOUT)/placed.png $(TILE_LAYOUT)/routed.png
@@ -24,12 +25,18 @@ $(TILE_LAYOUT)/scan.odb: flow/tile/scan.tcl $(TILE_LAYOUT)/pdn.odb $(TILE_FUNC_S
 $(TILE_LAYOUT)/place.odb: flow/tile/place.tcl $(TILE_LAYOUT)/scan.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/cts.odb: flow/tile/cts.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/route.odb: flow/tile/route.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/cts.odb $(TILE_FUNC_SDC)
-$(TILE_LAYOUT)/final.odb: flow/tile/final.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/eco.odb: flow/tile/eco.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/final.odb: flow/tile/final.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/eco.odb $(TILE_FUNC_SDC)
+
+# The ECO stage repairs a routed tile only below these slacks (ps) of the
+# flow's extraction (flow/tile/eco.tcl).
+TILE_ECO_SETUP_FLOOR := -5
+TILE_ECO_HOLD_FLOOR := -5
 
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
-	$(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
-	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
+	ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb
 $(TILE_LAYOUT)/final.def: $(TILE_LAYOUT)/final.odb

@@ -1,5 +1,5 @@
 source flow/tile/corners.tcl
-read_db $layout/route.odb
+read_db $layout/eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rde_tile.func.sdc
