@@ -73,7 +73,7 @@
       "tb/rde_tb_core.sv",
       "tb/birzai_rde_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",

@@ -1,3 +1,4 @@
++incdir+tb
 tb/rde_tb_pkg.sv
 tb/models/fakeram_256x128.v
 tb/models/fakeram_256x64.v

@@ -28,7 +28,8 @@ $(BENCH_CELLS):
 
 bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_LIST) $(shell cat $(BENCH_LIST)) $(BENCH_RTL) $(BENCH_CELLS)
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_LIST) $(filter-out +%,$(shell cat $(BENCH_LIST))) $(wildcard tb/*.svh) \
+                                    $(BENCH_RTL) $(BENCH_CELLS)
 	mkdir -p "$$(readlink -m $(BENCH_DIR)/verilator)"
 	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) -f $(BENCH_LIST) $(BENCH_RTL) \
 	  $(BENCH_CELLS) -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/verilator.log 2>&1 \

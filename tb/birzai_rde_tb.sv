@@ -673,6 +673,8 @@ module birzai_rde_tb;
              first_row_start_cycle - core_release_cycle, first_read_cycle - core_release_cycle);
   endtask
 
+`include "rde_tb_directed.svh"
+
   // TESTS
   task automatic test_workload();
     int rows;
@@ -1330,13 +1332,25 @@ module birzai_rde_tb;
       "reset_fabric": test_reset_fabric();
       "reset_async": test_reset_async();
       "pictures": test_pictures();
-      "links": test_links();
+      "links": begin
+        test_links();
+        test_shared_banks();
+      end
       "readahead": test_readahead();
       "registers": test_registers();
-      "ret_ready": test_ret_ready();
-      "corners": test_corners();
+      "ret_ready": begin
+        test_ret_ready();
+        test_return_bound();
+      end
+      "corners": begin
+        test_corners();
+        test_release_credit();
+      end
       "wrap": test_wrap();
       "xcheck": test_xcheck();
+      "shared_banks": test_shared_banks();
+      "release_credit": test_release_credit();
+      "return_bound": test_return_bound();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

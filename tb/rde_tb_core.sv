@@ -68,6 +68,8 @@ module rde_tb_core
   logic        slow;
   logic        late_context;
   logic        probe;
+  logic        paired;
+  int          context_reads;
   logic [63:0] token;
   logic [3:0]  row_inject;
   logic [7:0]  served_sequence;
@@ -106,13 +108,41 @@ module rde_tb_core
 
   function automatic logic [31:0] read_header(input int position);
     int border;
+    int step;
     if (position < read_inject_count)
       return injected_read_header();
     position -= read_inject_count;
-    if (position < CONTEXT_WORDS)
+    if (position < context_reads)
       return header(KIND_CONTEXT, row_above(row), 0, position);
-    border = position - CONTEXT_WORDS;
-    return header(KIND_BORDER, row_above(row), border / BORDER_WORDS, border_word(border % BORDER_WORDS));
+    border = position - context_reads;
+    if (paired && 2 * (border / (2 * BORDER_WORDS)) + 1 < width) begin
+      step = border % (2 * BORDER_WORDS);
+      return header(KIND_BORDER, row_above(row), column_at(2 * (border / (2 * BORDER_WORDS)) + step % 2),
+                    border_word(step / 2));
+    end
+    return header(KIND_BORDER, row_above(row), column_at(border / BORDER_WORDS), border_word(border % BORDER_WORDS));
+  endfunction
+
+  // PAIRED ORDER
+  // Columns go in groups of four as 0, 2, 1, 3, so that neighbours in the order lie in different banks. Reads
+  // take each pair of the order word by word in turn. Odd rows start their groups at column 2, so that rows of
+  // either parity share one bank of their pairs and not the other. Columns outside a whole group keep their
+  // own order.
+  function automatic int column_at(input int index);
+    int offset;
+    int base;
+    offset = 2 * (row % 2);
+    if (!paired || index < offset)
+      return index;
+    base = index - (index - offset) % 4;
+    if (base + 3 >= width)
+      return index;
+    case ((index - offset) % 4)
+      0: return base;
+      1: return base + 2;
+      2: return base + 1;
+      default: return base + 3;
+    endcase
   endfunction
 
   function automatic logic [31:0] injected_read_header();
@@ -146,7 +176,7 @@ module rde_tb_core
     before_context = (context_column + 1) * BORDER_WORDS;
     border = write_border(position);
     if (border >= 0)
-      return header(KIND_BORDER, row, border / BORDER_WORDS, border_word(border % BORDER_WORDS));
+      return header(KIND_BORDER, row, column_at(border / BORDER_WORDS), border_word(border % BORDER_WORDS));
     if (position < width * BORDER_WORDS + CONTEXT_WORDS)
       return header(KIND_CONTEXT, row, 0, position - before_context);
     case (row_inject)
@@ -237,7 +267,9 @@ module rde_tb_core
         slow = start_token[PAY_SLOW];
         late_context = start_token[PAY_LATE_CONTEXT];
         probe = start_token[PAY_PROBE];
-        reading = depends && !first;
+        paired = start_token[PAY_PAIRED];
+        reading = (depends || start_token[PAY_BORDER_READS]) && !first;
+        context_reads = depends ? CONTEXT_WORDS : 0;
         context_column = late_context ? width - 1 : ((width > 1) ? 1 : 0);
         row_inject = INJ_NONE;
         if (inject != INJ_NONE && inject_sequence != served_sequence &&
@@ -248,7 +280,7 @@ module rde_tb_core
         read_inject_count = is_read_inject(row_inject, depends, first) ? 1 : 0;
         write_inject_count = is_write_inject(row_inject) ? 1 : 0;
         read_position = 0;
-        read_total = read_inject_count + (reading ? CONTEXT_WORDS + width * BORDER_WORDS : 0);
+        read_total = read_inject_count + (reading ? context_reads + width * BORDER_WORDS : 0);
         write_position = 0;
         write_total = width * BORDER_WORDS + CONTEXT_WORDS + write_inject_count;
         for (int c = 0; c < 256; c++)
@@ -374,7 +406,7 @@ module rde_tb_core
         if (read_gap > 0) begin
           read_gap--;
         end else if (active && read_position < read_total) begin
-          if (!probe || read_position < read_inject_count + CONTEXT_WORDS || (quiet && pending_count == 0)) begin
+          if (!probe || read_position < read_inject_count + context_reads || (quiet && pending_count == 0)) begin
             rd_valid <= 1'b1;
             rd_addr <= read_header(read_position);
             read_is_injected = read_position < read_inject_count;
@@ -396,7 +428,7 @@ module rde_tb_core
           write_gap--;
         end else if (active && write_position < write_total && !hold_write) begin
           border = write_border(write_position);
-          column = (border >= 0) ? border / BORDER_WORDS : 0;
+          column = (border >= 0) ? column_at(border / BORDER_WORDS) : 0;
           if (!reading || border < 0 || border % BORDER_WORDS != 0 ||
               (returned[column] == BORDER_WORDS && (!probe || reads_finished()))) begin
             wr_valid <= 1'b1;
@@ -447,6 +479,8 @@ module rde_tb_core
 
   initial begin
     seeded = 1'b0;
+    paired = 1'b0;
+    context_reads = 0;
     pending_head = 0;
     pending_count = 0;
     random_state = 32'd1;

@@ -30,6 +30,8 @@ package rde_tb_pkg;
   localparam int PAY_SLOW = 24;      // gaps between the row's words
   localparam int PAY_LATE_CONTEXT = 25;  // context set written after the last column
   localparam int PAY_PROBE = 26;     // isolated reads for the latency check
+  localparam int PAY_PAIRED = 29;    // columns in pairs from two banks, reads alternating word by word
+  localparam int PAY_BORDER_READS = 30;  // an independent row that still reads the border above
 
   // ERRORS INJECTED BY A CORE MODEL
   localparam logic [3:0] INJ_NONE = 4'd0;
