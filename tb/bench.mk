@@ -12,7 +12,7 @@ BENCH_RUNS := workload reset_core reset_fabric reset_async+seed=3 reset_async+se
 # model in the build folder.
 BENCH_CELLS := $(BENCH_DIR)/cells/clock_gate_cell.v
 
-.PHONY: bench bench-build bench-four-state xcheck xcheck-case
+.PHONY: bench bench-build bench-widths bench-four-state xcheck xcheck-case
 
 # build/ may be a link into a cache folder that does not exist yet.
 $(BENCH_CELLS):
@@ -50,6 +50,21 @@ bench: bench-build
 	    status=1; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \
+	done; exit $$status
+
+# The workload at other picture widths, for the throughput table of the plan. These runs are not part of
+# sign-off.
+BENCH_WIDTHS ?= 24 36 72 108 120 144 180
+BENCH_WIDTH_ROWS ?= 36
+
+bench-widths: bench-build
+	@status=0; for columns in $(BENCH_WIDTHS); do \
+	  log=$(BENCH_DIR)/workload-$$columns.log; \
+	  $(BENCH_DIR)/verilator/V$(BENCH_TOP) +test=workload +columns=$$columns +rows=$(BENCH_WIDTH_ROWS) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf '%s %3d columns: %s\n' $$result $$columns \
+	    "$$(grep -h '^FIGURE\|^wavefront' $$log | sed 's/^FIGURE //' | paste -sd ' ')"; \
 	done; exit $$status
 
 bench-four-state: $(BENCH_CELLS)

@@ -676,25 +676,45 @@ module birzai_rde_tb;
 `include "rde_tb_directed.svh"
 
   // TESTS
+  // The workload runs at the product's width unless +columns and +rows ask for another. Rows 1 to 5 start
+  // WIDTH / 6 columns behind the row above, as in a steady wavefront, and the later rows start when their cores
+  // are free. With +tight rows 1 to 5 start as soon as the row above has two columns, and the six rows stay
+  // bunched. The window runs from the hand-out of row 6 to the completion of the sixth row from the end,
+  // while all six cores are busy.
   task automatic test_workload();
     int rows;
+    int columns;
+    int first;
     real read_sum;
     real write_sum;
     int read_cycles;
     int write_cycles;
     int outstanding;
     int start_cycle;
-    rows = 48;
-    set_width(24);
-    queue_picture(rows, 24);
+    if (!$value$plusargs("columns=%d", columns))
+      columns = PRODUCT_WIDTH;
+    if (!$value$plusargs("rows=%d", rows))
+      rows = 12;
+    set_width(columns);
     dispatch_check = 1'b1;
     enable(1'b1);
-    wait_dispatched(7, 20000);
+    first = next_number;
+    picture++;
+    for (int r = 0; r < rows; r++) begin
+      for (int waited = 0; r > 0 && r < CORES && !$test$plusargs("tight") &&
+                           u_scoreboard.completed_columns[row_after(first, r - 1)] < columns / CORES; waited++) begin
+        if (waited > 100 * columns)
+          fail($sformatf("row %0d did not reach column %0d", row_after(first, r - 1), columns / CORES));
+        step();
+      end
+      queue_row(r != 0, columns);
+    end
+    wait_dispatched(7, 1000 * columns);
     measure = 1'b1;
     start_cycle = core_cycle;
-    wait_finished(42, 60000);
+    wait_finished(rows - 6, 60 * rows * columns);
     measure = 1'b0;
-    wait_displayed(rows, 20000);
+    wait_displayed(rows, 60 * rows * columns);
     read_sum = 0.0;
     write_sum = 0.0;
     outstanding = 0;
@@ -714,6 +734,8 @@ module birzai_rde_tb;
     write_cycles = int'($ceil(write_sum / CORES));
     $display("workload: %0d rows of %0d columns, window of %0d cycles", rows, width_now,
              core_cycle - start_cycle);
+    $display("wavefront: rows start %.1f columns behind the row above, %.2f ports read the bank of each reading port",
+             real'(ahead_sum) / real'(ahead_samples), real'(sharing_sum) / real'(sharing_samples));
     $display("FIGURE border_read_cycles %0d", read_cycles);
     $display("FIGURE border_write_cycles %0d", write_cycles);
     $display("FIGURE outstanding %0d", outstanding);
