@@ -474,16 +474,23 @@ is not a first row, it sends a context release for the row above to that
 row's bank, so that every context set is written once and consumed once.
 The port sends the release ahead of every read of the row, and a done token
 that comes first does not cancel it. In the bank it waits behind the port's
-earlier reads to that bank and ahead of its later ones.
+earlier reads to that bank and ahead of its later ones. The release counts
+as a read in flight against ``OUTSTANDING`` (see `Returns`_) from the start
+token until the bank has granted it and the word of every earlier read has
+been offered on ``core{k}_ret_data``, so while it waits the port accepts at
+most ``OUTSTANDING`` - 1 reads.
 
 Returns
 ~~~~~~~
 
 Read data returns on ``core{k}_ret_data`` in the order in which the reads
 were accepted, whichever banks answer them. A core port holds at most
-``OUTSTANDING`` reads that have been accepted and not returned, and at most
-``OUTSTANDING`` writes that have been accepted and not granted in their
-bank. ``OUTSTANDING`` is 4. ``core{k}_wr_ready`` never depends on ``core{k}_ret_ready``.
+``OUTSTANDING`` reads in flight, each counted from its acceptance until its
+word is offered on ``core{k}_ret_data``, and at most ``OUTSTANDING`` writes
+that have been accepted and not granted in their bank. ``OUTSTANDING`` is 4.
+While ``core{k}_ret_ready`` is low one more word can wait on
+``core{k}_ret_data``, so up to ``OUTSTANDING`` + 1 reads are accepted and not
+returned. ``core{k}_wr_ready`` never depends on ``core{k}_ret_ready``.
 
 Without contention a border read returns within 9 cycles: if
 ``core{k}_rd_valid`` and ``core{k}_rd_ready`` are high at edge ``t``,

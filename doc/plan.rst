@@ -173,6 +173,13 @@ crossbar under Units).
 - The read credit loop, from one acceptance to the acceptance that the freed
   reorder entry allows, is 8 cycles, because ``rd_ready`` looks ahead to an
   entry that frees in the same cycle.
+- A context release takes a reorder entry and a read credit from its start
+  token, like a read, although nothing is returned. It waits in the bank's
+  per-port read queue, which holds ``OUTSTANDING`` entries, until the context
+  set is complete, and the port's later reads to that bank queue behind it.
+  Without the credit a blocked release and ``OUTSTANDING`` reads would
+  overflow that queue. Its entry frees when the bank has answered it and it
+  reaches the head of the reorder table.
 - A write lands in a two-entry link buffer, is checked and mapped into an
   announced register S, moves to the link's output register O, crosses to
   the bank under a registered grant, waits in its per-port queue and is
@@ -242,12 +249,16 @@ Crossbar (top)
   port, so the read link needs no arbiter. Each bank has a 256-bit write
   link and each port a 256-bit return link, each with a round-robin arbiter
   whose grant is a register. A source (a port's write output or a bank's
-  response output) announces the item that its output register will hold
-  next, and the arbiter predicts the register from the announcement and its
-  own last grant, so the grant for a cycle is known at its start. The
-  arbiter and the AND-OR mux of each link stand near the destination tile.
-  A source takes its grant straight into its output register's load enable;
-  nothing else crosses the die without landing in a register.
+  response output) feeds the six links of its kind and announces the item
+  that its output register will hold next. The register loads that item
+  when any of the six arbiters grants it, or when it is empty. Every arbiter
+  therefore takes all grants of each source (``taken``), and predicts the
+  register from the announcement when the source is taken or empty and from
+  the register itself otherwise, so the grant for a cycle is known at its
+  start. The arbiters stand together in the middle of the spine, and each
+  link's AND-OR mux in a band in front of its destination tile. A source
+  takes its grant straight into its output register's load enable. Nothing
+  else crosses the die without landing in a register.
 
 Row dispatcher (top)
   Numbers rows, marks the first row after a reset or flush, and gives row
