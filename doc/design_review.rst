@@ -241,3 +241,93 @@ Layout review
        after ``bwr_valid``, so behaviour at every port is unchanged. The
        extra clock power is that of 256 flops a bank.
      - ``runs/tile-route-1.rst``; bench ``links`` and ``workload``
+
+Crossbar and credit review
+--------------------------
+
+The registered arbiters with announcements and the broadcast reads (R12)
+came after the plan's review, so we checked four cases against them. Each
+test runs inside an existing sign-off run, named in brackets, since the
+bench has its twelve runs. Each check was seen to fail once on a scratch
+copy of the RTL or the bench with the hazard put in, which was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 22 16 16
+
+   * - id
+     - case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - R15
+     - A source's output register feeds six links and moves on any of their
+       grants. An arbiter that predicted it from its own last grant alone
+       would not see the load when another link took the register, with two
+       ports reading one bank, or a port whose writes change bank between
+       words. The plan said "its own last grant", and the RTL gives every
+       arbiter all grants of the source (``taken``).
+     - medium
+     - Plan wording. The RTL is unchanged.
+     - ``shared_banks`` (``links``): 24 rows of 24 columns, each taking its
+       columns in pairs from two banks with reads alternating word by word,
+       odd rows paired one bank over, so that two ports share a bank and each
+       reads another. Writes change bank at every column and at the context
+       set. Data and order are checked by the core models, and the watchdog
+       catches a word that stays.
+     - Passes. Run alone: 2,822 cycles in which two ports share a bank and
+       each reads another, 562 bank changes in writes, 6,203 cycles. A bank's return
+       register went to another port in the next cycle 3,643 times, and a
+       write register to another bank 83 times. With the arbiters' own grant
+       alone (scratch copy) data and order stay right, because an arbiter
+       that sees no load of its own reads the register itself, which then
+       holds the other link's item. Each change of destination loses a
+       cycle instead: no take in the next cycle, 7,000 cycles for the test,
+       and 52 cycles per border in the workload, which fails its throughput
+       check (208). With no grant at all the crossbar's assertion fails at
+       the first write, and without the RTL checks the test hangs.
+   * - R16
+     - A context release waits in the bank's per-port read queue and
+       returns nothing. Without a read credit, a blocked release and
+       ``OUTSTANDING`` reads to the same bank would overflow that queue.
+     - high
+     - The RTL gives the release a reorder entry and a credit. Stated in
+       the plan and the interface.
+     - ``release_credit`` (``corners``): row A writes its context set late
+       and slowly, and the independent row below reads A's border from
+       column 0, in the bank of A's context slot. The queue's overflow
+       assertion is in the RTL.
+     - Passes: the release waited 845 cycles with 3 reads behind it and no
+       data returned. With the release holding no credit (scratch copy, one
+       more reorder entry) the bank queue's assertion fails in port 1's read
+       queue of bank 0, while the workload still passes.
+   * - R17
+     - Adjacent rows of a steady wavefront run about ``WIDTH / 6`` columns
+       apart, so the number of ports sharing one bank depends on the width
+       (two at 24 and 120, three at 36, 108 and 180, six at 72 and 144). The
+       workload measured 24 columns only.
+     - medium
+     - The workload runs at the product's 120 columns, and the plan gives
+       throughput against width, with three- and six-way sharing as a limit
+       of the bank mapping.
+     - ``workload`` (12 rows at 120 columns, rows 1 to 5 started
+       ``WIDTH / 6`` behind), ``make bench-widths`` (36 rows at 24 to 180
+       columns)
+     - 40 and 40 cycles per border at 120 (product 160). From 40 to 44 at
+       the other widths, the most at 72 columns (176). The rows did not keep
+       their alignment, and the aligned figures of 57 and 114 cycles were
+       not reached.
+   * - R18
+     - A reorder entry frees when its word moves into the return register.
+       With ``ret_ready`` held low one word waits there and four more reads
+       are accepted, five against the ``OUTSTANDING`` of the interface.
+     - low
+     - The interface states the bound as it is, ``OUTSTANDING`` + 1 accepted
+       and not returned while a word waits on ``ret_data``. The requirements
+       ask for no harder bound.
+     - ``return_bound`` (``ret_ready``): ``ret_ready`` held low on a reading
+       port for 200 cycles, reads counted at the port
+     - 5 reads accepted and not returned, ``rd_ready`` low. Held to
+       ``OUTSTANDING`` as the interface stated before (scratch copy of the
+       bench), the test fails on the RTL with the same 5.

@@ -197,20 +197,99 @@ border and ``OUTSTANDING`` is about ``19 x L``. The specification's limit of
 180 therefore asks for a mean loop of at most 9.5 cycles under load.
 
 A bank returns one word per cycle, since each bank has one 256-bit return
-link. Columns ``2k`` and ``2k+1`` share bank ``k mod 6``, and in a full
-wavefront each core runs ``WIDTH / 6`` columns behind the one above, so two
-cores often read one bank at once (at a width of 24, rows three apart share
-a bank all the time). Each then gets at most half a word per cycle: 38
-cycles per border, and a product of ``38 x OUTSTANDING``. The product stays
-within 180 only for ``OUTSTANDING`` of 4 or less, where two ports together
-ask for at most ``2 x 4 / 8`` = 1 word per cycle.
+link. Columns ``2k`` and ``2k+1`` share bank ``k mod 6``. In a steady
+wavefront adjacent rows run about ``WIDTH / 6`` columns apart, which is
+``WIDTH / 12`` banks, so the number of rows that read one bank at once
+depends on the width. Rows that kept that spacing exactly would meet as
+follows, and n of them on one bank would get a word every n cycles each, or
+``19 x n`` cycles per border:
+
+- two rows, three apart, when ``WIDTH / 12`` is 2 or 4 modulo 6 (24, 48,
+  96, 120 and 168 columns), 38 cycles;
+- three rows, two apart, when it is 3 modulo 6 (36, 108 and 180 columns),
+  57 cycles, a product of 228 at an ``OUTSTANDING`` of 4;
+- all six rows when ``WIDTH`` is a multiple of 72 (72 and 144 columns), 114
+  cycles.
+
+Two ports on one bank ask for at most ``2 x 4 / 8`` = 1 word per cycle at
+an ``OUTSTANDING`` of 4, so two-way sharing costs nothing beyond the credit
+bound. Three- and six-way sharing are a limit of the bank mapping, and the
+engine meets 180 at those widths only while the rows do not hold their
+alignment.
 
 We therefore set ``OUTSTANDING`` to 4 and took one cycle out of the read
-path to bring L to 8. The workload run measures 40 cycles per border read
-and 41 per border written at 4 (products 160 and 164). At 6 it measured 36
-(216), and at 5 it measured 41 (205). 5 would come nearest the
-specification's estimate of 43,000 cells a tile (about 43,500), and 4 gives
-about 40,000.
+path to bring L to 8. At 24 columns the workload measured 40 cycles per
+border read and 41 per border written at 4 (products 160 and 164), 36 at 6
+(216) and 41 at 5 (205). 5 would come nearest the specification's estimate
+of 43,000 cells a tile (about 43,500), and 4 gives about 40,000.
+
+The product decodes 8K pictures, 7680 samples or 120 CTUs of 64 wide, so
+the sign-off workload runs at 120 columns and its figures are the ones that
+the limits hold. It runs 12 rows. Rows 1 to 5 start ``WIDTH / 6`` columns
+behind the row above, and the later rows start when their cores are free.
+``make bench-widths`` runs the same workload with 36 rows at the other
+widths, with these results:
+
+.. list-table:: Workload against width at an ``OUTSTANDING`` of 4
+   :header-rows: 1
+
+   * - columns
+     - rows on one bank if aligned
+     - cycles per border read, written
+     - product
+     - columns done above a starting row
+     - ports on a reading port's bank (mean)
+   * - 24
+     - 2
+     - 41, 41
+     - 164
+     - 2.0
+     - 1.31
+   * - 36
+     - 3
+     - 41, 41
+     - 164
+     - 3.8
+     - 1.44
+   * - 72
+     - 6
+     - 43, 44
+     - 176
+     - 9.8
+     - 1.69
+   * - 108
+     - 3
+     - 41, 41
+     - 164
+     - 15.9
+     - 1.52
+   * - 120
+     - 2
+     - 40, 40
+     - 160
+     - 18.1
+     - 1.39
+   * - 144
+     - 6
+     - 41, 42
+     - 168
+     - 21.8
+     - 1.56
+   * - 180
+     - 3
+     - 40, 40
+     - 160
+     - 28.0
+     - 1.48
+
+The sign-off run (12 rows at 120 columns) gives 40 and 40. One row alone
+takes 38.0 cycles per border read at every width, which is the credit bound
+``19 x 8 / 4``. The rows did not keep their alignment: a reading port shared
+its bank with 0.3 to 0.7 other ports on average, and the aligned figures of
+57 and 114 cycles were not reached. The widths of six-way sharing still give
+the largest figures (176 at 72 columns). A wavefront that held its alignment
+at the widths of three- and six-way sharing would take 57 or 114 cycles per
+border, over the limit.
 
 Units
 -----

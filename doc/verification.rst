@@ -19,9 +19,10 @@ Runs
    * - run
      - covers
    * - ``workload``
-     - 48 dependent rows of 24 columns on six cores, reading and writing in
+     - 12 dependent rows of 120 columns on six cores, rows 1 to 5 started
+       ``WIDTH / 6`` columns behind the row above, reading and writing in
        the same window; prints the throughput figures and gives the
-       activity for power
+       activity for power (``+columns`` and ``+rows`` set another width)
    * - ``reset_core``
      - core reset alone in mid-traffic, accesses in the first cycle after
        it, register defaults
@@ -35,7 +36,9 @@ Runs
        fast, a picture one CTU wide, width changes with flush
    * - ``links``
      - side words in the specified order, a context read waiting on a
-       context write, the 9-cycle read latency on every bank
+       context write, the 9-cycle read latency on every bank; two ports
+       sharing a bank while each reads another, writes changing bank at
+       every column (review R15)
    * - ``readahead``
      - reads issued before their data exists after reset and after a flush
        with the row counter at 0
@@ -44,10 +47,13 @@ Runs
        bad kind, column and word out of range, duplicate done token), a
        release behind a full read table
    * - ``ret_ready``
-     - a core that holds ``ret_ready`` until its next write is accepted
+     - a core that holds ``ret_ready`` until its next write is accepted;
+       ``OUTSTANDING`` + 1 reads accepted with ``ret_ready`` held low
+       (review R18)
    * - ``corners``
      - two independent rows after reset with the lower one faster, a first
-       row after a flush
+       row after a flush; a release waiting for its context set with
+       ``OUTSTANDING`` - 1 reads behind it (review R16)
    * - ``wrap``
      - rows 4060 to 4099, dependent across 4079 to 0, and queued bank
        lookups on rows with high row-number bits
