@@ -63,6 +63,15 @@ set width $x
 set rows [expr {int(ceil($core_area / $width / $row_height))}]
 # South tiles are mirrored at the top, so the row count stays even.
 if {$rows % 2} { incr rows }
+# The outline is held at the row count of the RTL freeze, which the top's
+# die and the limits' area goal are built on. A netlist that needs more than
+# two rows over it no longer fits at the planned utilization.
+if {[info exists ::env(TILE_ROWS)]} {
+  if {$rows > $::env(TILE_ROWS) + 2} {
+    error "the netlist needs $rows rows at [expr {$utilization * 100}]%, over the outline's $::env(TILE_ROWS)"
+  }
+  set rows $::env(TILE_ROWS)
+}
 set height [expr {$rows * $row_height}]
 
 # Pins stand in a margin of four rows above and below the core, clear of the grid's straps.
