@@ -84,9 +84,32 @@ between the clocks.
 Tile budgets
 ------------
 
-The tile's core links reach the core directly, because the tile stands at
-the die edge, so they keep the top's 350 ps. The inner edge has three kinds
-of link, and each gets its share of the top's cycle.
+Core links
+~~~~~~~~~~
+
+Each core link runs from the top's port through a port buffer in the band
+between the die edge and the tile, and on to the tile pin over a few
+microns of wire. The top's 350 ps counts from the mean clock arrival at the
+top's registers, and the tile's budget from the mean at its own flops. Two
+costs lie between them on an input.
+
+- The port buffer and its short wires take about 18 ps at SS
+  (``BUFx6f_ASAP7_75t_SL``, with the derate).
+- Sign-off times the top flat, so the 5% derates act on the whole clock
+  path on both sides of the tile's edge, where the tile alone saw only its
+  own part. With no buffer in the path, the routed top missed setup by
+  6.5 ps at ``core0_done_valid`` while the tile alone had 17 ps there
+  (``runs/top-route-3.rst``).
+
+The tile therefore keeps 385 ps as its core input delay, 35 ps more than
+the top's budget. The core outputs keep 350 ps, because they had 65 ps of
+slack at the top's ports and the output buffer costs less than that. The
+top clocks its registers 15 ps after the tile flops
+(``TOP_REGISTER_OFFSET`` in ``flow/top.mk``), as the earlier layout did,
+which keeps the core link inputs' hold at FF close to met before padding.
+
+The inner edge has three kinds of link, and each gets its share of the
+top's cycle.
 
 Crossbar links
 ~~~~~~~~~~~~~~
@@ -211,8 +234,9 @@ The values rest on these figures at FF, with the 5% early derate:
      - a register of the spine and a wire with no logic: 25 ps less 20 ps
    * - core link inputs (``core_*``)
      - -35 ps
-     - the top's port reaches the pin with no cell between, at the top's
-       mean or later, and the tile's clock pin may be 35 ps behind that mean
+     - the top's port reaches the pin through its buffer, at the top's mean
+       or later, and the tile's clock pin may be 35 ps behind that mean; the
+       buffer's own delay is left as margin
 
 The crossbar inputs land in the bank's inner-edge registers, which have
 140 ps of setup budget after the wire from the pin. With a least input delay

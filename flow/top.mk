@@ -31,6 +31,10 @@ $(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_ss.lib ;
 TOP_SPINE_HEIGHT := 170
 TOP_TILE_CHANNEL := 10
 TOP_TILE_HALO := 2
+# Rows between each tile's outer edge and the die edge for the core ports'
+# buffers (um). The specification allows a strip of up to 5 um; the tile's
+# 2 um halo takes part of it, which leaves 8 rows for the buffers.
+TOP_PORT_BAND := 4.32
 
 # PLACEMENT
 TOP_MUX_BAND := 60
@@ -78,14 +82,20 @@ TOP_CLOCK_SKEW_LIMIT := 40
 # Longest wire between two cells of the tree (um).
 TOP_CLOCK_BUFFER_DISTANCE := 100
 TOP_HOLD_MARGIN := 5
+# The top's registers are clocked this much (ps) after the tile flops, where
+# the core links meet both setup and hold (doc/constraints.rst, Core links).
+TOP_REGISTER_OFFSET := 15
+# A clock gate whose registers come more than this (ps) after the mean of the
+# registers' branch takes its clock from one level further up the tree.
+TOP_GATE_LATE_LIMIT := 15
 
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
-	SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=$(TOP_TILE_CHANNEL) TILE_HALO=$(TOP_TILE_HALO) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
+	SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TILE_CHANNEL=$(TOP_TILE_CHANNEL) TILE_HALO=$(TOP_TILE_HALO) PORT_BAND=$(TOP_PORT_BAND) \
 	MUX_BAND=$(TOP_MUX_BAND) MUX_GAP=$(TOP_MUX_GAP) MUX_SLICES=$(TOP_MUX_SLICES) MUX_ROWS=$(TOP_MUX_ROWS) PLACE_ADJUSTMENT=$(TOP_PLACE_ADJUSTMENT) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) LONG_NET=$(TOP_LONG_NET) LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) LAYOUT_DIR=$(TOP_LAYOUT) CELLS_DIR=$(CELLS_DIR) \
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
 	CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
-	HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) REGISTER_OFFSET=$(TOP_REGISTER_OFFSET) GATE_LATE_LIMIT=$(TOP_GATE_LATE_LIMIT) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) \
 	ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
 
 # $(call top_stage,NAME)
@@ -95,7 +105,7 @@ $(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
 	|| { tail -n 40 $(TOP_LAYOUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-picture top-final-picture \
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-shift top-route top-eco top-final top-picture top-final-picture \
 	floorplan-check test-floorplan-check
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
@@ -134,10 +144,25 @@ $(TOP_LAYOUT)/cts.odb: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_L
                        $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) $(TILE_TREE_TCL)
 	$(call top_stage,cts)
 
+# Hold in the shift mode, padded before routing.
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+
+top-shift: $(TOP_LAYOUT)/shift.odb
+
+$(TOP_LAYOUT)/shift.odb: $(TOP_SCRIPTS)/shift.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/cts.odb $(TOP_SHIFT_SDC)
+	$(call top_stage,shift)
+
 top-route: $(TOP_LAYOUT)/route.odb
 
-$(TOP_LAYOUT)/route.odb: $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/cts.odb
+$(TOP_LAYOUT)/route.odb: $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/shift.odb
 	$(call top_stage,route)
+
+# ECO
+# The last misses of the routed database are repaired on extracted wires.
+top-eco: $(TOP_LAYOUT)/eco.odb
+
+$(TOP_LAYOUT)/eco.odb: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/route.odb
+	$(call top_stage,eco)
 
 # FINAL LAYOUT AND GDS
 # KLayout streams the final DEF with the platform's technology (layer map, and
@@ -149,7 +174,7 @@ TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_
 
 top-final: $(TOP_GDS)
 
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/route.odb
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/eco.odb
 	$(call top_stage,final)
 
 $(TOP_GDS): $(TOP_SCRIPTS)/merge_gds.py $(TOP_LAYOUT)/final.def $(PLATFORM_GDS) $(wildcard $(TILE_GDS))

@@ -27,54 +27,18 @@ proc bar_listed_cells {} {
   close $handle
 }
 
-# CORE LINKS
-# Each core link port stands over the tile pin that it feeds, at the die edge
-# where the tile leaves no room for a buffer. A repair buffer there was placed
-# in the spine and wired back across the tile, so repairs leave these nets alone.
-proc keep_core_links {} {
-  set_dont_touch [get_nets -quiet {core*}]
-}
-
-# CORE LINK HOLD
-# The core links run straight from the port to the tile pin over the tile, and
-# the tile pin is clocked well ahead of the top's mean arrival, so they miss
-# hold at FF by that skew. The tile covers its inputs with a negative least
-# input delay, and nothing can be padded here. Repairs leave these checks out,
-# because a setup repair that moved a tile clock pin by a few ps was otherwise
-# taken back whole for them.
-proc core_link_inputs {} {
-  return [get_ports {core*_wr_valid core*_wr_header[*] core*_wr_data[*] core*_rd_valid core*_rd_addr[*]
-                     core*_ret_ready core*_start_ready core*_done_valid core*_done_token[*]}]
-}
-
-proc core_link_outputs {} {
-  return [get_ports {core*_wr_ready core*_rd_ready core*_ret_valid core*_ret_data[*] core*_start_valid
-                     core*_start_token[*] core*_done_ready}]
-}
-
-proc skip_core_link_hold {} {
-  set_false_path -hold -from [core_link_inputs]
-  set_false_path -hold -to [core_link_outputs]
-}
-
-proc count_core_link_hold {} {
-  unset_path_exceptions -hold -from [core_link_inputs]
-  unset_path_exceptions -hold -to [core_link_outputs]
-}
-
 # STAGE SET-UP
 # Reads a checkpoint with the constraints as they stand once the tree is built.
-proc open_stage {checkpoint} {
+proc open_stage {checkpoint {sdc ""}} {
   read_db $::env(LAYOUT_DIR)/$checkpoint.odb
   set ::clock_tree_built 1
-  read_sdc $::env(TOP_SDC)
+  read_sdc [expr {$sdc eq "" ? $::env(TOP_SDC) : $sdc}]
   source $::platform/setRC.tcl
   if {[info exists ::env(TOP_WIRES_TCL)]} { source $::env(TOP_WIRES_TCL) }
   set_wire_rc -clock -layer M6
   bar_listed_cells
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
   set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTE_ADJUSTMENT)
-  keep_core_links
   keep_long_nets_high
 }
 

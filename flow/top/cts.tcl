@@ -76,10 +76,66 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
+# CLOCK GATES
+# Each clock gate's tree is built on its own, behind a leaf of the registers'
+# branch, and the registers of two reorder entries came 654 ps after the
+# clock port, 65 ps after the branch's mean and over the 650 ps that a
+# register may take. A gate whose registers come more than GATE_LATE_LIMIT
+# after the mean takes its clock from one level further up.
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+proc register_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true"] -filter "is_clock == true"] {
+    if {![string match u_tile* [get_full_name $pin]] && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+estimate_parasitics -placement
+set gated [dict create]
+set all_arrivals {}
+foreach pin [register_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  lappend all_arrivals $arrival
+  set driver [clock_driver [$block findITerm [get_full_name $pin]]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [clock_driver [$driver findITerm A]]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    dict lappend gated [$driver getName] $arrival
+  }
+}
+set branch_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / double([llength $all_arrivals])}]
+set moved_gates 0
+dict for {name arrivals} $gated {
+  set gate [$block findInst $name]
+  set gated_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set leaf_buffer [clock_driver [$gate findITerm CLK]]
+  if {$gated_mean > $branch_mean + $::env(GATE_LATE_LIMIT) && $leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    set clock [$gate findITerm CLK]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    $clock disconnect
+    $clock connect $parent
+    incr moved_gates
+  }
+}
+estimate_parasitics -placement
+puts "cts: $moved_gates clock gates take their clock one level up the registers' branch"
+
 # REGISTER BRANCH DELAY
 # The registers' branch gets buffers at its root, one at a time, until its
-# mean arrival at SS is within half a buffer of the tile flops' mean, which is
-# the tile pins' mean plus the mean of the views' clock tree paths.
+# mean arrival at SS reaches its target, and the last buffer's size, or its
+# removal, then takes it closest. The target is REGISTER_OFFSET after the
+# tile flops' mean, which is the tile pins' mean plus the mean of the views'
+# clock tree paths (doc/constraints.rst, Core links).
 proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
@@ -98,9 +154,11 @@ for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
   set tile_flops [expr {[mean [lmap pin [get_pins u_tile*/clk_core] {get_property $pin arrival_max_rise}]] + $tile_tree}]
   set registers [mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]]
-  if {$registers > $tile_flops - 10.0} {
+  set target [expr {$tile_flops + $::env(REGISTER_OFFSET)}]
+  if {$registers >= $target} {
     break
   }
+  set before_last $registers
   set root [get_pins -of_objects $registers_root -filter "direction == input"]
   set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root \
     -location [list [expr {$root_x + 3.0 + $round * 1.0}] [expr {$root_y - 6.0}]] \
@@ -109,12 +167,34 @@ for {set round 0} {$round < 40} {incr round} {
   set registers_root $delay
   incr register_delay_buffers
 }
+if {[llength $delay_buffers] > 0} {
+  set last [lindex $delay_buffers end]
+  set best_cell BUFx4_ASAP7_75t_L
+  set best_error [expr {abs($registers - $target)}]
+  foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    replace_cell $last $cell
+    estimate_parasitics -placement
+    set error [expr {abs([mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]] - $target)}]
+    if {$error < $best_error} {
+      set best_cell $cell
+      set best_error $error
+    }
+  }
+  replace_cell $last $best_cell
+  if {abs($before_last - $target) < $best_error} {
+    remove_buffers [list $last]
+    set delay_buffers [lrange $delay_buffers 0 end-1]
+    incr register_delay_buffers -1
+  }
+  estimate_parasitics -placement
+  set registers [mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]]
+}
 foreach delay $delay_buffers {
   set_dont_touch $delay
 }
 detailed_placement
-puts [format "cts: %d buffers delay the registers' branch: registers %.1f ps, tile flops %.1f ps at SS" \
-  $register_delay_buffers $registers $tile_flops]
+puts [format "cts: %d buffers delay the registers' branch: registers %.1f ps, tile flops %.1f ps at SS, target %.1f ps" \
+  $register_delay_buffers $registers $tile_flops $target]
 
 # TILE CLOCK PINS
 # The tile branch's own tree balances the six pins. Buffers added ahead of
@@ -135,13 +215,10 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # SETUP AND HOLD REPAIR
-keep_core_links
-skip_core_link_hold
 repair_timing -setup
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
-count_core_link_hold
 
 # TIMING AFTER REPAIR
 estimate_parasitics -placement

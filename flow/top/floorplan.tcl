@@ -37,12 +37,22 @@ set channel [expr {$tile_pitch - $tile_width}]
 if {$channel > 12.0} {
   error "channel between tiles is [format %.3f $channel] um, above 12 um"
 }
+# PORT BANDS
+# Rows between each tile's outer edge and the die edge hold the core ports'
+# buffers. The band is a whole number of 2.16 um steps, the common multiple
+# of the row height and the M4 pitch, so the tiles keep their place on the
+# rows and the M2 and M4 tracks.
+set port_band $::env(PORT_BAND)
+if {abs($port_band / 2.16 - round($port_band / 2.16)) > 1e-6} {
+  error "port band of $port_band um is not a multiple of 2.16 um"
+}
+
 set die_width [expr {2 * $tile_pitch + $tile_width}]
-set die_height [expr {ceil((2 * $tile_height + $::env(SPINE_HEIGHT)) / $row_height - 1e-6) * $row_height}]
-set spine_low $tile_height
-set spine_high [expr {$die_height - $tile_height}]
-puts [format "floorplan: tile %.3f x %.3f, channel %.3f, spine %.3f, die %.3f x %.3f" \
-  $tile_width $tile_height $channel [expr {$spine_high - $spine_low}] $die_width $die_height]
+set die_height [expr {ceil((2 * $tile_height + $::env(SPINE_HEIGHT)) / $row_height - 1e-6) * $row_height + 2 * $port_band}]
+set spine_low [expr {$port_band + $tile_height}]
+set spine_high [expr {$die_height - $port_band - $tile_height}]
+puts [format "floorplan: tile %.3f x %.3f, channel %.3f, spine %.3f, port bands %.3f, die %.3f x %.3f" \
+  $tile_width $tile_height $channel [expr {$spine_high - $spine_low}] $port_band $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -51,15 +61,15 @@ source $platform/openRoad/make_tracks.tcl
 
 # TILE PLACEMENT
 # North row west to east, then the south row mirrored so that every tile's outer
-# edge lies on the die edge and its inner edge faces the spine.
+# edge faces a port band at the die edge and its inner edge faces the spine.
 dict for {index inst} $tiles {
   set column [expr {$index % 3}]
   set x [expr {$column * $tile_pitch}]
   if {$index < 3} {
-    set y [expr {$die_height - $tile_height}]
+    set y [expr {$die_height - $port_band - $tile_height}]
     set orient R0
   } else {
-    set y 0.0
+    set y $port_band
     set orient MX
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -96,7 +106,8 @@ dict for {index inst} $tiles {
 }
 
 # CORE LINK PINS
-# Each core port stands over the tile pin that it feeds, on the same layer.
+# Each core port stands on the die edge straight over the tile pin that it
+# feeds, on the same layer, with its buffer in the band between.
 proc pin_layer {mterm} {
   foreach mpin [$mterm getMPins] {
     foreach geometry [$mpin getGeometry] {
@@ -109,8 +120,7 @@ proc pin_layer {mterm} {
   error "no routing shape on [$mterm getName]"
 }
 
-# A port no deeper than its tile pin: at 0.3 um each port reached past the
-# pin into the tile's obstruction, and the router counted 4,284 shorts there.
+# A port no deeper than the tile pin, whose width it takes too.
 set core_ports 0
 dict for {index inst} $tiles {
   foreach iterm [$inst getITerms] {
@@ -130,9 +140,7 @@ dict for {index inst} $tiles {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
-    # An even number of database units, so that the port, centred on its
-    # place, stays inside the pin: an M3 pin is 37 nm deep, and a port of
-    # that depth was rounded to 38 nm, 1 nm into the obstruction.
+    # An even number of database units, so that the port stays centred on its place.
     set pin_depth [expr {double(([$box yMax] - [$box yMin]) / 2 * 2) / $dbu}]
     if {$index < 3} {
       set y [expr {$die_height - $pin_depth / 2.0}]
@@ -144,12 +152,21 @@ dict for {index inst} $tiles {
     incr core_ports
   }
 }
-puts "floorplan: $core_ports core link ports over their tile pins"
+puts "floorplan: $core_ports core link ports over their tile pins, on the die edge"
 
 # WEST AND EAST PINS
 # The core clock enters at the spine's centre line, where its trunk starts.
+# It stands on the M4 track nearest the centre line: the router could not
+# reach a port between two tracks.
 set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
-place_pin -pin_name clk_core -layer M4 -location [list 0.15 $spine_middle] -pin_size {0.3 0.024}
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set clock_track [lindex $m4_tracks 0]
+foreach track $m4_tracks {
+  if {abs($track - $spine_middle * $dbu) < abs($clock_track - $spine_middle * $dbu)} {
+    set clock_track $track
+  }
+}
+place_pin -pin_name clk_core -layer M4 -location [list 0.15 [expr {double($clock_track) / $dbu}]] -pin_size {0.3 0.024}
 
 set west {}
 set east {}

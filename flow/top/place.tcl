@@ -188,19 +188,130 @@ dict for {index inst} $tiles {
   }
 }
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, which placement puts beside
+# it: a core port's in the band between the die edge and its tile pin. The
+# inputs under case analysis in the functional mode are left out by the
+# command and get theirs one by one. The net between a port and its buffer is
+# held, so that no repair takes the buffer away.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "port [$bterm getName] meets [llength $iterms] pins with no buffer of its own"
+  }
+  $net setDoNotTouch 1
+  incr port_buffers
+}
+puts "place: $port_buffers ports with a buffer of their own"
+
 # GLOBAL PLACEMENT
 # The routability model takes the global route's track reserve.
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(PLACE_ADJUSTMENT)
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 -density 0.6
+
+# CORE PORT BUFFERS IN THE BANDS
+# Each core port's buffer goes straight under its port, and neighbouring
+# buffers take the band's rows in turn. Spread by the placer, they stood up
+# to several microns from their pins where the pins crowd, and the band's
+# few horizontal tracks then overflowed with their jogs.
+set band [expr {round($::env(PORT_BAND) * $dbu)}]
+set band_rows {north {} south {}}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$die yMax] - $band} {
+    dict lappend band_rows north $row
+  } elseif {[$box yMax] <= [$die yMin] + $band} {
+    dict lappend band_rows south $row
+  }
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set core_buffers {north {} south {}}
+foreach bterm [$block getBTerms] {
+  if {![string match core* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set side [expr {[$box yMin] > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]
+  dict lappend core_buffers $side [list [expr {([$box xMin] + [$box xMax]) / 2}] [[lindex $iterms 0] getInst]]
+}
+dict for {side buffers} $core_buffers {
+  set rows [dict get $band_rows $side]
+  if {[llength $rows] == 0} {
+    error "no rows in the $side port band"
+  }
+  set next [dict create]
+  set turn 0
+  foreach item [lsort -integer -index 0 $buffers] {
+    lassign $item x inst
+    set row [lindex $rows [expr {$turn % [llength $rows]}]]
+    incr turn
+    set row_box [$row getBBox]
+    set site [$row getSpacing]
+    set width [[$inst getMaster] getWidth]
+    set origin [$row_box xMin]
+    set place [expr {$origin + int(ceil(double($x - $width / 2 - $origin) / $site)) * $site}]
+    set row_y [$row_box yMin]
+    if {[dict exists $next $row_y]} {
+      set place [expr {max($place, [dict get $next $row_y])}]
+    }
+    set moved 1
+    while {$moved} {
+      set moved 0
+      if {[dict exists $taken $row_y]} {
+        foreach span [dict get $taken $row_y] {
+          lassign $span x0 x1
+          if {$place < $x1 && $place + $width > $x0} {
+            set place [expr {$origin + int(ceil(double($x1 - $origin) / $site)) * $site}]
+            set moved 1
+          }
+        }
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $place $row_y
+    $inst setPlacementStatus PLACED
+    dict set next $row_y [expr {$place + $width}]
+  }
+  puts "place: [llength $buffers] core port buffers in the $side band, over [llength $rows] rows"
+}
 
 # LONG SPINE WIRES
 source [file dirname [info script]]/long_nets.tcl
 keep_long_nets_high
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 detailed_placement
+# The core port buffers stay where they stand from here on.
+dict for {side buffers} $core_buffers {
+  foreach item $buffers {
+    [lindex $item 1] setPlacementStatus FIRM
+  }
+}
 
 # SETUP REPAIR
 # Sizing and buffering of the die crossings, legalized again.

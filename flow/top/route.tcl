@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-open_stage cts
+open_stage shift
 
 set reports $::env(LAYOUT_DIR)/route_reports
 file mkdir $reports
@@ -38,10 +38,8 @@ report_stage_timing "global route"
 # the critical ones again.
 foreach round {1 2} {
   global_route -start_incremental
-  skip_core_link_hold
   repair_timing -setup
   repair_hold $::env(HOLD_MARGIN)
-  count_core_link_hold
   detailed_placement
   file delete $reports/congestion.rpt
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt

@@ -7,6 +7,7 @@ import tomllib
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MAX_CHAIN_FLOPS = 1200
 MAX_CHANNEL_UM = 12.0
+MAX_PORT_BAND_UM = 5.0
 PIN_EDGE_UM = 0.5
 ROW_HEIGHT = 0.27
 
@@ -542,16 +543,20 @@ def check_top(report, design, macros, args, limits):
         return
     x0, y0, x1, y1 = design.die
     wrong = []
+    bands = []
     for index, tile in tiles.items():
         north = index < 3
         expected = "N" if north else "FS"
-        at_edge = abs(tile.box[3] - y1) < 0.01 if north else abs(tile.box[1] - y0) < 0.01
-        if tile.orient != expected or not at_edge:
+        band = y1 - tile.box[3] if north else tile.box[1] - y0
+        bands.append(band)
+        if tile.orient != expected or not -0.01 < band <= MAX_PORT_BAND_UM + 0.001:
             wrong.append(f"u_tile{index} {tile.orient} at y {tile.box[1]:.3f}, expected {expected} "
-                         f"on the {'north' if north else 'south'} edge")
+                         f"at most {MAX_PORT_BAND_UM:g} um from the {'north' if north else 'south'} edge")
     report.figure("tile orientation and edge", f"{6 - len(wrong)} of 6", "north R0, south MX", not wrong)
     for text in wrong:
         report.detail(text)
+    report.figure("port bands", f"{min(bands):.3f} to {max(bands):.3f} um",
+                  f"one width, at most {MAX_PORT_BAND_UM:g} um", max(bands) - min(bands) < 0.001)
     order = all(tiles[k].box[2] <= tiles[k + 1].box[0] + 0.01 for k in (0, 1, 3, 4))
     report.figure("tile order west to east", "0,1,2 / 3,4,5" if order else "other", "0,1,2 / 3,4,5", order)
     channels = [tiles[k + 1].box[0] - tiles[k].box[2] for k in (0, 1, 3, 4)]
@@ -562,9 +567,16 @@ def check_top(report, design, macros, args, limits):
     report.detail(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, spine {spine_high - spine_low:.3f} um, "
                   f"channels {', '.join(f'{value:.3f}' for value in channels)} um")
     check_keepouts(report, design, macros, blocks, cells, args.keepout)
-    channel_cells = [cell.name for cell in cells
-                     if cell.status != "UNPLACED" and (cell.box[1] < spine_low or cell.box[3] > spine_high)]
-    report.figure("cells outside the spine", len(channel_cells), "0", not channel_cells)
+    band_low = min(tiles[k].box[1] for k in (3, 4, 5))
+    band_high = max(tiles[k].box[3] for k in (0, 1, 2))
+    channel_cells = []
+    for cell in cells:
+        if cell.status == "UNPLACED" or spine_low <= cell.box[1] and cell.box[3] <= spine_high:
+            continue
+        in_band = cell.box[3] <= band_low + 0.001 or cell.box[1] >= band_high - 0.001
+        if not (in_band and cell.master.startswith("BUF")):
+            channel_cells.append(cell.name)
+    report.figure("cells outside the spine, port buffers aside", len(channel_cells), "0", not channel_cells)
 
     rules = []
     for index, tile in tiles.items():

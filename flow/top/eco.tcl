@@ -1,0 +1,36 @@
+source [file dirname [info script]]/corners.tcl
+open_stage route
+
+set reports $::env(LAYOUT_DIR)/eco_reports
+file mkdir $reports
+
+proc report_extracted {label spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  puts "timing at $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+report_extracted "detailed route" $reports/route.spef
+
+# REPAIR ON THE ROUTED DATABASE
+# The last misses are repaired on extracted wires. Each round is routed
+# again and kept only if it gains (a hook in the tools folder).
+source $::env(TOP_ECO_TCL)
+
+write_db $::env(LAYOUT_DIR)/eco.odb
+
+report_extracted "ECO" $::env(LAYOUT_DIR)/eco.spef
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -include_internal_latency -digits 1
+report_clock_arrivals $reports/clock_arrivals.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/hold.rpt
