@@ -49,25 +49,25 @@ step four-state           make xcheck xcheck-case
 # SYNTHESIS
 step synthesis            make synth audit
 
-# LAYOUT, AS FAR AS EACH LEVEL GOES
-# The tile routes, so it goes to its final layout and GDS, and the top is
-# placed against the routed tile's views.
+# LAYOUT
+# Both levels go through detailed routing and the ECO stage to their GDS,
+# the top against the routed tile's views.
 step tile-layout          make tile-final tile-views
-step top-layout           make top-place
+step top-layout           make top-final
 step floorplan-check      make floorplan-check
 step early-tile           signoff_step ci_rde_tile_early signoff/rde_tile.toml --early build/rde_tile/layout/placed.def
 step early-top            signoff_step ci_birzai_rde_early signoff/birzai_rde.toml --early build/birzai_rde/layout/placed.def
 
-# ROUTED TILE
+# ROUTED LEVELS
 # Router violations and negative slack fail here unless signoff/pending lists them.
 step routed-tile          signoff_step ci_rde_tile_routed signoff/rde_tile.toml --only slack,routing -j 8
+step routed-top           signoff_step ci_birzai_rde_routed signoff/birzai_rde.toml --only slack -j 8
 
 # LAST NETLIST OF EACH LEVEL
-step scan-shift           make scan-shift SCAN_TILE_DB=build/rde_tile/layout/final.odb
-step scan-shift-test      make test-scan-shift SCAN_TILE_DB=build/rde_tile/layout/final.odb
-# The routed tile's netlist is proved; the top is proved as placed, the
-# last stage that CI takes it to.
-step equivalence          make equiv TILE_EQUIV_DB=build/rde_tile/layout/final.odb
+FINAL_DBS="SCAN_TILE_DB=build/rde_tile/layout/final.odb SCAN_TOP_DB=build/birzai_rde/layout/final.odb"
+step scan-shift           make scan-shift $FINAL_DBS
+step scan-shift-test      make test-scan-shift $FINAL_DBS
+step equivalence          make equiv TILE_EQUIV_DB=build/rde_tile/layout/final.odb TOP_EQUIV_DB=build/birzai_rde/layout/final.odb
 step equivalence-test     make test-equiv
 
 # SUMMARY
