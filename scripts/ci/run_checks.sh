@@ -55,6 +55,7 @@ step synthesis            make synth audit
 step tile-layout          make tile-final tile-views
 step top-layout           make top-final
 step floorplan-check      make floorplan-check
+step power-sources        make power-sources-check
 step early-tile           signoff_step ci_rde_tile_early signoff/rde_tile.toml --early build/rde_tile/layout/placed.def
 step early-top            signoff_step ci_birzai_rde_early signoff/birzai_rde.toml --early build/birzai_rde/layout/placed.def
 
