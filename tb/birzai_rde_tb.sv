@@ -674,6 +674,7 @@ module birzai_rde_tb;
   endtask
 
 `include "rde_tb_directed.svh"
+`include "rde_tb_flush.svh"
 
   // TESTS
   // The workload runs at the product's width unless +columns and +rows ask for another. Rows 1 to 5 start
@@ -1359,7 +1360,10 @@ module birzai_rde_tb;
         test_shared_banks();
       end
       "readahead": test_readahead();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_flush_enabled();
+      end
       "ret_ready": begin
         test_ret_ready();
         test_return_bound();
@@ -1373,6 +1377,7 @@ module birzai_rde_tb;
       "shared_banks": test_shared_banks();
       "release_credit": test_release_credit();
       "return_bound": test_return_bound();
+      "flush_enabled": test_flush_enabled();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
