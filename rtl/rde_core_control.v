@@ -44,7 +44,9 @@ module rde_core_control (
     wire [7:0] data  = command_word[7:0];
 
     wire width_bad  = (data == 8'd0) || (data > WIDTH_DEFAULT);
-    wire flush_bad  = data[0] & ~idle;
+    // A flush is refused while ENABLE is set, because a row start taken in
+    // the cycle before it is applied would be handed out as it acts.
+    wire flush_bad  = data[0] & (~idle | enable);
     wire error      = write & (((index == INDEX_WIDTH) & width_bad) | ((index == INDEX_CMD) & flush_bad));
     wire apply      = command & write & ~error;
 
