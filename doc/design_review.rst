@@ -331,3 +331,39 @@ copy of the RTL or the bench with the hazard put in, which was not kept.
      - 5 reads accepted and not returned, ``rd_ready`` low. Held to
        ``OUTSTANDING`` as the interface stated before (scratch copy of the
        bench), the test fails on the RTL with the same 5.
+
+Register review
+---------------
+
+A directed simulation showed that a flush written while ``ENABLE`` is set
+can meet a row start. We put the case in the bench, saw it fail on the RTL,
+and changed the register logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 22 16 16
+
+   * - id
+     - case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - R19
+     - ``STATUS.IDLE`` is registered, so a flush written with ``ENABLE``
+       set is taken when the engine takes a row start in the cycle before
+       the flush is applied. The dispatcher hands that row out in the cycle
+       in which the flush reaches the banks, as neither a first row nor a
+       flushed one, and its context read or release is never granted.
+     - high
+     - A ``FLUSH`` write while ``ENABLE`` is set ends with ERROR and changes
+       nothing, as one while ``IDLE`` is clear does
+       (``rde_core_control.v``). Rule 7 already asks software to clear
+       ``ENABLE`` first.
+     - ``flush_enabled`` (``registers``): a dependent row start taken from
+       two cycles before to two cycles after the flush is applied, with
+       ``ENABLE`` set and with it clear, then a flush and a picture
+     - Passes. Before the fix the flush with the row start one cycle ahead
+       ended with OKAY, and the row hung on core 3 with 4 reads outstanding
+       until the watchdog stopped the run after 4,000 cycles without a
+       transfer.

@@ -334,17 +334,15 @@ or 5 wait states in the testbench, and one that does not cross has none.
   token, a context release, or a read or write in flight.
 - ``NEXT_ROW`` is the number that the next row handed out will get. A row
   start that waits in the engine has no number yet.
-- ``FLUSH`` is carried out only when ``IDLE`` is set, and must be written
-  while ``ENABLE`` is clear. With ``IDLE`` clear the write ends with ERROR
-  and changes nothing, ``CLEAR_ERRORS`` in the same write included. A flush
-  sets every border slot to hold row ``NEXT_ROW`` - 1 complete and every
-  context slot free, and marks the next row handed out as a first row. A
-  row start that waits in the engine becomes that row. The row counter is
-  unchanged. With ``ENABLE`` set, a row start that the engine takes in the
-  cycle before the flush is applied is handed out as the flush acts, as
-  neither a first row nor a flushed one. Its context release, or its
-  context read if it depends on the row above, is then never granted, and
-  ``IDLE`` stays clear until a core reset, so no later flush is accepted.
+- ``FLUSH`` is carried out only when ``IDLE`` is set and ``ENABLE`` is
+  clear. Otherwise the write ends with ERROR and changes nothing,
+  ``CLEAR_ERRORS`` in the same write included. A flush sets every border
+  slot to hold row ``NEXT_ROW`` - 1 complete and every context slot free,
+  and marks the next row handed out as a first row. A row start that waits
+  in the engine becomes that row. The row counter is unchanged. A flush
+  with ``ENABLE`` set is refused because a row start taken in the cycle
+  before the flush is applied would be handed out as the flush acts, as
+  neither a first row nor a flushed one.
 - ``CLEAR_ERRORS`` clears every ``PORT_ERROR`` bit. A failure that its port
   checks while the write is in progress may or may not leave its bit set,
   so that order is free. A failure checked after the write has ended sets
@@ -388,7 +386,8 @@ as the fabric side sees it:
      - until the acknowledge
      - ERROR
      - none
-   * - write to ``CMD`` with ``FLUSH`` set while ``IDLE`` is clear
+   * - write to ``CMD`` with ``FLUSH`` set while ``IDLE`` is clear or
+       ``ENABLE`` is set
      - until the acknowledge
      - ERROR
      - none
@@ -800,9 +799,8 @@ meeting, or states that the order is free.
      - whether taken before or after the flush, the row start becomes the
        first row after the flush
    * - a row start and a flush, ``ENABLE`` set
-     - not allowed (rule 7). A row start taken in the cycle before the
-       flush is applied leaves a context release or read that is never
-       granted (see ``FLUSH``)
+     - the flush ends with ERROR and changes nothing (rule 7), and the row
+       is handed out as its row start says
    * - a write that clears ``ENABLE`` and a hand-out
      - a row may be handed out before the write ends, and none after
    * - a write to ``WIDTH`` while rows are handed out

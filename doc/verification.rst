@@ -45,7 +45,9 @@ Runs
    * - ``registers``
      - register map, ERROR cases, error injection on every port (wrong row,
        bad kind, column and word out of range, duplicate done token), a
-       release behind a full read table
+       release behind a full read table; a row start taken from two cycles
+       before to two cycles after a flush is applied, with ``ENABLE`` set
+       and clear (review R19)
    * - ``ret_ready``
      - a core that holds ``ret_ready`` until its next write is accepted;
        ``OUTSTANDING`` + 1 reads accepted with ``ret_ready`` held low
