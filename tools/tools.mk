@@ -20,7 +20,9 @@ export POST_DETAIL_ROUTE_TCL := tools/hooks/routed.tcl
 export TOP_STAGE_TCL := tools/hooks/top_stage.tcl
 export TOP_WIRES_TCL := tools/hooks/top_wires.tcl
 # The ECO stages' repair of each routed level.
+export TILE_ECO_SETUP_TCL := tools/hooks/tile_eco_setup.tcl
 export TILE_ECO_TCL := tools/hooks/routed.tcl
+export TOP_ECO_SETUP_TCL := tools/hooks/top_eco_setup.tcl
 export TOP_ECO_TCL := tools/hooks/top_eco.tcl
 # scan_en is held by case analysis in the functional mode, and its net is still buffered.
 export REPAIR_DESIGN_ARGS := -case_ports

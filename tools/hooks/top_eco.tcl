@@ -1,4 +1,4 @@
-# Setup and hold of the routed top are repaired on exactly extracted wires,
+# Hold of the routed top on exactly extracted wires, both corners loaded,
 # with the router kept to the top's signal layers. Each round is routed and
 # kept only if it gains.
 repair_routed_timing -setup_margin 2 -hold_margin 2 -hold_args "-allow_setup_violations" \
