@@ -25,21 +25,21 @@ $(TILE_LAYOUT)/scan.odb: flow/tile/scan.tcl $(TILE_LAYOUT)/pdn.odb $(TILE_FUNC_S
 $(TILE_LAYOUT)/place.odb: flow/tile/place.tcl $(TILE_LAYOUT)/scan.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/cts.odb: flow/tile/cts.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/route.odb: flow/tile/route.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/cts.odb $(TILE_FUNC_SDC)
-$(TILE_LAYOUT)/eco.odb: flow/tile/eco.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/eco_setup.odb: flow/tile/eco_setup.tcl $(TILE_ECO_SETUP_TCL) $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/eco.odb: flow/tile/eco.tcl $(TILE_ECO_TCL) $(TILE_CORNERS) $(TILE_LAYOUT)/eco_setup.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/final.odb: flow/tile/final.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/eco.odb $(TILE_FUNC_SDC)
 
 # The tile's core rows, held at the RTL freeze's outline (149.364 x 169.560 um).
 TILE_ROWS := 620
 
-# The ECO stage repairs a routed tile only below these slacks (ps) of the
-# flow's extraction (flow/tile/eco.tcl).
-TILE_ECO_SETUP_FLOOR := -5
+# The ECO stages repair setup at SS below 0, and hold below this floor (ps)
+# with both corners loaded (flow/tile/eco_setup.tcl, eco.tcl).
 TILE_ECO_HOLD_FLOOR := -5
 
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
-	TILE_ROWS=$(TILE_ROWS) ECO_SETUP_FLOOR=$(TILE_ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
-	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
+	TILE_ROWS=$(TILE_ROWS) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco_setup:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb
 $(TILE_LAYOUT)/final.def: $(TILE_LAYOUT)/final.odb

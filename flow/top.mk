@@ -101,7 +101,7 @@ TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
 	CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
 	HOLD_MARGIN=$(TOP_HOLD_MARGIN) REGISTER_OFFSET=$(TOP_REGISTER_OFFSET) GATE_LATE_LIMIT=$(TOP_GATE_LATE_LIMIT) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) \
-	ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
+	ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR)
 
 # $(call top_stage,NAME)
 define top_stage
@@ -163,10 +163,16 @@ $(TOP_LAYOUT)/route.odb: $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/shift.odb
 	$(call top_stage,route)
 
 # ECO
-# The last misses of the routed database are repaired on extracted wires.
+# The last misses of the routed database are repaired on extracted wires:
+# setup at SS alone, then hold with both corners loaded below this floor (ps).
+TOP_ECO_HOLD_FLOOR := 0
+
 top-eco: $(TOP_LAYOUT)/eco.odb
 
-$(TOP_LAYOUT)/eco.odb: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/route.odb
+$(TOP_LAYOUT)/eco_setup.odb: $(TOP_SCRIPTS)/eco_setup.tcl $(TOP_ECO_SETUP_TCL) $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/route.odb
+	$(call top_stage,eco_setup)
+
+$(TOP_LAYOUT)/eco.odb: $(TOP_SCRIPTS)/eco.tcl $(TOP_ECO_TCL) $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/eco_setup.odb
 	$(call top_stage,eco)
 
 # FINAL LAYOUT AND GDS

@@ -7,8 +7,12 @@ set_thread_count 4
 # Setup is repaired at SS and hold at FF in the same session. Each group takes
 # the platform's first release: the later SIMPLE RVT FF file lacks the
 # XOR and XNOR arcs from A.
-define_corners ss ff
-foreach corner {SS FF} {
+# A session may load one corner alone (LOAD_CORNERS), as sign-off does: with
+# both loaded, the port budgets count from a register that is nearest the
+# mean at both corners, and not from the mean of either.
+set load_corners [expr {[info exists ::env(LOAD_CORNERS)] ? $::env(LOAD_CORNERS) : {SS FF}}]
+define_corners {*}[string tolower $load_corners]
+foreach corner $load_corners {
   foreach flavour {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty -corner [string tolower $corner] \
@@ -53,7 +57,7 @@ proc stage_figures {stage} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-  foreach corner {ss ff} {
+  foreach corner [string tolower $::load_corners] {
     report_clock_latency -scenes $corner -digits 1
     report_clock_skew -setup -scenes $corner -digits 1
   }

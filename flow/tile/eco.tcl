@@ -1,5 +1,5 @@
 source flow/tile/corners.tcl
-read_db $layout/route.odb
+read_db $layout/eco_setup.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rde_tile.func.sdc
@@ -12,15 +12,15 @@ proc extracted_figures {spef} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# REPAIR ON THE ROUTED DATABASE
-# The routed database is repaired only below the floors. This extraction
-# read the signed-off tile 5.4 ps under sign-off in setup and 5.7 ps in hold,
-# and a second repair of that tile took setup from +1.1 to -10.3 ps here.
-# Each round of the repair is routed and kept only if it gains (a hook in the
-# tools folder).
+# HOLD ON THE ROUTED DATABASE
+# Setup was repaired at SS alone (eco_setup.tcl). Both corners are loaded
+# here, and hold is repaired only below the floor: this session's reading
+# was 5.7 ps under sign-off's on the signed-off tile, and a second repair
+# of that tile took setup from +1.1 to -10.3 ps. Each round of the repair
+# is routed and kept only if it gains (a hook in the tools folder).
 lassign [extracted_figures $layout/eco.spef] setup hold
-puts [format "eco: routed database at setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup < $::env(ECO_SETUP_FLOOR) || $hold < $::env(ECO_HOLD_FLOOR)} {
+puts [format "eco: database at setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$hold < $::env(ECO_HOLD_FLOOR)} {
   source $::env(TILE_ECO_TCL)
   extracted_figures $layout/eco.spef
 }

@@ -3,9 +3,12 @@ source [file dirname [info script]]/long_nets.tcl
 
 # SS AND FF LIBERTY
 # Setup is judged at SS and hold at FF, so both corners are loaded from the
-# clock tree on and every repair sees both.
-define_corners ss ff
-foreach corner {ss ff} {
+# clock tree on and every repair sees both. A session may load one corner
+# alone (LOAD_CORNERS), as sign-off does: with both loaded, the port budgets
+# count from a register that is nearest the mean at both corners.
+set load_corners [expr {[info exists ::env(LOAD_CORNERS)] ? [string tolower $::env(LOAD_CORNERS)] : {ss ff}}]
+define_corners {*}$load_corners
+foreach corner $load_corners {
   set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
@@ -14,8 +17,12 @@ foreach corner {ss ff} {
     }
   }
 }
-read_liberty -corner ss $::env(TILE_TREE_LIB_SLOW)
-read_liberty -corner ff $::env(TILE_TREE_LIB_FAST)
+if {"ss" in $load_corners} {
+  read_liberty -corner ss $::env(TILE_TREE_LIB_SLOW)
+}
+if {"ff" in $load_corners} {
+  read_liberty -corner ff $::env(TILE_TREE_LIB_FAST)
+}
 
 set_thread_count $::env(THREADS)
 

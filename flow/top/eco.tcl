@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-open_stage route
+open_stage eco_setup
 
 set reports $::env(LAYOUT_DIR)/eco_reports
 file mkdir $reports
@@ -17,12 +17,15 @@ proc report_extracted {label spef} {
   report_tns -min -digits 1
 }
 
-report_extracted "detailed route" $reports/route.spef
+report_extracted "setup repair" $reports/eco_setup.spef
 
-# REPAIR ON THE ROUTED DATABASE
-# The last misses are repaired on extracted wires. Each round is routed
-# again and kept only if it gains (a hook in the tools folder).
-source $::env(TOP_ECO_TCL)
+# HOLD ON THE ROUTED DATABASE
+# Setup was repaired at SS alone (eco_setup.tcl). Both corners are loaded
+# here, and hold below the floor is repaired on extracted wires, each round
+# routed again and kept only if it gains (a hook in the tools folder).
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_FLOOR)} {
+  source $::env(TOP_ECO_TCL)
+}
 
 write_db $::env(LAYOUT_DIR)/eco.odb
 
