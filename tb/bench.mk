@@ -2,6 +2,7 @@
 
 BENCH_TOP := birzai_rde_tb
 BENCH_LIST := tb/bench.f
+BENCH_INCLUDES := tb/rde_tb_read_path.svh
 BENCH_RTL ?= $(wildcard rtl/*.v)
 BENCH_DIR ?= build/tb
 BENCH_PERIOD_NS ?= 0.869
@@ -28,7 +29,7 @@ $(BENCH_CELLS):
 
 bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_LIST) $(shell cat $(BENCH_LIST)) $(BENCH_RTL) $(BENCH_CELLS)
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_LIST) $(shell cat $(BENCH_LIST)) $(BENCH_INCLUDES) $(BENCH_RTL) $(BENCH_CELLS)
 	mkdir -p "$$(readlink -m $(BENCH_DIR)/verilator)"
 	verilator --binary --timing -j 4 -Wno-fatal --top-module $(BENCH_TOP) -f $(BENCH_LIST) $(BENCH_RTL) \
 	  $(BENCH_CELLS) -Mdir $(BENCH_DIR)/verilator > $(BENCH_DIR)/verilator.log 2>&1 \

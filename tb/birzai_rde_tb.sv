@@ -1291,6 +1291,8 @@ module birzai_rde_tb;
     wait_drained(2000);
   endtask
 
+  `include "tb/rde_tb_read_path.svh"
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1330,7 +1332,10 @@ module birzai_rde_tb;
       "reset_fabric": test_reset_fabric();
       "reset_async": test_reset_async();
       "pictures": test_pictures();
-      "links": test_links();
+      "links": begin
+        test_links();
+        test_row_alone();
+      end
       "readahead": test_readahead();
       "registers": test_registers();
       "ret_ready": test_ret_ready();
