@@ -35,7 +35,9 @@ Runs
        fast, a picture one CTU wide, width changes with flush
    * - ``links``
      - side words in the specified order, a context read waiting on a
-       context write, the 9-cycle read latency on every bank
+       context write, the 9-cycle read latency on every bank, one read at a
+       time from core 0 and at full rate from core 3 (a full-width row alone,
+       ``tb/rde_tb_read_path.svh``)
    * - ``readahead``
      - reads issued before their data exists after reset and after a flush
        with the row counter at 0
@@ -60,8 +62,9 @@ that the crossbar grants only items that wait in their output registers.
 Results
 -------
 
-Figures from ``signoff run`` with ``--only lock,design,bench,mutants`` at
-commit ``abd476a``:
+Figures from ``signoff run signoff/birzai_rde.toml --only
+bench,coverage,mutants`` and the same run of ``signoff/rde_tile.toml``, at
+commit ``a4db9cd`` of branch ``mutants``:
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +79,25 @@ commit ``abd476a``:
      - 41 x 4 = 164
      - 180
    * - mutants caught, top (all, control)
-     - 26 of 30, 17 of 20
+     - 27 of 30, 17 of 20
      - 85%, 70%
    * - mutants caught, tile (all, control)
      - 28 of 30, 20 of 20
      - 85%, 70%
+   * - lines and branches covered, top
+     - 99.7%, 99.3%
+     - 90%, 90%
+   * - lines and branches covered, tile
+     - 100%, 99.7%
+     - 90%, 90%
 
-``signoff run --only coverage`` at the top gave 99.7% of lines and 99.3% of
-branches at commit ``8c9c820`` (RTL of ``abd476a``), against 90%. The RTL
-is frozen (``doc/plan.rst``, RTL freeze), and CI's ``bench-top`` step runs
-the coverage check with the bench and the mutants.
+Before the row alone of the ``links`` run (commit ``0b190f0``) the top caught
+26 of 30 and 17 of 20, with top 8 among the survivors. The tile caught 28 of
+30 and 20 of 20 in both runs. The twelve runs took 44.4 s in all at the top,
+against 42.0 s before, on a shared machine, and sign-off notes every total
+over 40 s. The RTL is frozen
+(``doc/plan.rst``, RTL freeze), and CI's ``bench-top`` step runs the coverage
+check with the bench and the mutants.
 
 Gate-level runs
 ---------------
@@ -105,34 +117,172 @@ cycles.
 Surviving mutants
 -----------------
 
-These mutants survive and no test catches them. Each is listed with the
-reason that we found no check the specification supports.
+We answer each survivor of the sign-off draw with a test where the
+specification gives a check that the mutant fails, and with a proof where no
+input can show the change. The others change only an order or a delay that
+the specification leaves free, and stay listed here.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - what it changes
-     - why it survives
-   * - top 94, ``rde_core_port.v`` release issue term
-     - a release is held one cycle longer while the read table is full
-     - ``rd_ready`` is already low whenever this happens, so nothing at the
-       ports changes; the prover gave up on it
-   * - top 8, ``rde_read_match.v`` pending select
-     - a read arriving at an empty queue takes the queued path
-     - costs two cycles; the read still returns within 9
-   * - top 98, ``rde_scoreboard.v`` pending count
-     - a waiting read is granted a cycle later
-     - the specification bounds only uncontended reads
-   * - top 10, ``rde_response_fifo.v`` count term
-     - a one-cycle gap on the return link under contention
-     - no bound on contended returns
-   * - top 9 and tile 26, ``rde_bank_queue.v`` last entry
-     - a write is not seen to continue the previous one, a one-cycle gap
-     - too small for the throughput check to see
-   * - top 6, top 105 and tile 2, grant fairness
-     - the order between ports, or between a read and a write on one SRAM
-     - the specification leaves that order free
+     - outcome
+   * - top 8, ``rde_read_match.v:29``
+     - in tile 3, a read of slot 29 from port 3 that finds its queue empty
+       is taken as not eligible and waits two cycles in the queue
+     - caught by the row alone in the ``links`` run
+   * - top 94, ``rde_core_port.v:420``
+     - tile 4's read ready no longer counts a release that waits for a read
+       entry
+     - equivalent
+   * - top 10, ``rde_response_fifo.v:116``
+     - tile 0's return announcement misses an entry behind a held head
+     - survives, state not reached
+   * - top 98, ``rde_scoreboard.v:88``
+     - tile 0 sees a slot complete one cycle after the grant of its last
+       write instead of at once
+     - survives, delay only
+   * - top 9 and tile 26, ``rde_bank_queue.v:63``
+     - one row bit of the last write queued by a port reads wrong, so a
+       write can be missed as continuing the one before
+     - survives, delay only
+   * - top 6, top 105 and tile 2, ``rde_round_robin.v:14``,
+       ``rde_bank_grant.v:180`` and ``:30``
+     - the order between ports at a bank, or between a read and a write on
+       one SRAM
+     - survives, order free
+
+Top 8
+~~~~~
+
+A border read on an idle engine returns 8 cycles after its acceptance at the
+ports: the return register loads at edge t+7 of the pipeline table in
+:doc:`plan`, and ``ret_valid`` is sampled high at edge t+8. The two cycles of
+the mutant therefore take the read to 10, past the specification's 9. The
+probe row of the ``links`` run reads every slot of every bank one read at a
+time, but from core 0 alone, so the mutant passed every run. The ``links``
+run now ends with a full-width row
+alone on core 3, which reads the border that the row before it left, at full
+rate and with its writes held until every read has returned. Its reads follow
+each other through the bank and the return link without waiting, and every
+one of its 3,420 border reads is held to 9 cycles. On the RTL all of them
+return in 8. With the mutant, column 175 (slot 29 of bank 3), word 0, returns
+after 10 cycles and the run fails.
+
+Top 94
+~~~~~~
+
+The mutant turns line 420 of ``rde_core_port.v`` into ``release_pending_next
+= release_start``. Its only load is ``core_rd_ready`` (line 428), loaded with
+``(reads_open_next < LIMIT) && !release_pending_next``. The mutant changes no
+output, by induction from reset:
+
+- The two designs differ only in a cycle with ``release_pending`` high and
+  ``release_issue`` low. Since ``release_issue = release_pending &&
+  !table_full`` (line 337), ``table_full`` is high in that cycle, so all
+  ``OUTSTANDING`` (4) reorder entries are busy.
+- ``reads_open`` (line 419) counts up on ``read_accept`` and ``release_start``
+  and down on ``entry_free``. The reorder table takes an entry on
+  ``read_accept`` or ``release_issue`` and frees one on ``entry_free``. A read
+  is counted from its acceptance and holds an entry from then on, and a release
+  is counted from its start and holds an entry from its issue. So after reset
+  ``reads_open`` is at least the number of busy entries plus
+  ``release_pending``. It is larger only when a second release starts while one
+  waits. A waiting release keeps the context set of the row above from being
+  consumed, so the row six below that row cannot write its own set and the
+  display stops there. At most three more rows of the core can start before
+  that, so the 4-bit count stays at 8 or less and never wraps.
+- In the cycle of the first point ``reads_open`` is therefore at least 5. The
+  ready of that cycle was loaded at the last edge from ``reads_open_next < 4``
+  with the same count, so it is low and no read is accepted. At most one entry
+  frees, so ``reads_open_next`` is at least 4 and both designs load
+  ``core_rd_ready`` with 0.
+
+Every register thus takes the same value in both designs in every cycle. The
+sign-off prover gives up on this mutant because the proof needs the count
+bound, which holds only from reset.
+
+Top 10
+~~~~~~
+
+``held_waiting`` (line 116) loses bit 0 of ``buffer_count``, so in a cycle
+with the head held, exactly one entry in the buffer and no push, the
+announcement names the response in the read register, or nothing, instead of
+the buffered entry. If the head is then taken, the return arbiter of the
+named port can grant the bank for an entry of another port, and the data
+would reach the wrong port. The mutant is not equivalent, but no run reaches
+that state:
+
+- A head is held only while its port's return link is granted to another
+  bank. A port has at most four reads in flight, in column order, so it
+  receives from at most two banks at once, and with round robin on the link a
+  head is held for one cycle at a time.
+- An entry stands behind a held head only if a response arrived while the
+  head was held. With holds of one cycle, the state needs a second head held
+  two cycles after a first, responses in the two cycles between and none in
+  the cycle of the second hold, and the response that follows must be for a
+  port other than the buffered entry's.
+
+A probe in a copy of the RTL counted the held heads in tiles 0 to 5: in the
+``workload``, ``pictures`` and ``links`` runs and in wavefronts of 24 to 180
+columns no held head had an entry behind it. 240 wavefronts of random width
+(12 to 180 columns), gaps and seeds on the mutated design all passed. The
+core models cannot time the reads of several ports at one bank to the cycle,
+so we have no directed case that reaches the state.
+
+Top 98
+~~~~~~
+
+The bypass term of ``border_complete`` (line 88) is lost, so in the cycle
+after the grant of a slot's last write the slot shows incomplete, and
+complete one cycle later. A read that waits in a queue for that write, or a
+write of the next row that waits for the slot, is granted one cycle later.
+The input lookup of a read that arrives in that cycle has its own bypass
+(``rde_read_match.v``) and is not affected. A write of the same row could
+look eligible in that cycle, but it would be a 20th word of the column,
+which rule 1 of :doc:`interface` excludes. The specification bounds only a
+read whose data is eligible when it is accepted, so the delay has no check.
+
+Top 9 and tile 26
+~~~~~~~~~~~~~~~~~
+
+``last_data`` of a write queue gives the kind, row and slot of the entry
+pushed last, and a new write that equals it is marked as continuing it, so
+that it inherits its eligibility at the grant. Top 9 reads row bit 6 of port
+4's queue in tile 2 wrong, and tile 26 reads row bit 4 of entry 2 of port 2's
+queue as 1 in every tile.
+
+- A write that continues the last one can be taken as a new request. It then
+  waits for its own lookup, one cycle, which the specification does not bound.
+- The opposite, a new request taken as a continuation, which would skip its
+  lookup, needs two writes of one port to one slot whose rows differ in that
+  bit alone, by 64 (top) or 16 (tile). A port writes only the rows of its
+  core, which differ by multiples of 6, and 4080 is a multiple of 6. Neither
+  64, 16, 4016 nor 4064 is.
+
+Top 6, top 105 and tile 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Top 6 drops port 3 from the first place after the last winner in one of the
+  eight read arbitrations of tile 3, the one taken when a write has the side
+  pair and an input register wins. Another port's read goes first.
+- Top 105 clears ``read_last`` of tile 3 in a cycle without a read grant and
+  never loads a grant into it, so after the first idle cycle that bank ranks
+  reads by port number.
+- Tile 2 holds back the wrong SRAM group from the writes of the next cycle
+  after a read lost its group to a write, so the read can lose again.
+
+Every grant stays one-hot and within its requests, so each mutant changes only
+which request goes first. :doc:`interface` gives no order between ports at
+one bank, and either order between a read and a write that want one SRAM.
+With a fixed ranking a port could wait as long as two others keep the bank
+busy, but each port asks a bank for at most one read in two cycles on
+average (four reads in an eight-cycle credit loop), so this needs three
+ports at one bank, whose rows run 12 columns apart. Three rows started 12
+columns apart drifted apart within a few columns, and the worst border read
+at bank 3 went from 11 to 17 cycles with top 105, which no bound in the
+specification covers.
 
 Flat timing and clock skew
 --------------------------
