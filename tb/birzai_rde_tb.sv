@@ -1316,6 +1316,8 @@ module birzai_rde_tb;
     wait_drained(2000);
   endtask
 
+  `include "tb/rde_tb_read_path.svh"
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1358,6 +1360,7 @@ module birzai_rde_tb;
       "links": begin
         test_links();
         test_shared_banks();
+        test_row_alone();
       end
       "readahead": test_readahead();
       "registers": begin
