@@ -1359,8 +1359,8 @@ module birzai_rde_tb;
       "pictures": test_pictures();
       "links": begin
         test_links();
-        test_shared_banks();
         test_row_alone();
+        test_shared_banks();
       end
       "readahead": test_readahead();
       "registers": begin
