@@ -293,8 +293,12 @@ Registers (AHB-Lite)
 The slave takes a transfer in the address phase when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hsize``, ``ahb_hburst``
 and ``ahb_hprot`` are ignored and every access is a 32-bit access to the word
-at ``ahb_haddr[11:2]``. An ERROR response takes two cycles, as AHB-Lite
-defines it: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
+at ``ahb_haddr[11:2]``. The slave does not read ``ahb_htrans[0]``, and takes
+a sequential transfer like a non-sequential one. Nor does it read the byte
+address ``ahb_haddr[1:0]`` or the write data above bit 7
+(``ahb_hwdata[31:8]``), because no register has a writable field there. An
+ERROR response takes two cycles, as AHB-Lite defines it: ``ahb_hresp`` high
+with ``ahb_hreadyout`` low, then both high.
 
 .. list-table::
    :header-rows: 1
