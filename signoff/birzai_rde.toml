@@ -64,6 +64,55 @@ what = "unread_input"
 names = ["row_start_token[1]", "row_start_token[2]", "row_start_token[3]", "row_start_token[4]", "row_start_token[5]", "row_start_token[6]", "row_start_token[7]", "row_start_token[8]", "row_start_token[9]", "row_start_token[10]", "row_start_token[11]", "row_start_token[12]", "row_start_token[13]", "row_start_token[14]", "row_start_token[15]"]
 reason = "bits 15:1 of the row start token are reserved and ignored (doc/interface.rst, Tokens)"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "rst_core_n is synchronized on clk_core by the two-flop u_core_reset_sync, whose second stage feeds the distribution register"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["core_reset_distributed_n"]
+modes = ["func"]
+reason = "synthesis built the reset bypass ahead of the distribution register as a mux with a consensus term, (~test_mode | rst_core_n) & (test_mode | stage2) & (rst_core_n | stage2). With test_mode held at 0 this is stage2 alone, and rst_core_n can't change the register's input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sync.stage1"]
+modes = ["func"]
+reason = "rst_fabric_n is synchronized on clk_fabric by the two-flop u_fabric_reset_sync, whose second stage feeds fabric_run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.request", "u_reg_crossing.ack"]
+reason = "the register crossing's request and acknowledge are single registered levels, each taken into the other clock by a two-flop synchronizer (u_request_sync, u_ack_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.held_word"]
+reason = "the held word is loaded with the request and is stable until its acknowledge returns. The core side takes it (into CTRL, WIDTH, CMD and the response) only on core_command, which follows the request through its two synchronizer stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.response"]
+reason = "the response is written once, at the edge that raises the acknowledge, and holds until the next request. The fabric side takes it into hrdata, hresp, hreadyout and its state only once the acknowledge has passed u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_run"]
+to = ["u_registers.u_core_run_sync.stage1"]
+reason = "core_run is one register, the core side's landing reset. The fabric side reads it as a level, only through the two-flop u_core_run_sync (STATUS.CORE_IN_RESET and the refusal of core writes)"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_in[99:4] each reach only the scan mux of a tile chain's first flop, which scan_en, held at 0 in this mode, keeps on its functional input. No register takes them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
