@@ -88,9 +88,11 @@ TOP_CLOCK_SKEW_LIMIT := 40
 # Longest wire between two cells of the tree (um).
 TOP_CLOCK_BUFFER_DISTANCE := 100
 TOP_HOLD_MARGIN := 5
-# The top's registers are clocked this much (ps) after the tile flops, where
-# the core links meet both setup and hold (doc/constraints.rst, Core links).
-TOP_REGISTER_OFFSET := 15
+# The top's registers are clocked this much (ps) after the tile flops. The
+# core link inputs gain what the outputs lose: at 15 ps the routed top read
+# -24.5 ps at the inputs and +20.8 ps at the outputs in the slow corner alone
+# (doc/constraints.rst, Core links).
+TOP_REGISTER_OFFSET := -8
 # A clock gate whose registers come more than this (ps) after the mean of the
 # registers' branch takes its clock from one level further up the tree.
 TOP_GATE_LATE_LIMIT := 15

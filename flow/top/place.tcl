@@ -298,6 +298,37 @@ dict for {side buffers} $core_buffers {
   puts "place: [llength $buffers] core port buffers in the $side band, over [llength $rows] rows"
 }
 
+# SIDE PORT BUFFERS
+# Each other port's buffer goes to the row of its port, just inside the die
+# edge, and legalization takes it to the nearest free site. The placer had
+# put the scan inputs' buffers beside the chains' first flops, up to 320 um
+# from their east-edge ports, over nets that no repair may touch, and their
+# inputs' slew reached 1.24 ns at SS.
+set side_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[string match core* [$bterm getName]] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![$net isDoNotTouch]} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  if {[$box xMin] < ([$die xMin] + [$die xMax]) / 2} {
+    set x [expr {[$die xMin] + round(0.5 * $dbu)}]
+  } else {
+    set x [expr {[$die xMax] - round(0.5 * $dbu) - $width}]
+  }
+  $inst setLocation $x [expr {$y - $y % round(0.27 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend side_buffers $inst
+}
+puts "place: [llength $side_buffers] side port buffers at their ports"
+
 # LONG SPINE WIRES
 source [file dirname [info script]]/long_nets.tcl
 keep_long_nets_high
@@ -306,11 +337,14 @@ estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 detailed_placement
-# The core port buffers stay where they stand from here on.
+# The port buffers stay where they stand from here on.
 dict for {side buffers} $core_buffers {
   foreach item $buffers {
     [lindex $item 1] setPlacementStatus FIRM
   }
+}
+foreach inst $side_buffers {
+  $inst setPlacementStatus FIRM
 }
 
 # SETUP REPAIR
