@@ -103,10 +103,18 @@ costs lie between them on an input.
 
 The tile therefore keeps 385 ps as its core input delay, 35 ps more than
 the top's budget. The core outputs keep 350 ps, because they had 65 ps of
-slack at the top's ports and the output buffer costs less than that. The
-top clocks its registers 15 ps after the tile flops
-(``TOP_REGISTER_OFFSET`` in ``flow/top.mk``), as the earlier layout did,
-which keeps the core link inputs' hold at FF close to met before padding.
+slack at the top's ports with no buffer.
+
+The top's register branch sets where the two directions meet: clocking the
+top's registers earlier gives the core inputs what it takes from the
+outputs (``TOP_REGISTER_OFFSET`` in ``flow/top.mk``). With the registers
+15 ps after the tile flops, the routed top read -24.5 ps at the core
+inputs and +20.8 ps at the core outputs at SS, in a session that loaded
+the slow corner alone. The registers now run 8 ps ahead of the tile flops,
+which splits the two about evenly. Together they are still about 4 ps
+short, so the tile's core inputs need more of the cycle: the next step is
+the tile's least input delay, which still assumes no cell ahead of its
+pins and costs the core inputs hold padding inside the tile.
 
 The inner edge has three kinds of link, and each gets its share of the
 top's cycle.

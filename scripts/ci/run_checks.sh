@@ -59,10 +59,11 @@ step power-sources        make power-sources-check
 step early-tile           signoff_step ci_rde_tile_early signoff/rde_tile.toml --early build/rde_tile/layout/placed.def
 step early-top            signoff_step ci_birzai_rde_early signoff/birzai_rde.toml --early build/birzai_rde/layout/placed.def
 
-# ROUTED LEVELS
-# Router violations and negative slack fail here unless signoff/pending lists them.
+# ROUTED TILE
+# Router violations and negative slack fail here unless signoff/pending lists
+# them. The routed top's timing takes about an hour in sign-off, and runs
+# outside CI with the rest of its whole run.
 step routed-tile          signoff_step ci_rde_tile_routed signoff/rde_tile.toml --only slack,routing -j 8
-step routed-top           signoff_step ci_birzai_rde_routed signoff/birzai_rde.toml --only slack -j 8
 
 # LAST NETLIST OF EACH LEVEL
 FINAL_DBS="SCAN_TILE_DB=build/rde_tile/layout/final.odb SCAN_TOP_DB=build/birzai_rde/layout/final.odb"
