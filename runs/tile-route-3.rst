@@ -78,3 +78,53 @@ Whole sign-off run
 ------------------
 
 See the end of this record for the whole run on commit ``d00239c``.
+
+``signoff run signoff/rde_tile.toml -j 6 --record`` on commit ``d00239c``
+took 61 min 47 s (the top's flow and a top sign-off probe ran beside it)::
+
+    PASS  slack        36 of 36 items passed, 576 s
+    PASS  clocks       10 of 10 items passed, 2941 s
+    FAIL  ir           1 of 2 items passed, 3045 s
+            fail drop/VDD: 0.30471 % (at most 0.3), 2.13 mV at clkbuf_sram_u_bank_u_datapath_u_side_high_u_macro (69.066, 101.25)
+            note: static, with ideal supplies: VDD over its 93 pin shapes on M6; VSS over its 93 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 3049 s
+    PASS  gatesim      24 of 24 items passed, 3550 s
+    PASS  mutants      2 of 2 items passed, 3699 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_border_read_cycles=40 bench_border_write_cycles=40 bench_outstanding=4 synth_cells=40205
+             die_area_um2=25326 core_area_um2=25004 cell_area_um2=9805.4 wire_length_um=6.4438e+05 power_mw=46.361
+             period_ns=0.869 setup_slack_ns=0.007059 hold_slack_ns=0.003022 timed_endpoints=59056
+    SIGNOFF FAIL rde_tile (not signed off): 27 passed; failed: ir
+
+Every other check passed. The tile is therefore not signed off on this
+layout: its worst static drop on VDD is 0.305% against the specification's
+0.3%, at the clock buffer that the clock tree stage gives the side SRAM of
+the high half (a BUFx12 beside the SRAM's clock pin). The run of
+``runs/tile-route-2.rst`` passed ``ir`` with the same grid; the cause of
+the extra 0.005% has not been traced yet, and the item stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``runs/tile-route-2.rst`` (``09057b3``)
+     - this run (``d00239c``)
+   * - setup, hold (sign-off ``slack``)
+     - +6.5 ps, +3.6 ps
+     - +7.1 ps, +3.0 ps
+   * - core input delay
+     - 350 ps
+     - 385 ps
+   * - synthesized cells
+     - 40,024
+     - 40,205
+   * - wire
+     - 615,128 um
+     - 644,382 um
+   * - power, workload
+     - 48.98 mW
+     - 46.36 mW (the workload now runs at 120 columns)
+   * - static IR drop, VDD
+     - within 0.3%
+     - 0.305% (miss)
