@@ -1,0 +1,167 @@
+Top level, fourth runs: port buffers, band placement and the ECO stages
+=========================================================================
+
+The top's first whole sign-off run (``runs/top-route-3.rst``) failed on
+ports with no buffer, core link nets with no wire, a 3.0 ns slew, shift-mode
+hold and setup at the core links, and the router's view of the clock put
+the top's registers at 653.7 ps. This record follows the fixes through the
+layouts that decided them. Every stage ran on 8 threads.
+
+.. image:: top-route-4.png
+   :width: 100%
+
+The picture (``make top-final-picture``) keeps to the spine and 20 um of
+the tiles on either side: the mux bands beside the middle lane, the
+arbiters in its centre, and the clock and control logic at the west end.
+
+Port buffers and bands
+----------------------
+
+Sign-off wants a buffer at every port that switches, and the core ports sat
+on their tile pins with none, so their nets had no wire and no parasitics.
+The floorplan now leaves a band of 4.32 um (16 rows, a whole number of
+2.16 um steps so that the tiles stay on the M4 tracks) between each tile's
+outer edge and the die edge. The tiles move inward by it and each core port
+stays on the die edge straight over its tile pin. The die is 468.180 x
+517.860 um (242,452 um2 against the limits' 243,100). ``buffer_ports`` gives
+4,661 ports a buffer, and ``scan_en`` and ``test_mode``, which it leaves out
+under case analysis, get theirs by ``insert_buffer``. The net between a port
+and its buffer is held from then on.
+
+The first placement left the core port buffers to the placer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core port buffers
+     - regions over the reserve, final global route
+     - router violations
+     - worst setup, detailed route (two corners)
+   * - spread by the placer (``layout_pb``)
+     - 42, all in the bands where the tile pins crowd (``core5_ret_data``,
+       ``core5_start_token``)
+     - 0
+     - -357.7 ps: ``u_tile5/core_start_token[30]`` drove 67 fF, its wire
+       detoured round the band
+   * - straight under their ports, neighbours over the band's 8 rows in
+       turn (``layout_pb2``)
+     - 6
+     - 0
+     - -60.3 ps, at core link inputs
+
+The buffers now stand under their ports, in ``flow/top/place.tcl``.
+
+Slew
+----
+
+The 3.0 ns slew of the first run was on ``test_mode``: its port on the east
+edge drove nine gates at the west end over 460 um, since the top's
+``repair_design`` did not buffer nets under case analysis. It now gets the
+router's ``-case_ports`` (``REPAIR_DESIGN_ARGS``, tools/). A sign-off probe
+of the layout at ``a52aa5f`` (``--only slack,electrical,parasitics,clocks,
+sdc,constrained,exceptions``) then found 45 pins over the limit, worst
+``input2422/A`` at 1.067 ns: the placer had put the scan inputs' buffers
+beside the chains' first flops, up to 320 um from their ports, over nets
+that no repair may touch. The other ports' buffers now also go to the row of
+their port, at the die edge. The same probe passed the port buffers, the
+parasitics of every net and hold in both modes.
+
+Shift-mode hold
+---------------
+
+The functional constraints hold ``scan_en`` at 0, so no stage saw the shift
+paths. A new stage after the clock tree (``flow/top/shift.tcl``) pads hold
+against the shift constraints: -20.9 ps to +7.3 ps in the kept run.
+
+Core links
+----------
+
+The core links are the one class that stays open. Their budget runs across
+two levels: the top's 350 ps counts from the mean arrival at its own
+registers, the tile's from its own flops, and the flat derates act on both
+halves of the clock path. The tile now keeps 385 ps at its core inputs
+(``runs/tile-route-3.rst``), and the top's register branch sets where the
+inputs and outputs meet (``TOP_REGISTER_OFFSET``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - registers against tile flops
+     - core inputs, setup at SS
+     - core outputs, setup at SS
+   * - ``runs/top-route-3.rst``, no buffers, tile at 350 ps
+     - +14.5 ps
+     - -6.5 ps (sign-off)
+     - +65.7 ps (router)
+   * - ``a52aa5f``, buffers, tile of the first ECO try
+     - +15.2 ps
+     - -28.4 ps (sign-off probe), -24.5 ps (ECO stage, SS alone)
+     - +20.8 ps (SS alone)
+   * - kept run, tile at 385 ps with its ECO
+     - -16.1 ps (target -8; the last buffer's sizes could not get closer)
+     - -2.8 ps (ECO stage, SS alone)
+     - -13.0 ps at ``core*_ret_valid`` (ECO stage, SS alone)
+
+Inputs and outputs together are still short of the cycle, so no offset
+closes both. The next step is on the tile's side: its least core input
+delay of -35 ps still assumes no cell between the port and the pin, and the
+hold padding that it costs sits on the same paths as the core inputs' setup.
+
+ECO stages
+----------
+
+The route stage's global route read the core links up to 50 ps worse than
+sign-off in these runs, since with both corners loaded the port budgets
+count from a register nearest the mean at both corners. The route stage's
+setup floor is therefore -60 ps, and two ECO stages follow it: setup in a
+session with the slow corner alone (``flow/top/eco_setup.tcl``), where the
+reference is sign-off's, then hold with both corners below 0 ps
+(``flow/top/eco.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the kept run
+     - result
+   * - final global route
+     - 4 regions over the reserve, setup -36.0 ps (two corners)
+   * - detailed route
+     - 0 violations; setup -19.1 ps, hold +5.9 ps
+   * - ECO, setup at SS alone
+     - -19.1 ps (TNS -140.7) to -13.0 ps (TNS -72.8) in three kept rounds;
+       2,100 pins over the slew and capacitance limits in this session's
+       reading went to 0
+   * - ECO, hold with both corners
+     - +5.9 ps, no repair
+
+Clock
+-----
+
+Each clock gate's tree is built alone behind a leaf of the registers'
+branch, and the registers of two reorder entries came 65 ps after the
+branch's mean, at 653.7 ps routed. A gate whose registers come more than
+15 ps after the mean now takes its clock from one level higher (17 gates in
+the kept run), and the registers' branch lands on its target by the size or
+the removal of its last delay buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (router, SS)
+     - ``runs/top-route-3.rst``
+     - kept run
+   * - top registers, latest arrival
+     - 653.7 ps
+     - 580.2 ps
+   * - tile clock pins
+     - 283.0 to 284.9 ps
+     - 276.3 to 278.0 ps
+   * - router violations
+     - 1 (``clk_core`` off the M4 grid)
+     - 0 (the port now sits on the M4 track nearest the spine's centre)
+
+Whole sign-off run
+------------------
+
+See the end of this record.

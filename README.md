@@ -11,51 +11,52 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-![Routed tile, core links at the top edge, spine side at the bottom](runs/tile-route-2.png)
+![Routed top, spine and the tiles' inner edges](runs/top-route-4.png)
 
-**Status: not signed off.** The tile (`rde_tile`) is taken through its
-clock tree, routing and GDS and passes its whole sign-off run (SIGNOFF PASS,
-`runs/tile-route-2.rst`). The top (`birzai_rde`) is placed against the
-routed tile's views, routed to one router violation (its clock port off the
-M4 track grid) with +16.6 ps of setup and -22.8 ps of hold at FF on
-extracted wires, and merged into a GDS (`runs/top-route-3.rst`). Its whole
-sign-off run (unfinished when recorded) passes drc, lvs, power, grid and
-the bench, and fails the top's gate-level simulation, the listing of its
-clock and reset crossings and unread AHB inputs, slew, the core links'
-parasitics and slack (-6.5 ps setup and -9.8 ps hold at core link ports;
-`signoff/pending`), so the design as a whole is not signed off.
-The RTL is frozen (`doc/plan.rst`, RTL freeze).
+**Status: not signed off.** Both levels are built to GDS by `make`, each
+with an ECO stage on its routed database. The tile's whole sign-off run
+(`runs/tile-route-3.rst`, commit `d00239c`) passes 27 checks and misses
+static IR by 0.005% (0.305% of VDD against 0.3%, at one SRAM clock buffer).
+The top (`runs/top-route-4.rst`, commit `1171f08`) now has a buffer at every
+switching port, in 4.32 um bands between the tiles and the die edge, routes
+with no router violation, and its gate-level runs, crossings, unread inputs,
+slew and hold are fixed. Setup at the core links stays open, about -13 ps
+at the core outputs and -3 ps at the inputs in the ECO stage's slow-corner
+reading, and the whole block's clock skew is 163 ps against 120 ps in the
+project's own check. Open items stand in `signoff/pending` with their
+figures. The RTL is frozen (`doc/plan.rst`, RTL freeze); the two changes
+since then are a flush refused while `ENABLE` is set (review R19) and
+simulation-only checker arming, each with its failing test.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +6.5 ps setup, +3.6 ps hold (SS and FF) | `runs/tile-route-2.rst`, `09057b3` |
-| core clock at SS, routed top (the router's extraction) | 869 ps | +16.6 ps setup; hold at FF -22.8 ps, TNS -3,049 (miss) | `runs/top-route-3.rst`, `1efa165` |
-| core clock at SS, top placed (ideal clocks) | 869 ps | -59.8 ps (repaired after the tree) | `runs/top-route-3.rst`, `1efa165` |
-| far-tile crossings (read, write, return), placed | 0 ps | -59.8 ps worst (repaired after the tree) | `runs/top-route-3.rst`, `1efa165` |
-| far-tile crossings, routed top | 0 ps | +16.6 ps or better (the worst of all paths) | `runs/top-route-3.rst`, `1efa165` |
-| top registers' latest clock arrival, routed (SS) | 650 ps | 653.7 ps (miss; router's figure, the own check not run) | `runs/top-route-3.rst`, `1efa165` |
-| border read cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, `09057b3` |
-| border write cycles x outstanding | 180 | 41 x 4 = 164 | sign-off `bench`, `09057b3` |
-| read latency without contention | 9 cycles | 8 | bench `links`, `abd476a` |
-| mutants caught (all, control), top | 85%, 70% | 26 of 30, 17 of 20 | `doc/verification.rst`, `abd476a` |
-| mutants caught (all, control), tile | 85%, 70% | sign-off `mutants` passed | `runs/tile-route-2.rst`, `09057b3` |
-| coverage (lines, branches) | 90% | sign-off `coverage` passed (the tile's whole run; the top's in CI `bench-top`) | `runs/tile-route-2.rst`, `09057b3` |
-| scan chain length | 1,200 flops | 867 (tile), 634 (top); every chain shifts | `runs/place-2.rst`, `abd476a`; `make scan-shift` |
-| tile utilization | 62% | 62.5% placed | `runs/tile-route-2.rst`, `09057b3` |
-| tile outline, die outline at 62% | goal | 149.364 x 169.560 um; 468.180 x 509.220 um (170 um spine) | `runs/top-route-2.rst`, `c9cd527` |
-| channels between tiles | 12 um | 10.044 um | `runs/top-route-2.rst`, `c9cd527` |
-| SLVT share of combinational cells | 25% | 11.5% tile (placed), 1.0% top (synthesis) | `runs/tile-route-2.rst`, `runs/synthesis.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +7.1 ps setup, +3.0 ps hold | `runs/tile-route-3.rst`, `d00239c` |
+| core clock at SS, routed top, core links (ECO stage, slow corner alone) | 869 ps | -13.0 ps setup at `core*_ret_valid`, -2.8 ps at `core3_rd_addr[13]` (miss) | `runs/top-route-4.rst`, `1171f08` |
+| hold, routed top (router, both corners) | 0 ps | +5.9 ps | `runs/top-route-4.rst`, `1171f08` |
+| core clock at SS, routed top, other paths | 869 ps | met (the worst paths are all core links) | `runs/top-route-4.rst`, `1171f08` |
+| insertion delay | 650 ps | 546.5 ps, latest flop in a tile (own check `clock-skew`, SS) | `make timing-checks`, `1171f08` |
+| skew across the block | 120 ps | 163.2 ps (miss: ungated top registers about 130 ps ahead of the gated ones) | `make timing-checks`, `1171f08` |
+| skew in a tile | 60 ps | 33.5 ps in each tile (own check, flat); sign-off `clocks` passed on the tile | `make timing-checks`, `1171f08`; `runs/tile-route-3.rst` |
+| tile clock pins balanced | 20 ps | 1.7 ps at SS, routed (276.3 to 278.0 ps) | `runs/top-route-4.rst`, `1171f08` |
+| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, `d00239c` |
+| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, `d00239c` |
+| read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
+| mutants caught (all, control), top | 85%, 70% | 27 of 30, 17 of 20 | `doc/verification.rst`, `a4db9cd` |
+| mutants caught (all, control), tile | 85%, 70% | 28 of 30, 20 of 20; sign-off `mutants` passed | `runs/tile-route-3.rst`, `d00239c` |
+| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/tile-route-3.rst`, `d00239c`; `runs/top-route-4.rst` |
+| scan chain length | 1,200 flops | 867 (tile), 634 (top); all 100 chains of the final top netlist shift | `make scan-shift` on the final databases, `1171f08` |
+| tile utilization | 62% | 62.5% placed | `runs/tile-route-3.rst`, `d00239c` |
+| tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
+| channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
+| SLVT share of combinational cells | 25% | 14.6% tile (placed), 1.0% top (synthesis) | `runs/tile-route-3.rst`, `runs/synthesis.rst` |
 | off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
-| synthesized cells | 129,000 tile, 102,000 top | 40,024 tile, 19,399 top | `runs/signoff.csv`, `runs/synthesis.rst` |
-| insertion delay | 650 ps | tile alone 298.7 to 332.7 ps; tile pins 283.0 to 284.9 ps routed, so tile flops at most 617.6 ps (sum of the two runs' figures) | `runs/tile-route-2.rst`, `runs/top-route-3.rst` |
-| skew in a tile | 60 ps | arrivals at registers and SRAMs spread 34.0 ps at SS, 21.6 ps at FF (final stage, no derates); sign-off `clocks` passed | `runs/tile-route-2.rst`, `09057b3` |
-| tile clock pins balanced | 20 ps | 1.9 ps at SS, routed (283.0 to 284.9 ps) | `runs/top-route-3.rst`, `1efa165` |
-| static IR drop per rail, tile | 0.3% | sign-off `ir` passed | `runs/tile-route-2.rst`, `09057b3` |
-| static IR drop per rail, top | 1.7% | not run | |
-| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed | `runs/tile-route-2.rst`, `09057b3` |
-| DRC, LVS, top | clean | sign-off drc and lvs passed; 1 router violation (clock port off the M4 grid) | `runs/top-route-3.rst`, `7e1e767` |
-| equivalence to the RTL | proved | routed tile's final netlist (sign-off `equiv`, `make equiv`); top as placed | `runs/tile-route-2.rst`; CI `equivalence` |
-| power, tile, workload | none set | 48.98 mW | `runs/signoff.csv`, `09057b3` |
+| synthesized cells | 129,000 tile, 102,000 top | 40,205 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
+| static IR drop per rail, tile | 0.3% | 0.305% on VDD (miss) | `runs/tile-route-3.rst`, `d00239c` |
+| static IR drop per rail, top | 1.7% | see the top's whole run | `runs/top-route-4.rst` |
+| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed | `runs/tile-route-3.rst`, `d00239c` |
+| DRC, LVS, top | clean | router 0; sign-off see the top's whole run | `runs/top-route-4.rst`, `1171f08` |
+| equivalence to the RTL | proved | both levels' final netlists (`make equiv` on the final databases; sign-off `equiv` at both levels) | `1171f08` |
+| power, tile, workload | none set | 46.36 mW | `runs/signoff.csv`, `d00239c` |
 
 `OUTSTANDING` is 4, not the planned 6: two cores often read one bank in
 the wavefront and a bank returns one word per cycle, so only 4 or fewer
