@@ -139,3 +139,33 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 12 regions (0.10 reserve)
      - 1 router violation
      - 468.180 x 509.220 um
+   * - `tile-route-3 <tile-route-3.rst>`_ (core inputs at 385 ps, held outline)
+     - ``d00239c``
+     - ``rde_tile``
+     - final DEF and GDS, whole sign-off run: 27 passed, ``ir`` failed
+     - +7.1 (sign-off)
+     - 0
+     - +3.0 ps (sign-off)
+     - none
+     - 0 router violations
+     - 149.364 x 169.560 um
+   * - `top-route-4 <top-route-4.rst>`_ (port buffers spread by the placer)
+     - ``244f4d5`` (scratch folder)
+     - ``birzai_rde``
+     - detailed route
+     - -357.7 (router's extraction, both corners)
+     - -2,582
+     - +6.9 ps at FF
+     - 42 regions (0.10 reserve)
+     - 0 router violations
+     - 468.180 x 517.860 um
+   * - `top-route-4 <top-route-4.rst>`_ (kept: buffers under their ports, ECO stages)
+     - ``6155f5d``
+     - ``birzai_rde``
+     - final DEF and GDS; whole sign-off run on ``1171f08``: see the record
+     - -13.0 (ECO stage, SS alone)
+     - -72.8
+     - +5.9 ps at FF (router's extraction)
+     - 4 regions (0.10 reserve)
+     - 0 router violations
+     - 468.180 x 517.860 um
