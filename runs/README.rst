@@ -150,7 +150,7 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 0 router violations
      - 149.364 x 169.560 um
    * - `top-route-4 <top-route-4.rst>`_ (port buffers spread by the placer)
-     - ``244f4d5`` (scratch folder)
+     - scripts of ``244f4d5`` without its band placement (scratch folder)
      - ``birzai_rde``
      - detailed route
      - -357.7 (router's extraction, both corners)
