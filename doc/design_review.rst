@@ -286,7 +286,12 @@ copy of the RTL or the bench with the hazard put in, which was not kept.
        cycle instead: no take in the next cycle, 7,000 cycles for the test,
        and 52 cycles per border in the workload, which fails its throughput
        check (208). With no grant at all the crossbar's assertion fails at
-       the first write, and without the RTL checks the test hangs.
+       the first write, and without the RTL checks the test hangs. On the
+       routed top of ``6155f5d`` (slow corner alone, ECO stage's
+       extraction) a grant register reaches another arbiter's grant
+       register with +58.3 ps of setup slack, since the arbiters stand
+       together in the middle of the spine, and the far tiles' ``pwr_grant``
+       pins with +5.6 ps (``u_tile2``).
    * - R16
      - A context release waits in the bank's per-port read queue and
        returns nothing. Without a read credit, a blocked release and
