@@ -68,22 +68,31 @@ has about 40,000 cells against the estimate of 43,000.
 ```
 make            # cell list, synthesis of both levels, audit
 make ci         # every check that a landing must pass (the test command)
-make tile-layout tile-views top-place floorplan-check
+make tile-final tile-views top-final   # both levels to GDS, ECO stages included
+make handoff    # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels
+make own-checks # the project's checks on the final databases
+make signoff    # both levels rebuilt, the sign-off command whole at each, then own-checks
 make model      # the Murphi models (needs the rumur package; not in CI)
-make -j2 timing-checks   # flat timing and clock skew once the top is routed (doc/verification.rst)
 ```
 
 `make ci` runs, on a clean checkout: the lock comparison, the project's own
 check tests, the reference model, the testbench with mutants at both levels
 through the sign-off command, a four-state check that no control output is
 unknown after reset, synthesis and the cell audit, the layout of both levels
-as far as the flow goes (the tile to its GDS, the top to placement), the
-floorplan and scan check, the early sign-off run of both placed layouts, the
-sign-off's slack and routing checks on the routed tile, a scan shift through
-every chain, and the equivalence proofs of the routed tile's netlist and the
-top's placed netlist. It ends with a count of the checks that passed and
-failed. The tile's whole sign-off run (about 35 minutes) and the top's
-stages after placement run outside CI.
+through detailed routing and the ECO stages to their GDS, the floorplan and
+scan check, the bump model's comparison with the grid, the early sign-off
+run of both placed layouts, the sign-off's slack and routing checks on the
+routed tile, a scan shift through every chain of both final netlists, and
+the equivalence proofs of both final netlists. It ends with a count of the
+checks that passed and failed. The whole sign-off runs (about an hour for
+the tile, more than two for the top) and the routed top's timing run
+outside CI.
+
+The layout stages of each level are, in order: floorplan, grid, scan,
+placement, clock tree, (the top's shift-mode hold), global and detailed
+route, ECO (setup in a session with the slow corner alone, then hold with
+both corners), fill and GDS. Each writes its database under `build/`, and
+make starts again from the stage whose inputs changed.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off, and items not met yet stand in
