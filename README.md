@@ -48,7 +48,7 @@ simulation-only checker arming, each with its failing test.
 | tile utilization | 62% | 62.5% placed | `runs/tile-route-3.rst`, `d00239c` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 14.6% tile (placed), 1.0% top (synthesis) | `runs/tile-route-3.rst`, `runs/synthesis.rst` |
+| SLVT share of combinational cells | 25% | 10.0% tile, 37.8% top (miss), final netlists (`make audit` on them) | `1171f08` |
 | off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
 | synthesized cells | 129,000 tile, 102,000 top | 40,205 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
 | static IR drop per rail, tile | 0.3% | 0.305% on VDD (miss) | `runs/tile-route-3.rst`, `d00239c` |
