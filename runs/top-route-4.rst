@@ -161,6 +161,48 @@ the removal of its last delay buffer.
      - 1 (``clk_core`` off the M4 grid)
      - 0 (the port now sits on the M4 track nearest the spine's centre)
 
+Own checks on the final databases
+---------------------------------
+
+Run on the kept layouts of both levels (top of ``6155f5d``, tile of
+``d00239c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing`` (both netlists, each tile's SPEF by path, four
+       sessions of 79 to 96 s)
+     - func SS: registers +3.3 ps, core link inputs -36.2 ps (TNS -5,555,
+       worst ``core3_rd_addr[13]`` to ``u_tile3/u_core_port.read_failed``),
+       outputs +17.3 ps; func FF hold +3.2 ps; shift setup and hold met.
+       Worst crossing between tiles +3.6 ps setup (``u_tile3`` to
+       ``u_tile2``), +34.4 ps hold
+   * - ``make clock-skew`` (SS, midway between early and late arrival)
+     - insertion 546.5 ps (limit 650); skew in each tile 33.5 ps (limit 60);
+       skew across the block 163.2 ps (limit 120, miss): the earliest top
+       registers, on plain leaves of the registers' branch (arbiter grants,
+       dispatcher counters), at about 383 ps against a median of 514 ps,
+       which the gated registers set
+   * - ``make scan-shift`` on the final databases
+     - 16 of 16 tile chains, 100 of 100 top chains (the tiles' chains
+       through their netlist)
+   * - ``make equiv`` on the final databases
+     - both final netlists equivalent to the RTL (exit 0)
+   * - ``make floorplan-check``
+     - pass at both levels (tile 62.5%, channels 10.044 um, port bands
+       4.320 um, longest chain 867 flops)
+   * - ``make audit`` on the final netlists
+     - no off-list cell; SLVT 10.0% in the tile and 37.8% in the top
+       (limit 25%, miss): about 15,800 SLVT buffers, the port buffers and
+       the repairs' repeaters among them
+
+A trial that put delay buffers ahead of the early leaves (not kept) left
+the earliest registers where they were and moved the latest to 604 ps, so
+the cause of the early group is still to be found in the tree builder's or
+the repairs' hands.
+
 Whole sign-off run
 ------------------
 
