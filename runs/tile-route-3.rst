@@ -100,9 +100,14 @@ Every other check passed. The tile is therefore not signed off on this
 layout: its worst static drop on VDD is 0.305% against the specification's
 0.3%, at the clock buffer that the clock tree stage gives the side SRAM of
 the high half (a BUFx12 beside the SRAM's clock pin). The run of
-``runs/tile-route-2.rst`` passed ``ir`` with the same grid; the cause of
-the extra 0.005% has not been traced yet, and the item stands in
-``signoff/pending``.
+``runs/tile-route-2.rst`` passed ``ir`` with the same grid. Sign-off's
+voltage file puts the three lowest instances together at (69.07, 101.25):
+the buffer, the end cap of its row (``PHY_EDGE_ROW_370_4_Left``, at
+68.58 um) and a flop beside it. The clock tree stage places each SRAM's
+buffer 2.5 um from its pin, and here that is the west end of a short row
+segment beside the SRAM, the worst-fed spot of the rails. A place further
+into the row, or a smaller buffer, is the next thing to try; the item
+stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
