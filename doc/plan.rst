@@ -434,3 +434,23 @@ may still call for a change. From here on an RTL change needs a reason from
 a report, a review or a failing test, named in its commit, and coverage
 (90% of lines and branches, the top's bench over the whole design) is part
 of CI.
+
+Changes since the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - logic
+   * - the tile's simulation-only checks arm after eight cycles of reset
+     - the top's gate-level runs failed from a random start, on a reset
+       pulse that the top's unreset synchronizer registers gave before the
+       real reset (``doc/verification.rst``)
+     - none (``ifndef SYNTHESIS`` only)
+   * - a FLUSH written while ``ENABLE`` is set ends with ERROR and changes
+       nothing (``rtl/rde_core_control.v``)
+     - the directed test ``flush_enabled`` hung the engine: a row start
+       taken as the flush acted was handed out as neither first nor flushed
+       (review R19)
+     - top only
