@@ -17,23 +17,26 @@ list at 1.15 GHz.
 with an ECO stage on its routed database. The tile's whole sign-off run
 (`runs/tile-route-3.rst`, commit `d00239c`) passes 27 checks and misses
 static IR by 0.005% (0.305% of VDD against 0.3%, at one SRAM clock buffer).
-The top (`runs/top-route-4.rst`, commit `1171f08`) now has a buffer at every
-switching port, in 4.32 um bands between the tiles and the die edge, routes
-with no router violation, and its gate-level runs, crossings, unread inputs,
-slew and hold are fixed. Setup at the core links stays open, about -13 ps
-at the core outputs and -3 ps at the inputs in the ECO stage's slow-corner
-reading, and the whole block's clock skew is 163 ps against 120 ps in the
-project's own check. Open items stand in `signoff/pending` with their
-figures. The RTL is frozen (`doc/plan.rst`, RTL freeze); the two changes
-since then are a flush refused while `ENABLE` is set (review R19) and
-simulation-only checker arming, each with its failing test.
+The top (`runs/top-route-4.rst`) now has a buffer at every switching port,
+in 4.32 um bands between the tiles and the die edge, and routes with no
+router violation. Its whole sign-off run (commit `1171f08`, unfinished when
+recorded) passes slack in both modes at every corner (+2.5 ps setup at SS,
++6.0 ps hold at FF), parasitics, drc, lvs, grid, gatesim, crossings and
+structure. It misses the slew limit on 29 scan-enable pins (416.5 ps
+against 320 ps), and sign-off's placement legality check stops inside the
+tool on this layout. The project's own checks on the final databases miss
+the block's clock skew (163.2 ps against 120 ps), the top's SLVT share
+(37.8% against 25%) and flat timing at the core link inputs (-36.2 ps,
+where sign-off reads +2.5 ps through the tile views). Open items stand in
+`signoff/pending` with their figures. The RTL is frozen (`doc/plan.rst`,
+RTL freeze); the two changes since then are listed there with their
+failing tests.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +7.1 ps setup, +3.0 ps hold | `runs/tile-route-3.rst`, `d00239c` |
-| core clock at SS, routed top, core links (ECO stage, slow corner alone) | 869 ps | -13.0 ps setup at `core*_ret_valid`, -2.8 ps at `core3_rd_addr[13]` (miss) | `runs/top-route-4.rst`, `1171f08` |
-| hold, routed top (router, both corners) | 0 ps | +5.9 ps | `runs/top-route-4.rst`, `1171f08` |
-| core clock at SS, routed top, other paths | 869 ps | met (the worst paths are all core links) | `runs/top-route-4.rst`, `1171f08` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | +2.5 ps setup (`core3_rd_addr[13]`), +6.0 ps hold at FF; shift mode met | `runs/top-route-4.rst`, `1171f08` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | registers +3.3 ps; core link inputs -36.2 ps (miss); outputs +17.3 ps; hold met | `make flat-timing`, `1171f08` |
 | insertion delay | 650 ps | 546.5 ps, latest flop in a tile (own check `clock-skew`, SS) | `make timing-checks`, `1171f08` |
 | skew across the block | 120 ps | 163.2 ps (miss: ungated top registers about 130 ps ahead of the gated ones) | `make timing-checks`, `1171f08` |
 | skew in a tile | 60 ps | 33.5 ps in each tile (own check, flat); sign-off `clocks` passed on the tile | `make timing-checks`, `1171f08`; `runs/tile-route-3.rst` |
@@ -52,9 +55,9 @@ simulation-only checker arming, each with its failing test.
 | off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
 | synthesized cells | 129,000 tile, 102,000 top | 40,205 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
 | static IR drop per rail, tile | 0.3% | 0.305% on VDD (miss) | `runs/tile-route-3.rst`, `d00239c` |
-| static IR drop per rail, top | 1.7% | see the top's whole run | `runs/top-route-4.rst` |
+| static IR drop per rail, top | 1.7% | see the top's whole run (not printed when recorded) | `runs/top-route-4.rst` |
 | DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed | `runs/tile-route-3.rst`, `d00239c` |
-| DRC, LVS, top | clean | router 0; sign-off see the top's whole run | `runs/top-route-4.rst`, `1171f08` |
+| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed | `runs/top-route-4.rst`, `1171f08` |
 | equivalence to the RTL | proved | both levels' final netlists (`make equiv` on the final databases; sign-off `equiv` at both levels) | `1171f08` |
 | power, tile, workload | none set | 46.36 mW | `runs/signoff.csv`, `d00239c` |
 
