@@ -76,8 +76,7 @@ against the shift constraints: -20.9 ps to +7.3 ps in the kept run.
 Core links
 ----------
 
-The core links are the one class that stays open. Their budget runs across
-two levels: the top's 350 ps counts from the mean arrival at its own
+The core links decided the most runs. Their budget runs across two levels: the top's 350 ps counts from the mean arrival at its own
 registers, the tile's from its own flops, and the flat derates act on both
 halves of the clock path. The tile now keeps 385 ps at its core inputs
 (``runs/tile-route-3.rst``), and the top's register branch sets where the
@@ -103,10 +102,18 @@ inputs and outputs meet (``TOP_REGISTER_OFFSET``).
      - -2.8 ps (ECO stage, SS alone)
      - -13.0 ps at ``core*_ret_valid`` (ECO stage, SS alone)
 
-Inputs and outputs together are still short of the cycle, so no offset
-closes both. The next step is on the tile's side: its least core input
-delay of -35 ps still assumes no cell between the port and the pin, and the
-hold padding that it costs sits on the same paths as the core inputs' setup.
+In the flow's slow-corner reading inputs and outputs together were still
+short of the cycle. Sign-off's whole run of the kept layout, which times
+each tile by its views, then met both: +2.5 ps at ``core3_rd_addr[13]``, the
+worst setup end of the design (see the end of this record). The project's
+flat check of the same layout, with the tiles' netlists and parasitics,
+reads those inputs at -36.2 ps: flat, the port budgets count from the mean
+of every flop, the tiles' 83,000 included, which lies about 16 ps after the
+top registers' own mean, and the rest of the gap lies between the tile's
+views and its netlist. The next step is on the tile's side: its least core
+input delay of -35 ps still assumes no cell between the port and the pin,
+and the hold padding that it costs sits on the same paths as the core
+inputs' setup.
 
 ECO stages
 ----------
@@ -206,4 +213,44 @@ the repairs' hands.
 Whole sign-off run
 ------------------
 
-See the end of this record.
+``signoff run signoff/birzai_rde.toml -j 10 --record`` on commit
+``1171f08`` (the layout of ``6155f5d``; later commits change no flow
+script), started at 06:35 with the tile's whole run and CI beside it. It had
+not finished when this record was written; the lines printed by then::
+
+    PASS  lock, structure 7/7, design 14/14, equiv 6/6, rtl 6/6, bench 16/16,
+          coverage 3/3, gatesim 24/24, mutants 2/2, crossings 10/10
+    ERROR placement    3 of 4 items passed, 2205 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  lvs          7 of 7 items passed, 4517 s
+    PASS  drc          3 of 3 items passed, 5098 s
+    PASS  grid         7 of 7 items passed, 5188 s
+    FAIL  electrical   11 of 13 items passed, 5583 s
+            fail slew/func/SS: 29 pins over; worst u_reorder_buffer.entry[0].token[29]$_DFF_P_/SE 0.4165 ns (at most 0.32)
+            fail slew/shift/SS: 29 pins over; worst u_reorder_buffer.entry[0].token[29]$_DFF_P_/SE 0.4165 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 5586 s
+    FAIL  slack        36 of 37 items passed, 5586 s
+            fail pending/*: nothing fails under the pending row birzai_rde:slack: remove the row
+    PASS  corners      11 of 11 items passed, 5587 s
+
+The worst paths in the run's reports: setup +2.5 ps at SS
+(``core3_rd_addr[13]`` into ``u_tile3``), +177.6 ps at FF; hold +24.9 ps at
+SS, +6.0 ps at FF; shift mode +4.75 ns setup and the same hold. Slack
+therefore passes at every corner, and its only failed item was the pending
+row written from the flow's reading, which is now removed.
+
+The legality check stops inside the tool: its log holds only
+``RESULT 1 vector::_M_range_check: __n (which is 1002) >= this->size()
+(which is 633)``. A copy of sign-off's database with the bands' 16 rows and
+their cells taken out stopped the same way (size 615), and a script over
+the database found every cell inside a row. The final stage's own
+``check_placement`` passes, and stands in (``signoff/pending``, a ``tool:``
+row).
+
+The 29 slew misses are the scan enable's tree at the reorder buffer. The
+top's placement repairs design rules with no margin, and every later stage
+reads ``scan_en`` as a constant, so no repair sees these nets again. A trial
+that freed the test pins for the ECO stage's repair (not kept) let that
+repair chase the scan paths, timed at the functional clock once freed, and
+left setup at -57.1 ps. The tile repairs its design rules with a 30 ps slew
+margin and the test pins freed; the top's placement is to do the same.
