@@ -163,9 +163,9 @@ clocks, and those through an SRAM rest on its typical-only view.
      - ``6155f5d``
      - ``birzai_rde``
      - final DEF and GDS; whole sign-off run on ``1171f08``: see the record
-     - -13.0 (ECO stage, SS alone)
-     - -72.8
-     - +5.9 ps at FF (router's extraction)
+     - +2.5 (sign-off; -13.0 in the ECO stage's reading)
+     - 0 (sign-off)
+     - +6.0 ps at FF (sign-off)
      - 4 regions (0.10 reserve)
      - 0 router violations
      - 468.180 x 517.860 um
