@@ -233,6 +233,13 @@ not finished when this record was written; the lines printed by then::
             fail pending/*: nothing fails under the pending row birzai_rde:slack: remove the row
     PASS  corners      11 of 11 items passed, 5587 s
 
+Not printed when the record was written (2 h 11 min into the run, with the
+routing check's second window running): power, ir, clocks, sdc,
+constrained, exceptions, macros, routing, levels, goals and record, so the
+run's line in ``runs/signoff.csv`` is not written either. Earlier probes of
+the port-buffer layouts passed sdc, constrained and exceptions (layout of
+``a52aa5f``) and structure and crossings.
+
 The worst paths in the run's reports: setup +2.5 ps at SS
 (``core3_rd_addr[13]`` into ``u_tile3``), +177.6 ps at FF; hold +24.9 ps at
 SS, +6.0 ps at FF; shift mode +4.75 ns setup and the same hold. Slack
