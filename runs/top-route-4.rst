@@ -236,9 +236,17 @@ not finished when this record was written; the lines printed by then::
 Not printed when the record was written (2 h 11 min into the run, with the
 routing check's second window running): power, ir, clocks, sdc,
 constrained, exceptions, macros, routing, levels, goals and record, so the
-run's line in ``runs/signoff.csv`` is not written either. Earlier probes of
-the port-buffer layouts passed sdc, constrained and exceptions (layout of
-``a52aa5f``) and structure and crossings.
+run's line in ``runs/signoff.csv`` is not written either. The sign-off
+probe of the layout of ``a52aa5f`` (``--only slack,electrical,parasitics,
+clocks,sdc,constrained,exceptions``) passed sdc, constrained and
+exceptions, and failed clocks::
+
+    FAIL  clocks       13 of 16 items passed, 5968 s
+            fail port_skew/func/SS/clk_core: 0.10617 ns (at most 0.04345), u_dispatcher.input_full$_DFFE_PP_/CLK at 0.4079, mean 0.5141; 5 of 118 port registers over
+
+These are the early ungated leaves of the registers' branch that the own
+clock-skew check finds, and the kept layout has the same tree, so the item
+stands in ``signoff/pending``.
 
 The worst paths in the run's reports: setup +2.5 ps at SS
 (``core3_rd_addr[13]`` into ``u_tile3``), +177.6 ps at FF; hold +24.9 ps at
