@@ -114,7 +114,7 @@ $(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
 endef
 
 .PHONY: top-floorplan top-pdn top-scan top-place top-cts top-shift top-route top-eco top-final top-picture top-final-picture \
-	floorplan-check test-floorplan-check
+	floorplan-check test-floorplan-check placement-check test-placement-case
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-pdn: $(TOP_LAYOUT)/pdn.odb
@@ -267,3 +267,52 @@ test-floorplan-check: | $(BUILD)/.exists
 	$(call floorplan_case,$(FLOORPLAN_TILE_CASE),tile_good,0,FLOORPLAN CHECK PASS (tile))
 	$(call floorplan_case,$(FLOORPLAN_TILE_CASE),tile_bad,1,FLOORPLAN CHECK FAIL (tile: 4 missed))
 	@echo "test-floorplan-check: PASS"
+
+# PLACEMENT CHECK
+# OpenROAD's check_placement stops on a region member that stands above a gap
+# in the rows, because its region test counts rows from the core's bottom edge
+# while its grid holds only the rows that exist. The port band rows leave such
+# a gap under the spine, so sign-off's legality check stops on the top
+# (signoff/pending). This check stands in: every region member must lie inside
+# its region, and check_placement must pass once the regions are dropped.
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+PLACEMENT_CHECK = $(OPENROAD) -no_splash -no_init -exit scripts/checks/placement_regions.tcl
+PLACEMENT_CASES := tests/cases/placement
+
+placement-check: $(TOP_LAYOUT)/final.def
+	@mkdir -p $(BUILD)/checks
+	PLACEMENT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)" PLACEMENT_DEF=$< \
+		$(PLACEMENT_CHECK) > $(BUILD)/checks/placement.log 2>&1; status=$$?; \
+	grep -E '^(outside|placement|PLACEMENT)' $(BUILD)/checks/placement.log | tail -n 8; \
+	grep -q '^PLACEMENT CHECK PASS' $(BUILD)/checks/placement.log && test $$status -eq 0
+
+# One inverter in its region above one row and a gap must still stop the tool's
+# check, and pass without the region or without the gap. Once the first case
+# passes, the tool is mended and the pending row goes. The own check must pass
+# on the gap and fail on a member outside its region.
+# $(call placement_case,NAME,DEF,SETTINGS,RESULT)
+define placement_case
+@env CASE=$(2) $(3) $(OPENROAD) -no_splash -no_init -exit $(PLACEMENT_CASES)/check.tcl \
+	> $(BUILD)/tests/placement_$(1).log 2>&1 || true
+@grep -E '^(case|RESULT)' $(BUILD)/tests/placement_$(1).log
+@grep -q '^RESULT $(4)' $(BUILD)/tests/placement_$(1).log \
+	|| { echo "test-placement-case: $(1) did not give RESULT $(4)"; exit 1; }
+endef
+
+# $(call placement_own_case,DEF,EXIT,LAST LINE)
+define placement_own_case
+@set +e; PLACEMENT_LEFS="$(TECH_LEF) $(CELL_LEFS)" PLACEMENT_DEF=$(PLACEMENT_CASES)/$(1).def \
+	$(PLACEMENT_CHECK) > $(BUILD)/tests/placement_own_$(1).log 2>&1; code=$$?; set -e; \
+grep -E '^(outside|placement|PLACEMENT)' $(BUILD)/tests/placement_own_$(1).log; \
+test $$code -eq $(2) || { echo "test-placement-case: own check on $(1) gave exit $$code, expected $(2)"; exit 1; }; \
+grep -q '^$(3)' $(BUILD)/tests/placement_own_$(1).log || { echo "test-placement-case: own check on $(1) ended otherwise"; exit 1; }
+endef
+
+test-placement-case: | $(BUILD)/.exists
+	@mkdir -p $(BUILD)/tests
+	$(call placement_case,gap,region_row_gap,,1 vector::_M_range_check)
+	$(call placement_case,gap_without_region,region_row_gap,DROP_REGION=1,0 *$$)
+	$(call placement_case,no_gap,region_no_gap,,0 *$$)
+	$(call placement_own_case,region_row_gap,0,PLACEMENT CHECK PASS)
+	$(call placement_own_case,region_outside,1,PLACEMENT CHECK FAIL)
+	@echo "test-placement-case: PASS"

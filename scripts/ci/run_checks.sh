@@ -38,6 +38,7 @@ step lock                 signoff lock
 step cell-list-test       make test-cells
 step audit-test           make test-audit
 step floorplan-check-test make test-floorplan-check
+step placement-case-test  make test-placement-case
 step timing-checks-test   make test-timing-checks
 step reference-model      make model-check
 
@@ -55,6 +56,7 @@ step synthesis            make synth audit
 step tile-layout          make tile-final tile-views
 step top-layout           make top-final
 step floorplan-check      make floorplan-check
+step placement-check      make placement-check
 step power-sources        make power-sources-check
 step early-tile           signoff_step ci_rde_tile_early signoff/rde_tile.toml --early build/rde_tile/layout/placed.def
 step early-top            signoff_step ci_birzai_rde_early signoff/birzai_rde.toml --early build/birzai_rde/layout/placed.def
