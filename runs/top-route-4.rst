@@ -256,11 +256,8 @@ row written from the flow's reading, which is now removed.
 
 The legality check stops inside the tool: its log holds only
 ``RESULT 1 vector::_M_range_check: __n (which is 1002) >= this->size()
-(which is 633)``. A copy of sign-off's database with the bands' 16 rows and
-their cells taken out stopped the same way (size 615), and a script over
-the database found every cell inside a row. The final stage's own
-``check_placement`` passes, and stands in (``signoff/pending``, a ``tool:``
-row).
+(which is 633)``. The cause is a fault of the tool's region test, described
+below under Placement legality.
 
 The 29 slew misses are the scan enable's tree at the reorder buffer. The
 top's placement repairs design rules with no margin, and every later stage
@@ -269,3 +266,80 @@ that freed the test pins for the ECO stage's repair (not kept) let that
 repair chase the scan paths, timed at the functional clock once freed, and
 left setup at -57.1 ps. The tile repairs its design rules with a 30 ps slew
 margin and the test pins freed; the top's placement is to do the same.
+
+Placement legality
+------------------
+
+We ran sign-off's legality script (``check_placement -verbose`` in OpenROAD,
+after reading the platform's LEFs, the tile's LEF and a DEF) on every stage of
+the kept run. The floorplan and grid stages' DEFs are the flow's own, and the
+router wrote the other stages' databases as DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - regions
+     - check_placement
+   * - floorplan, pdn
+     - 0
+     - runs; 19,393 cells not yet placed
+   * - scan
+     - 0
+     - runs; 19,386 cells not on a site (the swapped flops, not yet placed)
+   * - place
+     - 433
+     - stops, ``1002 >= 633``
+   * - cts, shift, route, eco, final
+     - 433
+     - stops, ``1002 >= 633``
+   * - place, regions dropped
+     - 0
+     - passes
+   * - final, regions dropped (sign-off's ``placement`` group)
+     - 0
+     - passes, 4 of 4 items, 350 s
+
+The check first stops at placement, which is where ``flow/top/place.tcl``
+makes the 433 regions of the arbiters and the crossbar muxes. The tool's
+grid keeps one entry for each distinct row edge, 633 of them: 9 for the
+south band's 8 rows, 615 for the spine's 614 and 9 for the north band's 8.
+Its region test instead takes a cell's row as its height above the core's
+bottom edge divided by its own height. The core starts at the south band,
+so every spine row lies 643 entries further up than the grid holds it, and
+the first region member that it tests (its top at 270.54 um, row 1002)
+indexes past the end. With the bands' rows taken out of a copy the grid holds
+615 entries and the same cell stops it again, because the copy keeps the
+core's bottom edge at the die's. Written as DEF and read again, that copy's
+core begins at the spine's lowest row and the check passes. The earlier
+layouts had no rows below the spine either, which is why their check passed.
+
+The layout is legal. All 15,488 region members of the final DEF lie inside
+their regions (15,466 at placement), and with the regions dropped both the
+tool's check and sign-off's placement group pass. We cut the placed DEF down
+to one mux in its region, over the lowest band row and its own row, and it
+still stopped (``1000 >= 4``). The smallest case is
+``tests/cases/placement/region_row_gap.def``: a 5.4 x 3.24 um die with a
+row at 0 and one at 2.70 um, and one inverter in a region over the upper
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (``make test-placement-case``)
+     - check_placement
+   * - region_row_gap
+     - stops, ``11 >= 4``
+   * - region_row_gap, region dropped
+     - passes
+   * - region_no_gap (the lower row removed)
+     - passes
+
+Dropping the regions at the end of the flow, where they no longer guide
+anything, would let sign-off's check run, but it would also take away its
+region test, so we keep them. The row in ``signoff/pending`` therefore stays
+as a ``tool:`` row. In its
+place ``make placement-check`` runs on the final DEF: every region member
+must lie inside its region, and ``check_placement`` must pass once the
+regions are dropped. It failed on a member outside its region, on two
+overlapping cells and on a missing DEF.

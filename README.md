@@ -24,8 +24,9 @@ recorded) passes slack in both modes at every corner (+2.5 ps setup at SS,
 +6.0 ps hold at FF), parasitics, drc, lvs, grid, gatesim, crossings and
 structure. It misses the slew limit on 29 scan-enable pins (416.5 ps
 against 320 ps), and sign-off's placement legality check stops inside the
-tool on this layout. A probe of an earlier layout with the same clock tree
-failed clocks: 5 of 118 port registers 106 ps ahead of the mean. The project's own checks on the final databases miss
+tool on this layout, whose row gap under the spine its region test can't
+handle (`tests/cases/placement`; the own `make placement-check` passes). A
+probe of an earlier layout with the same clock tree failed clocks: 5 of 118 port registers 106 ps ahead of the mean. The project's own checks on the final databases miss
 the block's clock skew (163.2 ps against 120 ps), the top's SLVT share
 (37.8% against 25%) and flat timing at the core link inputs (-36.2 ps,
 where sign-off reads +2.5 ps through the tile views). Open items stand in
