@@ -117,6 +117,27 @@ foreach launch $blocks {
 # CLOCK ARRIVALS
 # Early and late arrival of the rising edge at every flop clock pin and every
 # SRAM clock pin, with the constraints' derates. Clock gates are no sinks.
+# Each flop is a tile flop, or a top register that is gated (buffers alone
+# lead back from its clock pin to a clock gate's output) or ungated.
+proc behind_gate {net} {
+  set name [get_full_name $net]
+  if {[info exists ::behind_gate($name)]} { return $::behind_gate($name) }
+  set found 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[get_property $driver is_hierarchical]} continue
+    set instance [$driver instance]
+    set cell [$instance liberty_cell]
+    if {[get_property $cell is_clock_gate]} {
+      set found 1
+    } elseif {[get_property $cell is_buffer]} {
+      set input [get_pins -of_objects $instance -filter "direction == input"]
+      set found [behind_gate [get_nets -of_objects $input]]
+    }
+  }
+  set ::behind_gate($name) $found
+  return $found
+}
+
 if {[info exists ::env(FLAT_ARRIVALS)] && $::env(FLAT_ARRIVALS) ne ""} {
   set arrivals [open $::env(FLAT_ARRIVALS) w]
   puts $arrivals "corner $corner"
@@ -130,7 +151,14 @@ if {[info exists ::env(FLAT_ARRIVALS)] && $::env(FLAT_ARRIVALS) ne ""} {
         if {[sta::is_clock $output]} { set gate 1 }
       }
       if {$gate || [string match $::env(FLAT_MEMORIES) [get_property [$pin instance] ref_name]]} continue
-      puts $arrivals [format "flop %s %s %.3f %.3f" $name [get_full_name $pin] \
+      set pin_name [get_full_name $pin]
+      set group ungated
+      if {[lsearch -exact $blocks [lindex [split $pin_name /] 0]] >= 0} {
+        set group tile
+      } elseif {[behind_gate [get_nets -of_objects $pin]]} {
+        set group gated
+      }
+      puts $arrivals [format "flop %s %s %s %.3f %.3f" $name $group $pin_name \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
     }
   }

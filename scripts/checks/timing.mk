@@ -21,6 +21,13 @@ CLOCK_INSERTION_LIMIT := 650
 CLOCK_SKEW_LIMIT := 120
 CLOCK_TILE_SKEW_LIMIT := 60
 
+# The core links are unretimed, so the cores' link flops are clocked at the
+# mean arrival of the tiles' core-port registers. The mean over every register
+# and the mean over the top's own registers, from which the port budgets of the
+# flat run and of the top count, must stay this close to it.
+CLOCK_REFERENCE := u_tile*/u_core_port.*
+CLOCK_REFERENCE_TOLERANCE := 10
+
 # INPUTS
 # FLAT_INPUTS names a folder with a top database and the routed tile's final.v
 # and final.spef, for development before the top is routed. Its top parasitics
@@ -40,7 +47,7 @@ FLAT_PARASITICS ?= $(if $(FLAT_TOP_SPEF),given,extracted)
 
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
-FLAT_ARRIVALS := $(FLAT_DIR)/arrivals.txt
+FLAT_ARRIVALS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/arrivals-$(corner).txt)
 RUN_CHECK := $(PYTHON) scripts/checks/run_check.py --pending signoff/pending
 
 .PHONY: flat-timing clock-skew timing-checks test-flat-timing test-clock-skew test-run-check test-timing-checks
@@ -52,8 +59,9 @@ flat-timing: $(FLAT_REPORTS)
 
 clock-skew: $(FLAT_ARRIVALS)
 	@$(RUN_CHECK) --name clock-skew --prefix clock- -- \
-	  $(PYTHON) scripts/checks/clock_skew.py --arrivals $(FLAT_ARRIVALS) $(addprefix --block ,$(FLAT_TILES)) \
-	  --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) --block-skew $(CLOCK_TILE_SKEW_LIMIT) \
+	  $(PYTHON) scripts/checks/clock_skew.py $(addprefix --arrivals ,$(FLAT_ARRIVALS)) $(addprefix --corner ,$(FLAT_CORNERS)) \
+	  $(addprefix --block ,$(FLAT_TILES)) --insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) \
+	  --block-skew $(CLOCK_TILE_SKEW_LIMIT) --reference '$(CLOCK_REFERENCE)' --tolerance $(CLOCK_REFERENCE_TOLERANCE) \
 	  | tee $(FLAT_DIR)/clock_skew.txt
 
 timing-checks: flat-timing clock-skew
@@ -86,32 +94,38 @@ endef
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
-# The clock arrivals come from the functional session at SS.
+# The clock arrivals come from the functional sessions.
 $(FLAT_REPORTS): $(FLAT_DIR)/%.rpt: scripts/checks/flat_timing.tcl $(FLAT_DIR)/top.v \
                                    $(abspath $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF)) \
                                    constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(FLAT_TILE_SDC)
-	$(call flat_session,$(call flat_mode,$*),$(call flat_corner,$*),$@,$(if $(filter func-SS,$*),$(FLAT_ARRIVALS)), \
+	$(call flat_session,$(call flat_mode,$*),$(call flat_corner,$*),$@, \
+	  $(if $(filter func,$(call flat_mode,$*)),$(FLAT_DIR)/arrivals-$(call flat_corner,$*).txt), \
 	  $(FLAT_DIR)/top.v,$(or $(FLAT_TOP_SPEF),$(FLAT_DIR)/top.spef),$(FLAT_TILE_NETLIST),$(FLAT_TILE_SPEF),$(TOP), \
 	  $(FLAT_TILES),constraints/$(TOP).$(call flat_mode,$*).sdc,$(FLAT_PARASITICS))
 
-$(FLAT_ARRIVALS): $(FLAT_DIR)/func-SS.rpt ;
+$(FLAT_ARRIVALS): $(FLAT_DIR)/arrivals-%.txt: $(FLAT_DIR)/func-%.rpt ;
 
 # TESTS
 # A small top with two instances of a small tile, each with its own SPEF. The
-# good tile passes both checks. The long tile has 40 buffers between two
-# registers, which misses setup, and the skewed tile clocks one register
-# through four more buffers, which misses the skew inside a tile. The open top
-# drives one tile's scan_en from a register, so the mode's case analysis does
-# not reach it. That, a session report that stops early and an arrival line
-# that can't be read must stop the checks, and the runner must fail a miss
-# that the pending list lacks.
+# good tile passes both checks, with one top register behind a clock gate and
+# one without, both near the tiles' arrival. The long tile has 40 buffers
+# between two registers, which misses setup, and the skewed tile clocks one
+# register through five more buffers, which misses the skew inside a tile at
+# SS and FF. The offset top clocks its ungated register through twelve more
+# buffers, which moves the top registers off the reference and misses the skew
+# across the block. The late arrivals are the good case's, moved 600 ps later
+# and kept as files, to miss the insertion delay. The open top drives one tile's scan_en
+# from a register, so the mode's case analysis does not reach it. That, a
+# session report that stops early, an arrival line that can't be read and a
+# missing corner must stop the checks, and the runner must fail a miss that
+# the pending list lacks.
 TIMING_CASES := tests/cases/timing
 TIMING_TEST_DIR := $(BUILD)/tests/timing
 
-# $(call timing_case,NAME,TILE NETLIST[,TOP NETLIST])
+# $(call timing_case,NAME,TILE NETLIST[,TOP NETLIST[,CORNER]])
 define timing_case
 @mkdir -p $(TIMING_TEST_DIR)
-$(call flat_session,func,SS,$(TIMING_TEST_DIR)/$(1).rpt,$(TIMING_TEST_DIR)/$(1)_arrivals.txt,$(TIMING_CASES)/$(or $(3),small_top.v), \
+$(call flat_session,func,$(or $(4),SS),$(TIMING_TEST_DIR)/$(1).rpt,$(TIMING_TEST_DIR)/$(1)_arrivals.txt,$(TIMING_CASES)/$(or $(3),small_top.v), \
   $(TIMING_CASES)/small_top.spef,$(TIMING_CASES)/$(2),$(TIMING_CASES)/small_tile.spef,small_top,u_tile0 u_tile1, \
   $(TIMING_CASES)/small.sdc,given)
 endef
@@ -124,9 +138,16 @@ test $$code -eq $(2) || { echo "$@: $(1) gave exit $$code, expected $(2)"; exit 
 grep -q '^$(3)' $(TIMING_TEST_DIR)/$(1).log || { echo "$@: $(1) ended otherwise"; exit 1; }
 endef
 
+# $(call expect_misses,LOG,KEYS)
+define expect_misses
+@for key in $(2); do grep -q "^MISS $$key " $(TIMING_TEST_DIR)/$(1).log || { echo "$@: $(1) lacks MISS $$key"; exit 1; }; done
+endef
+
 FLAT_TIMING_TEST := $(PYTHON) scripts/checks/flat_timing.py --target 0
-CLOCK_SKEW_TEST := $(PYTHON) scripts/checks/clock_skew.py $(addprefix --block ,u_tile0 u_tile1) \
-	--insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) --block-skew $(CLOCK_TILE_SKEW_LIMIT)
+CLOCK_SKEW_TEST := $(PYTHON) scripts/checks/clock_skew.py $(addprefix --block ,u_tile0 u_tile1) --corner SS --corner FF \
+	--insertion $(CLOCK_INSERTION_LIMIT) --skew $(CLOCK_SKEW_LIMIT) --block-skew $(CLOCK_TILE_SKEW_LIMIT) \
+	--reference 'u_tile*/capture_reg/*' --tolerance $(CLOCK_REFERENCE_TOLERANCE)
+skew_arrivals = $(foreach corner,SS FF,--arrivals $(1)_$(corner)_arrivals.txt)
 
 test-timing-checks: test-flat-timing test-clock-skew test-run-check
 
@@ -141,11 +162,27 @@ test-flat-timing: | $(BUILD)/.exists
 	@echo "test-flat-timing: PASS"
 
 test-clock-skew: | $(BUILD)/.exists
-	$(call timing_case,even,small_tile.v)
-	$(call timing_case,skew,small_tile_skew.v)
-	$(call expect,skew_good,0,CLOCK SKEW PASS,$(CLOCK_SKEW_TEST) --arrivals $(TIMING_TEST_DIR)/even_arrivals.txt)
-	$(call expect,skew_late,1,MISS clock-skew-u_tile0-clk_core,$(CLOCK_SKEW_TEST) --arrivals $(TIMING_TEST_DIR)/skew_arrivals.txt)
-	$(call expect,skew_unread,2,CLOCK SKEW ERROR,$(CLOCK_SKEW_TEST) --arrivals $(TIMING_CASES)/unread_arrivals.txt)
+	$(call timing_case,even_SS,small_tile.v,,SS)
+	$(call timing_case,even_FF,small_tile.v,,FF)
+	$(call timing_case,skew_SS,small_tile_skew.v,,SS)
+	$(call timing_case,skew_FF,small_tile_skew.v,,FF)
+	$(call timing_case,offset_SS,small_tile.v,small_top_offset.v,SS)
+	$(call timing_case,offset_FF,small_tile.v,small_top_offset.v,FF)
+	@for line in 'gated gated_reg/CLK' 'ungated top_reg/CLK' 'tile u_tile1/capture_reg/CLK'; do \
+	  grep -q "^flop clk_core $$line " $(TIMING_TEST_DIR)/even_FF_arrivals.txt || { echo "$@: no flop $$line"; exit 1; }; done
+	$(call expect,skew_good,0,CLOCK SKEW PASS,$(CLOCK_SKEW_TEST) $(call skew_arrivals,$(TIMING_TEST_DIR)/even))
+	$(call expect,skew_tile,1,CLOCK SKEW FAIL,$(CLOCK_SKEW_TEST) $(call skew_arrivals,$(TIMING_TEST_DIR)/skew))
+	$(call expect_misses,skew_tile,clock-skew-u_tile0-clk_core-SS clock-skew-u_tile0-clk_core-FF)
+	$(call expect,skew_offset,1,CLOCK SKEW FAIL,$(CLOCK_SKEW_TEST) $(call skew_arrivals,$(TIMING_TEST_DIR)/offset))
+	$(call expect_misses,skew_offset,clock-reference-SS clock-reference-FF clock-skew-clk_core-SS clock-skew-clk_core-FF)
+	$(call expect,skew_insertion,1,CLOCK SKEW FAIL,$(CLOCK_SKEW_TEST) $(call skew_arrivals,$(TIMING_CASES)/late))
+	$(call expect_misses,skew_insertion,clock-insertion-clk_core-SS clock-insertion-clk_core-FF)
+	$(call expect,skew_unread,2,CLOCK SKEW ERROR: .*unparsed line,$(CLOCK_SKEW_TEST) \
+	  --arrivals $(TIMING_CASES)/unread_arrivals.txt --arrivals $(TIMING_TEST_DIR)/even_FF_arrivals.txt)
+	$(call expect,skew_ungrouped,2,CLOCK SKEW ERROR: .*unparsed line,$(CLOCK_SKEW_TEST) \
+	  --arrivals $(TIMING_CASES)/ungrouped_arrivals.txt --arrivals $(TIMING_TEST_DIR)/even_FF_arrivals.txt)
+	$(call expect,skew_corner,2,CLOCK SKEW ERROR: no arrivals at FF,$(CLOCK_SKEW_TEST) \
+	  --arrivals $(TIMING_TEST_DIR)/even_SS_arrivals.txt)
 	@echo "test-clock-skew: PASS"
 
 # Each pending list names a key of its own, so that the project's list never decides these cases.
