@@ -202,6 +202,11 @@ def main():
             verdict = "pass" if abs(offset) <= args.tolerance else "MISS"
             offsets.append((name, offset, verdict))
             print(f"{corner:6} {name:28} {len(group):7} {mean(group):13.1f} {offset:+12.1f}   {verdict}")
+        for group in ("gated", "ungated"):
+            members = [sink for sink in top if sink.group == group]
+            if members:
+                print(f"{corner:6} {GROUP_NAMES[group] + ', not judged':28} {len(members):7} {mean(members):13.1f} "
+                      f"{mean(members) - center:+12.1f}")
         if any(verdict == "MISS" for _, _, verdict in offsets):
             figure = ", ".join(f"{name} {offset:+.1f} ps" for name, offset, _ in offsets)
             misses.append((f"clock-reference-{corner}",
