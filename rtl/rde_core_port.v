@@ -58,7 +58,7 @@ wire        active_valid;
 wire [11:0] active_row;
 wire [11:0] active_row_above;
 wire        active_depends;
-wire        active_first;
+wire        reads_allowed;
 wire        release_pending;
 wire        release_start;
 wire [11:0] release_row;
@@ -84,7 +84,7 @@ rde_token_relay u_token_relay (
     .active_row       (active_row),
     .active_row_above (active_row_above),
     .active_depends   (active_depends),
-    .active_first     (active_first),
+    .reads_allowed    (reads_allowed),
     .release_pending  (release_pending),
     .release_start    (release_start),
     .release_row      (release_row),
@@ -129,7 +129,6 @@ rde_port_checker u_write_checker (
     .width           (width),
     .active_valid    (active_valid),
     .expected_row    (active_row),
-    .row_refused     (1'b0),
     .context_allowed (1'b1),
     .error           (write_error),
     .bank            (write_bank),
@@ -198,7 +197,6 @@ reg  [5:0] pack_landed;
 reg  [3:0] writes_open;
 reg  [2:0] acks;
 wire [3:0] writes_open_next;
-wire [1:0] write_buffer_next;
 integer a;
 
 always @* begin
@@ -208,8 +206,22 @@ always @* begin
     end
 end
 
-assign writes_open_next = writes_open + {3'd0, write_accept} - {3'd0, write_drop} - {1'b0, acks};
-assign write_buffer_next = write_buffer_count + {1'b0, write_accept} - {1'b0, write_pop};
+// Both outcomes of the write valid are prepared from registered state, so
+// the valid only selects between them.
+wire [3:0] writes_kept;
+wire [3:0] writes_added;
+wire [1:0] write_buffer_kept;
+wire [1:0] write_buffer_added;
+wire       write_ready_kept;
+wire       write_ready_added;
+
+assign writes_kept = writes_open - {3'd0, write_drop} - {1'b0, acks};
+assign writes_added = writes_kept + 4'd1;
+assign write_buffer_kept = write_buffer_count - {1'b0, write_pop};
+assign write_buffer_added = write_buffer_kept + 2'd1;
+assign write_ready_kept = (writes_kept < LIMIT) && (write_buffer_kept != 2'd2);
+assign write_ready_added = (writes_added < LIMIT) && (write_buffer_added != 2'd2);
+assign writes_open_next = write_accept ? writes_added : writes_kept;
 
 always @(posedge clk) begin
     if (reset) begin
@@ -219,7 +231,7 @@ always @(posedge clk) begin
     end else begin
         pack_landed <= pack;
         writes_open <= writes_open_next;
-        core_wr_ready <= (writes_open_next < LIMIT) && (write_buffer_next != 2'd2);
+        core_wr_ready <= write_accept ? write_ready_added : write_ready_kept;
     end
 end
 
@@ -304,7 +316,9 @@ end
 
 // READ ISSUE
 // A read is checked, mapped and given its reorder tag in the cycle it is
-// accepted, and goes straight into the read request register. A pending
+// accepted, and goes straight into the read request register. Every term of
+// the check that depends on the active row or the width is registered ahead,
+// so the header meets one row compare and the field checks. A pending
 // context release takes that register ahead of the reads of the new row,
 // and the read ready stays low while it waits.
 wire        read_accept;
@@ -324,9 +338,8 @@ rde_port_checker u_read_checker (
     .header          (core_rd_addr),
     .context_bank    (bank_above),
     .width           (width),
-    .active_valid    (active_valid),
+    .active_valid    (reads_allowed),
     .expected_row    (active_row_above),
-    .row_refused     (active_first),
     .context_allowed (active_depends),
     .error           (read_error),
     .bank            (read_bank),
@@ -416,8 +429,27 @@ reg  [3:0] reads_open;
 wire [3:0] reads_open_next;
 wire       release_pending_next;
 
-assign reads_open_next = reads_open + {3'd0, read_accept} + {3'd0, release_start} - {3'd0, entry_free};
+// The three counts that an acceptance and a freed entry can leave are
+// prepared from registered state, and the read valid and return ready only
+// select one. An entry frees only while one is busy, so the count below
+// the kept one is never taken from zero.
+wire [3:0] reads_kept;
+wire [3:0] reads_added;
+wire [3:0] reads_freed;
+wire       read_ready_kept;
+wire       read_ready_added;
+wire       read_ready_freed;
+wire       read_ready_next;
+
+assign reads_kept = reads_open + {3'd0, release_start};
+assign reads_added = reads_kept + 4'd1;
+assign reads_freed = reads_kept - 4'd1;
 assign release_pending_next = release_start || (release_pending && !release_issue);
+assign read_ready_kept = (reads_kept < LIMIT) && !release_pending_next;
+assign read_ready_added = (reads_added < LIMIT) && !release_pending_next;
+assign read_ready_freed = (reads_freed < LIMIT) && !release_pending_next;
+assign reads_open_next = (read_accept == entry_free) ? reads_kept : read_accept ? reads_added : reads_freed;
+assign read_ready_next = (read_accept == entry_free) ? read_ready_kept : read_accept ? read_ready_added : read_ready_freed;
 
 always @(posedge clk) begin
     if (reset) begin
@@ -425,7 +457,7 @@ always @(posedge clk) begin
         core_rd_ready <= 1'b0;
     end else begin
         reads_open <= reads_open_next;
-        core_rd_ready <= (reads_open_next < LIMIT) && !release_pending_next;
+        core_rd_ready <= read_ready_next;
     end
 end
 

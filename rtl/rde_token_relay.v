@@ -17,7 +17,7 @@ module rde_token_relay (
     output reg  [11:0] active_row,
     output reg  [11:0] active_row_above,
     output reg         active_depends,
-    output reg         active_first,
+    output reg         reads_allowed,       // active and not a first row
     output reg         release_pending,
     output wire        release_start,
     output reg  [11:0] release_row,
@@ -118,10 +118,13 @@ end
 always @(posedge clk) begin
     if (reset) begin
         active_valid <= 1'b0;
+        reads_allowed <= 1'b0;
     end else if (core_start_valid && core_start_ready) begin
         active_valid <= 1'b1;
+        reads_allowed <= !core_start_token[13];
     end else if (done_check && done_match) begin
         active_valid <= 1'b0;
+        reads_allowed <= 1'b0;
     end
 end
 
@@ -130,7 +133,6 @@ always @(posedge clk) begin
         active_row <= core_start_token[11:0];
         active_row_above <= row_above(core_start_token[11:0]);
         active_depends <= core_start_token[12];
-        active_first <= core_start_token[13];
     end
 end
 
