@@ -166,12 +166,15 @@ DEPTH_DIR := $(BUILD)/checks/input_depth
 DEPTH_NETLIST ?= $(BUILD)/$(TILE)/synth/synth.v
 DEPTH_GROUPS := core_wr_valid core_wr_header core_wr_data core_rd_valid core_rd_addr core_ret_ready \
 	core_start_ready core_done_valid core_done_token
+DEPTH_TARGETS := core_rd_addr:u_core_port.read_failed* core_rd_addr:u_core_port.prd_valid* \
+	core_rd_addr:u_core_port.prd_req*
 
 .PHONY: input-depth
 
 input-depth: scripts/checks/input_depth.tcl $(DEPTH_NETLIST) $(TILE_SDC) | $(BUILD)/.exists
 	@mkdir -p $(DEPTH_DIR)
 	DEPTH_NETLIST=$(DEPTH_NETLIST) DEPTH_TOP=$(TILE) DEPTH_SDC=$(TILE_SDC) DEPTH_GROUPS='$(DEPTH_GROUPS)' \
+	  DEPTH_TARGETS='$(DEPTH_TARGETS)' \
 	  DEPTH_REPORT=$(DEPTH_DIR)/depth.txt sta -no_init -exit scripts/checks/input_depth.tcl \
 	  > $(DEPTH_DIR)/depth.log 2>&1 || { grep -v '^Warning' $(DEPTH_DIR)/depth.log | tail -n 20; exit 1; }
 	@cat $(DEPTH_DIR)/depth.txt
