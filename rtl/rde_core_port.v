@@ -317,8 +317,8 @@ end
 // READ ISSUE
 // A read is checked, mapped and given its reorder tag in the cycle it is
 // accepted, and goes straight into the read request register. Every term of
-// the check that depends on the active row or the width is registered ahead,
-// so the header meets one row compare and the field checks. A pending
+// the check that depends on the active row comes from a register, so the
+// header meets one row compare and the field checks. A pending
 // context release takes that register ahead of the reads of the new row,
 // and the read ready stays low while it waits.
 wire        read_accept;

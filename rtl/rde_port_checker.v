@@ -23,8 +23,7 @@ assign word = header[26:22];
 
 // CHECKS
 // Kinds 2 and 3 fail, so bit 0 alone tells a border from a context word
-// here and in the map below. The column compare is split at bit 4 so that
-// synthesis does not build it as one carry chain.
+// here and in the map below.
 wire row_ok;
 wire column_ok;
 wire border_ok;
@@ -40,11 +39,10 @@ assign error = !(active_valid && row_ok && field_ok);
 
 // ADDRESS MAP
 // Column pairs go round the six banks, so a bank holds 15 pairs of slots.
-// The bank of pair p is p mod 6: bit 0 is the pair's own bit 0, and bits
-// 2:1 are (p / 2) mod 3. That residue is summed one-hot from the 2-bit
-// digits of p / 2, because a table on all seven bits came out ten cells
-// deep on the read path from the core pins. Columns from 180 up fail the
-// width check, so their bank and slot do not matter.
+// The bank of pair p is p mod 6. Bit 0 is the pair's own bit 0, and bits
+// 2:1 are (p / 2) mod 3, summed one-hot from the 2-bit digits of p / 2.
+// Columns from 180 up fail the width check, so their bank and slot do not
+// matter.
 wire [5:0] pair_half;
 wire [2:0] digit_residue [0:2];    // one-hot: 0, 1, 2
 wire [2:0] half_residue;           // one-hot
