@@ -454,3 +454,153 @@ Changes since the freeze, each with its reason:
        taken as the flush acted was handed out as neither first nor flushed
        (review R19)
      - top only
+   * - the read check takes its row terms from registers, with one flag
+       (``reads_allowed``) for an active row that is not a first row, and
+       the read and write readies select between counts prepared from
+       registered state (``rtl/rde_core_port.v``,
+       ``rtl/rde_port_checker.v``, ``rtl/rde_token_relay.v``)
+     - the own flat timing check of the routed top missed setup by 36.2 ps
+       at SS, worst from ``core3_rd_addr[13]`` to
+       ``u_tile3/u_core_port.read_failed``, because the whole read check
+       sat between the core pins and the first register
+     - tile only, and the read latency is unchanged
+
+Core link inputs
+~~~~~~~~~~~~~~~~
+
+We time every core link input of the tile to its first register on the
+synthesized netlist at SS, without wires, against the tile's input delay of
+385 ps (``make input-depth``, or with ``DEPTH_NETLIST`` for another
+netlist). The delay counts from the input delay, so it includes the port's
+driver, and the slack is the margin at 385 ps. The last three rows name
+registers behind the read address that the worst path of the group hides.
+
+.. list-table:: Core link inputs to their first register, synthesized tile at SS
+   :header-rows: 1
+
+   * - input
+     - worst register after the change
+     - cells before, after
+     - delay before, after (ps)
+     - slack before, after (ps)
+   * - ``core_rd_addr``
+     - ``prd_bank``
+     - 10, 9
+     - 383.2, 361.7
+     - 58.3, 90.0
+   * - ``core_rd_valid``
+     - reorder table ``entry_ready`` (before: ``core_rd_ready``)
+     - 7, 7
+     - 341.5, 274.4
+     - 88.4, 154.6
+   * - ``core_ret_ready``
+     - ``reads_open`` (before: ``core_rd_ready``)
+     - 7, 7
+     - 321.2, 269.0
+     - 108.6, 160.1
+   * - ``core_wr_valid``
+     - write buffer ``count`` (before: ``core_wr_ready``)
+     - 9, 8
+     - 307.5, 209.7
+     - 123.2, 219.3
+   * - ``core_done_valid``
+     - ``core_done_ready`` (before: ``done_held``)
+     - 4, 3
+     - 302.5, 304.8
+     - 126.6, 143.3
+   * - ``core_start_ready``
+     - ``reads_allowed`` (before: ``active_row_above``)
+     - 4, 5
+     - 276.7, 298.7
+     - 152.5, 130.7
+   * - ``core_done_token``
+     - ``done_token``
+     - 1, 1
+     - 35.4, 35.4
+     - 393.7, 393.7
+   * - ``core_wr_header``, ``core_wr_data``
+     - write buffer entries
+     - 0, 0
+     - 1.8, 1.8
+     - 429.2, 429.2
+   * - ``core_rd_addr``
+     - ``read_failed``
+     - 7, 6
+     - 344.4, 326.8
+     - 104.6, 122.4
+   * - ``core_rd_addr``
+     - ``prd_valid``
+     - 8, 7
+     - 368.5, 350.8
+     - 72.7, 90.8
+   * - ``core_rd_addr``
+     - ``prd_req``
+     - 7, 7
+     - 301.6, 278.6
+     - 150.0, 163.0
+
+The change keeps the check in the accepting cycle:
+
+- The read checker gets one registered flag in place of the active row's
+  valid and first-row bits, so the row is met by one compare with the
+  registered row above. Kind bit 0 alone chooses between the border and the
+  context fields, because kinds 2 and 3 fail anyway, and the column is
+  compared with the width in two halves at bit 4.
+- The bank of a border read is summed one-hot from the 2-bit digits of the
+  column pair, in place of a table on seven bits.
+- For each outcome of the read valid and the return ready, the read count
+  and the next ``core_rd_ready`` are prepared from registered state, and the
+  same is done for the write count, the landing buffer's count and
+  ``core_wr_ready``. The pins then only select.
+- The done and start links and the write header and data are unchanged.
+  They keep 130 ps or more before wires.
+
+We synthesized five versions of this change, which differ in the form of
+the bank map and of the column compare. Across them the readies gained
+every time (``core_wr_valid`` 179 to 227 ps, ``core_rd_valid`` 270 to
+310 ps), and the read check mostly did (``prd_valid`` 290 to 367 ps,
+``read_failed`` 270 to 343 ps). The bank map did not. ``prd_bank`` came out
+between 356 and 402 ps against 383 ps before, so it stays the deepest path
+from the core pins, at 9 or 10 cells, and the kept version's 22 ps gain
+there is within what synthesis moves between small edits.
+
+We also tried registering the read header on entry, with a copy of the state
+that its check reads, and checking it a cycle later. No logic then sits
+between the core pins and a register, but the read loop grows to 9 cycles,
+and the workload measured 46 cycles per border read and written, a product
+of 184 over the specification's 180. That version was not kept.
+
+.. list-table:: Bench figures of the workload at 120 columns
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - registered header (not kept)
+   * - ``border_read_cycles``
+     - 40
+     - 40
+     - 46
+   * - ``border_write_cycles``
+     - 40
+     - 40
+     - 46
+   * - ``outstanding``
+     - 4
+     - 4
+     - 4
+   * - border read latency, most seen
+     - 8
+     - 8
+     - 9
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+     - 11 of 12 (workload fails its throughput bound)
+
+The tile and the top have not been laid out again with this RTL, so the
+flat check's miss has not been measured again. Sign-off's bench and
+coverage checks pass on the tile (100% of lines, 99.7% of branches) and on
+the top (99.7% of lines, 99.4% of branches), with the same figures as
+the bench above. Its check of the final netlist against the RTL needs the
+routed tile and the tile's views, and did not run at either level.
