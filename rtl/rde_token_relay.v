@@ -102,8 +102,10 @@ always @(posedge clk) begin
     end
 end
 
+// The token register loads whenever it is free, so that its 64 enables
+// take a register and not the core's valid pin.
 always @(posedge clk) begin
-    if (core_done_valid && core_done_ready) begin
+    if (core_done_ready) begin
         done_token <= core_done_token;
     end
 end
