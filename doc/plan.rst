@@ -457,8 +457,9 @@ Changes since the freeze, each with its reason:
    * - the read check takes its row terms from registers, with one flag
        (``reads_allowed``) for an active row that is not a first row, and
        the read and write readies select between counts prepared from
-       registered state (``rtl/rde_core_port.v``,
-       ``rtl/rde_port_checker.v``, ``rtl/rde_token_relay.v``)
+       registered state, and the done token register loads whenever it
+       is free (``rtl/rde_core_port.v``, ``rtl/rde_port_checker.v``,
+       ``rtl/rde_token_relay.v``)
      - the own flat timing check of the routed top missed setup by 36.2 ps
        at SS, worst from ``core3_rd_addr[13]`` to
        ``u_tile3/u_core_port.read_failed``, because the whole read check
@@ -486,38 +487,38 @@ registers behind the read address that the worst path of the group hides.
    * - ``core_rd_addr``
      - ``prd_bank``
      - 10, 9
-     - 383.2, 361.7
-     - 58.3, 90.0
+     - 383.2, 377.9
+     - 58.3, 74.2
    * - ``core_rd_valid``
      - reorder table ``entry_ready`` (before: ``core_rd_ready``)
      - 7, 7
-     - 341.5, 274.4
-     - 88.4, 154.6
+     - 341.5, 278.2
+     - 88.4, 150.8
    * - ``core_ret_ready``
      - ``reads_open`` (before: ``core_rd_ready``)
      - 7, 7
-     - 321.2, 269.0
-     - 108.6, 160.1
+     - 321.2, 290.6
+     - 108.6, 138.4
    * - ``core_wr_valid``
      - write buffer ``count`` (before: ``core_wr_ready``)
-     - 9, 8
-     - 307.5, 209.7
-     - 123.2, 219.3
+     - 9, 5
+     - 307.5, 202.0
+     - 123.2, 227.2
    * - ``core_done_valid``
      - ``core_done_ready`` (before: ``done_held``)
      - 4, 3
-     - 302.5, 304.8
-     - 126.6, 143.3
+     - 302.5, 98.4
+     - 126.6, 350.3
    * - ``core_start_ready``
      - ``reads_allowed`` (before: ``active_row_above``)
-     - 4, 5
-     - 276.7, 298.7
-     - 152.5, 130.7
+     - 4, 4
+     - 276.7, 302.1
+     - 152.5, 127.0
    * - ``core_done_token``
      - ``done_token``
      - 1, 1
-     - 35.4, 35.4
-     - 393.7, 393.7
+     - 35.4, 34.9
+     - 393.7, 394.1
    * - ``core_wr_header``, ``core_wr_data``
      - write buffer entries
      - 0, 0
@@ -525,19 +526,19 @@ registers behind the read address that the worst path of the group hides.
      - 429.2, 429.2
    * - ``core_rd_addr``
      - ``read_failed``
-     - 7, 6
-     - 344.4, 326.8
-     - 104.6, 122.4
+     - 7, 5
+     - 344.4, 307.9
+     - 104.6, 140.2
    * - ``core_rd_addr``
      - ``prd_valid``
-     - 8, 7
-     - 368.5, 350.8
-     - 72.7, 90.8
+     - 8, 6
+     - 368.5, 299.3
+     - 72.7, 142.6
    * - ``core_rd_addr``
      - ``prd_req``
-     - 7, 7
-     - 301.6, 278.6
-     - 150.0, 163.0
+     - 7, 8
+     - 301.6, 325.0
+     - 150.0, 116.5
 
 The change keeps the check in the accepting cycle:
 
@@ -552,8 +553,14 @@ The change keeps the check in the accepting cycle:
   and the next ``core_rd_ready`` are prepared from registered state, and the
   same is done for the write count, the landing buffer's count and
   ``core_wr_ready``. The pins then only select.
-- The done and start links and the write header and data are unchanged.
-  They keep 130 ps or more before wires.
+- The done token register loads whenever it is free, so that its 64
+  enables come from ``core_done_ready`` and not from ``core_done_valid``.
+  The token is read only once ``done_held`` is set, so a value loaded while
+  no token is offered is never used. In the first routed top with the read
+  check changed, ``core3_done_valid`` was the worst core input (-22.7 ps in
+  the flat check), through the enables of that register.
+- The start link and the write header and data are unchanged. They keep
+  130 ps or more before wires.
 
 We synthesized five versions of this change, which differ in the form of
 the bank map and of the column compare. Across them the readies gained
