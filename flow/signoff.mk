@@ -66,11 +66,85 @@ FINAL_CHECK_DBS := SCAN_TILE_DB=$(TILE_LAYOUT)/final.odb SCAN_TOP_DB=$(TOP_LAYOU
 
 own-checks:
 	@status=0; \
-	for target in audit floorplan-check scan-shift "xcheck xcheck-case" "-j2 timing-checks" equiv; do \
+	for target in audit floorplan-check scan-shift "xcheck xcheck-case" "-j2 timing-checks" equiv view-readback; do \
 		echo "== $$target"; \
 		$(MAKE) --no-print-directory $$target $(FINAL_CHECK_DBS) || { status=1; echo "== $$target: FAIL"; }; \
 	done; \
 	exit $$status
+
+# VIEW READ-BACK
+# Each corner's view of the tile is timed against the tile's netlist and
+# parasitics, at the same slews, loads and derates, in sessions of their own.
+# The slews are those that the top gives the core pins at SS, and the
+# tolerance is derived in doc/integration.rst (Timing views).
+STA ?= sta
+VIEW_CHECK_DIR := $(BUILD)/checks/view_readback
+VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_LIBS ?= $(TILE_VIEWS)
+VIEW_CHECK_NETLIST ?= $(TILE_LAYOUT)/final.v
+VIEW_CHECK_SPEF ?= $(TILE_LAYOUT)/final.spef
+VIEW_CHECK_INPUT_SLEW := 20
+VIEW_CHECK_CLOCK_SLEW := 25
+VIEW_CHECK_TOLERANCE := 10
+
+# The port groups of constraints/rde_tile.func.sdc, one line each.
+VIEW_CHECK_GROUPS := \
+	core_inputs=core_wr_valid,core_wr_header,core_wr_data,core_rd_valid,core_rd_addr,core_ret_ready,core_start_ready,core_done_valid,core_done_token \
+	core_outputs=core_wr_ready,core_rd_ready,core_ret_valid,core_ret_data,core_start_valid,core_start_token,core_done_ready \
+	crossbar_inputs=pret_valid,pret_tag,pret_data,pack,bwr_valid,bwr_port,bwr_req,bwr_data,brd_valid,brd_req \
+	crossbar_outputs=pwr_valid,pwr_bank,pwr_req,pwr_data,pwr_next_valid,pwr_next_bank,prd_valid,prd_bank,prd_req,bret_valid,bret_port,bret_tag,bret_data,bret_next_valid,bret_next_port,back \
+	grant_inputs=pwr_grant,bret_grant \
+	top_inputs=rst_core_n,tok_start_valid,tok_start_token,ctl_width,ctl_flush,ctl_flush_row,ctl_clear_error \
+	top_outputs=tok_done_valid,tok_done_token,tok_progress,stat_error,stat_busy \
+	static_inputs=tile_id,scan_en,test_mode,scan_in \
+	scan_outputs=scan_out
+
+# $(call view_session,SIDE,CORNER,TABLE,LOG,EXTRA VARIABLES)
+define view_session
+VIEW_SIDE=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(3) VIEW_TOP=$(TILE) VIEW_SDC=$(TILE_FUNC_SDC) VIEW_CLOCK=clk_core \
+  VIEW_INPUT_SLEW=$(VIEW_CHECK_INPUT_SLEW) VIEW_CLOCK_SLEW=$(VIEW_CHECK_CLOCK_SLEW) $(5) \
+  $(STA) -threads 4 -no_splash -exit scripts/checks/view_readback.tcl > $(4) 2>&1
+endef
+
+.PHONY: view-readback test-view-readback
+
+view-readback:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@$(PYTHON) scripts/checks/view_readback.py wrapper --netlist $(VIEW_CHECK_NETLIST) --top $(TILE) \
+	  --out $(VIEW_CHECK_DIR)/wrapper.v
+	@status=0; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  netlist=$(VIEW_CHECK_DIR)/netlist_$$lower.txt; \
+	  view=$(VIEW_CHECK_DIR)/view_$$lower.txt; \
+	  rm -f $$netlist $$view; \
+	  $(call view_session,netlist,$$corner,$$netlist,$${netlist%.txt}.log,VIEW_NETLIST=$(VIEW_CHECK_NETLIST) VIEW_SPEF=$(VIEW_CHECK_SPEF)) \
+	    || echo "netlist session at $$corner: exit $$?, see $${netlist%.txt}.log"; \
+	  $(call view_session,view,$$corner,$$view,$${view%.txt}.log,VIEW_LIB=$(VIEW_CHECK_LIBS)/$(TILE)_$$lower.lib VIEW_WRAPPER=$(VIEW_CHECK_DIR)/wrapper.v) \
+	    || echo "view session at $$corner: exit $$?, see $${view%.txt}.log"; \
+	  $(RUN_CHECK) --name view-readback-$$corner --prefix view-readback-$$corner- -- \
+	    $(PYTHON) scripts/checks/view_readback.py compare --name view-readback --netlist $$netlist --view $$view \
+	    --tolerance $(VIEW_CHECK_TOLERANCE) $(addprefix --group ,$(VIEW_CHECK_GROUPS)) \
+	    | tee $(VIEW_CHECK_DIR)/view_readback_$$lower.txt || status=1; \
+	done; \
+	exit $$status
+
+# A good pair of tables passes. A view that is 25 ps kinder at one core input,
+# as with the driving cell kept, misses, and a table that stops early or a view
+# of another corner can't be compared.
+VIEW_CASES := tests/cases/views
+VIEW_TEST := $(PYTHON) scripts/checks/view_readback.py compare --tolerance $(VIEW_CHECK_TOLERANCE) --netlist $(VIEW_CASES)/netlist.txt
+
+test-view-readback: | $(BUILD)/.exists
+	@mkdir -p $(BUILD)/tests/views
+	@for case in good:0:VIEW.READBACK.PASS kind:1:MISS.view-readback-SS-input-core_rd_addr cut:2:VIEW.READBACK.ERROR ff:2:VIEW.READBACK.ERROR; do \
+	  IFS=: read name code line <<< "$$case"; \
+	  set +e; $(VIEW_TEST) --view $(VIEW_CASES)/view_$$name.txt > $(BUILD)/tests/views/$$name.log 2>&1; got=$$?; set -e; \
+	  cat $(BUILD)/tests/views/$$name.log; \
+	  test $$got -eq $$code || { echo "test-view-readback: $$name gave exit $$got, expected $$code"; exit 1; }; \
+	  grep -q "^$$line" $(BUILD)/tests/views/$$name.log || { echo "test-view-readback: $$name ended otherwise"; exit 1; }; \
+	done
+	@echo "test-view-readback: PASS"
 
 # SIGN-OFF
 # Every level is built to its GDS, and the sign-off command runs whole at each,

@@ -39,6 +39,7 @@ step cell-list-test       make test-cells
 step audit-test           make test-audit
 step floorplan-check-test make test-floorplan-check
 step timing-checks-test   make test-timing-checks
+step view-readback-test   make test-view-readback
 step reference-model      make model-check
 
 # FUNCTION
