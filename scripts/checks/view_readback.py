@@ -126,11 +126,11 @@ def compare(netlist, view, tolerance, groups):
             difference, port, edge, ours, theirs = worst
             parts.append(f"{label} {difference:+.2f} ps ({port} {edge}: {ours:.2f} / {theirs:.2f})")
             if abs(difference) > tolerance:
-                verdict = "MISS"
+                verdict = "miss"
         if row["missing"]:
-            verdict = "MISS"
+            verdict = "miss"
             parts.append(f"constrained on one side only: {' '.join(row['missing'][:4])}")
-        if verdict == "MISS":
+        if verdict == "miss":
             misses.append(f"{direction}-{group}")
         print(f"{verdict:4} {direction:6} {group:18} {len(row['ports']):4} ports  " + ", ".join(parts))
 
@@ -138,8 +138,8 @@ def compare(netlist, view, tolerance, groups):
     if ours is None or theirs is None:
         raise Unreadable("no clock insertion delay in " + ("the netlist" if ours is None else "the view"))
     early, late = theirs[0] - ours[0], theirs[1] - ours[1]
-    verdict = "ok" if max(abs(early), abs(late)) <= tolerance else "MISS"
-    if verdict == "MISS":
+    verdict = "ok" if max(abs(early), abs(late)) <= tolerance else "miss"
+    if verdict == "miss":
         misses.append("insertion")
     print(f"{verdict:4} clock  insertion          earliest {ours[0]:.2f} / {theirs[0]:.2f} ({early:+.2f}), "
           f"latest {ours[1]:.2f} / {theirs[1]:.2f} ({late:+.2f}) ps")
