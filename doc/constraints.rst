@@ -37,7 +37,9 @@ Clocks and modes
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF. Cell and net delays get 5% early and late. The SRAM views are
 typical only, so their cells get 10%. The tile's own views cover the slow,
-typical and fast corners, so the top adds no derate on the tiles.
+typical and fast corners. Their setup and hold tables hold the tile's
+derates and their clock-to-output arcs none, and the top's 5% on every cell
+reaches the tile instances too, which completes those arcs.
 
 Port delays count from the mean clock arrival at the registers, through
 the sign-off command's SDC procedures. Before the clock tree (``::clock_tree_built`` unset or 0)
@@ -301,5 +303,6 @@ Exceptions
        clocks in phase
 
 The timing views of the tile are written from the functional constraints
-without their ``set_driving_cell`` line, because the timing model would
-otherwise count the clock port's driver into every arc.
+without their ``set_driving_cell`` line. The timing model of the router in
+use came out the same with the line kept, and leaving it out keeps the views
+free of it with a model that would count the driver into every arc.

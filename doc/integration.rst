@@ -509,7 +509,118 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff/``:
 the GDS, the abstract, Liberty at SS, TT and FF, the netlist, the SPEF and
 the constraints of both modes. The Liberty views are written from the
-functional constraints without their driving cell, because the timing model
-would count it into every arc. ``make handoff`` takes both levels through
+functional constraints without their driving cell, one corner a session (see
+`Tile timing views`_). ``make handoff`` takes both levels through
 every stage from the committed files and the installed tools, and
 ``tools/README.rst`` lists the tools that run each step.
+
+Tile timing views
+~~~~~~~~~~~~~~~~~
+
+The top reads each tile by its Liberty view at SS, TT and FF
+(``flow/tile/views.tcl``). Every data input holds setup and hold tables
+against ``clk_core`` over the clock pin's slew and its own, and every output
+holds clock-to-output tables over the clock pin's slew and its load. The
+clock pin holds the earliest and latest insertion delay to the tile's
+registers.
+
+- The setup and hold tables include the tile's 5% derates.
+- The clock-to-output arcs are written without derate. The top's constraints
+  derate every cell by 5%, the tile instances included, which restores them.
+- The insertion delays are written without derate, and no timer adds one.
+  They serve the top's clock tree builder.
+
+``make view-readback``, one of the own checks, times each of the SS and FF
+views against the tile's routed netlist and SPEF at the same corner. Both
+sessions read the tile's functional constraints without the driving cell,
+with propagated clocks, no uncertainty and every port delay at 0, and the
+view is timed inside a wrapper with the tile's own ports. The figures are
+compared port by port, and one line is printed for each port group of the
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it is read on both sides
+   * - setup requirement of an input, rise and fall
+     - the period less the input's setup slack
+   * - hold requirement of an input
+     - the input's hold slack, negated
+   * - clock to output, late and early
+     - the period less the output's setup slack, and its hold slack
+   * - earliest and latest insertion delay
+     - the rising arrival at the registers and the view's clock tree paths,
+       both with the derates set to 1
+
+Every data input gets a slew of 20 ps, ``clk_core`` 25 ps and every output
+the constraints' 10 fF. In the top's sign-off run the port buffers gave the
+core pins 17 to 22 ps and the tile clock pins 25 to 27 ps at SS.
+
+The tolerance is 10 ps either way. It must stay well below the smallest
+fault that we want to see, and above the model's own error.
+
+- A view without the tile's derates is off by 5% of the paths inside the
+  tile. At the core inputs that is about 30 ps (a data path of about 350 ps
+  and a clock path of about 270 ps at SS).
+- A view of the other corner is off by far more. The setup requirement of
+  ``core_rd_addr[0]`` is 126 ps at SS and 62 ps at FF.
+- On the routed tile the view agrees with the netlist within 1 ps on every
+  output figure and on all but 13 of the 4,824 input figures (setup and
+  hold, rising and falling) at SS, and all but 12 at FF. Those differ by up
+  to 6.6 ps at SS and 4.1 ps at FF. The view is the harsher on all of them
+  but one, the falling setup of ``core_rd_valid`` at SS, where it is 3.0 ps
+  kinder. With both slews on the tables' points (20 ps) the same ports
+  differ by the same amounts, so the difference is not interpolation.
+
+The check fails on a port that is timed on one side only, and on a session
+that stops or a table that it can't read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst input (view less netlist)
+     - worst output, late and early
+     - insertion, earliest and latest
+     - result
+   * - SS, ``flow/tile/views.tcl``
+     - +6.60 ps setup (``core_rd_addr[0]``), +5.78 ps hold
+       (``core_start_ready``)
+     - +0.86 ps, -0.65 ps
+     - -0.05 ps, -0.03 ps
+     - pass
+   * - FF, ``flow/tile/views.tcl``
+     - +4.09 ps setup (``core_rd_addr[0]``), +2.85 ps hold
+       (``tok_start_valid``)
+     - +0.63 ps, -0.36 ps
+     - +0.08 ps, +0.08 ps
+     - pass
+   * - SS, written without the derate lines
+     - -34.80 ps setup (``pwr_grant``), -28.76 ps hold
+       (``core_wr_data[233]``), -33.40 ps setup at the core inputs
+       (``core_rd_valid``)
+     - +0.86 ps, -0.65 ps
+     - -0.05 ps, -0.03 ps
+     - fail, at every input group
+
+Two other faults do not arise with the router's timing model. A view
+written with the driving cell kept came out the same as one without it,
+apart from the header line. With both corners loaded the router writes a
+view only for a named corner, and the FF view so written passed the check,
+within 2 ps of the view from a session of its own.
+
+At the core inputs the views therefore read the tile as its netlist does.
+At ``core3_rd_addr[13]`` sign-off reads +2.5 ps and the own flat check
+-36.2 ps at SS, and of the 38.7 ps between them 36.5 ps lie in the
+reference of the port delay.
+
+- Flat, the register nearest the mean arrival is chosen among all 85,127
+  flops, 83,220 of them in the tiles. Their mean, midway between early and
+  late arrival, is 523.5 ps against 493.1 ps for the top's 1,907 registers,
+  and the reference's late arrival lies 31.6 ps after that of sign-off's
+  reference register in the same session.
+- The flat session's own extraction and timing of the top's clock put
+  sign-off's reference register 5.0 ps later than sign-off does.
+- The top's data path to the tile pin reads 0.7 ps slower, and the tile's
+  clock pin and the view against the netlist 1.6 ps.

@@ -335,6 +335,12 @@ platform has one set of extraction rules, so each SPEF serves both corners.
      - 650 ps, 120 ps, 60 ps
      - ``make clock-skew``
      - ``make test-clock-skew``
+   * - ``view-readback``
+     - the tile's SS and FF views against its netlist and SPEF alone, at
+       every port and the clock pin (:doc:`integration`, Tile timing views)
+     - 10 ps either way
+     - ``make view-readback``
+     - ``make test-view-readback``
 
 ``make timing-checks`` runs both. The inputs are make variables
 (``FLAT_TOP_DB``, ``FLAT_TILE_NETLIST``, ``FLAT_TILE_SPEF``,
