@@ -107,10 +107,16 @@ short of the cycle. Sign-off's whole run of the kept layout, which times
 each tile by its views, then met both: +2.5 ps at ``core3_rd_addr[13]``, the
 worst setup end of the design (see the end of this record). The project's
 flat check of the same layout, with the tiles' netlists and parasitics,
-reads those inputs at -36.2 ps: flat, the port budgets count from the mean
-of every flop, the tiles' 83,000 included, which lies about 16 ps after the
-top registers' own mean, and the rest of the gap lies between the tile's
-views and its netlist. The next step is on the tile's side: its least core
+reads those inputs at -36.2 ps. Flat, the port budgets count from the mean
+of every flop, the tiles' 83,220 included, which lies 30.5 ps after the top
+registers' own mean (523.5 against 493.1 ps, midway between early and late,
+in the flat session). Between the two readings, 31.6 ps lie in the
+reference register's late arrival, 5.0 ps in the flat session's own
+extraction and timing of the top's clock to sign-off's reference register,
+0.7 ps in the top's data path and 1.6 ps in the tile's clock pin and its
+view against its netlist. The view read-back check finds the tile's views
+within 6.6 ps of its netlist at every input (``doc/integration.rst``, Tile
+timing views). The next step is on the tile's side: its least core
 input delay of -35 ps still assumes no cell between the port and the pin,
 and the hold padding that it costs sits on the same paths as the core
 inputs' setup.
