@@ -40,6 +40,7 @@ step audit-test           make test-audit
 step floorplan-check-test make test-floorplan-check
 step placement-case-test  make test-placement-case
 step timing-checks-test   make test-timing-checks
+step view-readback-test   make test-view-readback
 step reference-model      make model-check
 
 # FUNCTION
