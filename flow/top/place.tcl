@@ -188,6 +188,13 @@ dict for {index inst} $tiles {
   }
 }
 
+# SLVT FOR SETUP ALONE
+# Port buffers, design-rule repeaters and the first round of setup repair take
+# LVT and RVT cells. With every flavour free, SLVT buffers of these kinds made
+# 37.8% of the routed top's logic cells (the specification allows 25%).
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, which placement puts beside
 # it: a core port's in the band between the die edge and its tile pin. The
@@ -333,8 +340,14 @@ puts "place: [llength $side_buffers] side port buffers at their ports"
 source [file dirname [info script]]/long_nets.tcl
 keep_long_nets_high
 
+# DESIGN RULES
+# The test pins are freed so that the scan enable's tree is built here, with
+# a margin for the routed wires. Repaired without them, 29 scan enables of the
+# routed top had a slew of 416.5 ps at SS, against the 320 ps limit.
 estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 30 -cap_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 # The port buffers stay where they stand from here on.
@@ -348,7 +361,14 @@ foreach inst $side_buffers {
 }
 
 # SETUP REPAIR
-# Sizing and buffering of the die crossings, legalized again.
+# Sizing and buffering of the die crossings, legalized again. SLVT cells are
+# free only for a second round, on what the first leaves short.
+estimate_parasitics -placement
+repair_timing -setup
+unset_dont_use $slvt_cells
+set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
+set_dont_use [get_lib_cells -quiet [split [string trim [read $handle]] "\n"]]
+close $handle
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
