@@ -20,38 +20,50 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_middle [expr {([[[$block findInst u_tile3] getBBox] yMax] + [[[$block findInst u_tile0] getBBox] yMin]) / 2.0 / $dbu}]
 
-# CLOCK TREE IN TWO BRANCHES
+# CLOCK TREE IN THREE BRANCHES
 # clk_core enters on the west edge. A tile's flops sit its own tree (about
 # 290 ps, the views' clock tree paths) behind its clock pin, so one tree
 # balanced over the tile pins and the spine's registers stretched the spine's
 # registers by that much and missed its own skew target by 320 ps. The root
-# is therefore split at the port into one branch for the six tile pins and one
-# for every other clk_core sink, each gets its own tree, and the registers'
-# branch is then delayed at its root until its mean arrival meets that of the
-# tile flops. clk_fabric and the nets behind the clock gates get trees of their
-# own as well.
+# is therefore split at the port into one branch for the six tile pins, one
+# for the clock gates and one for the registers that no gate drives, and each
+# gets its own tree. clk_fabric and the nets behind the clock gates get trees
+# of their own as well. Built as one branch, the ungated registers came about
+# 130 ps ahead of the gated ones, which sit a gate and a tree further down, so
+# the ungated branch is delayed at its root to the gated registers' mean, and
+# both are then delayed together to the tile flops' (below).
 set port_box [[$block findBTerm clk_core] getBBox]
 set root_x [expr {[$port_box xMax] / double($dbu) + 6.0}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set tile_clock_pins [get_pins u_tile*/clk_core]
+set gate_clock_pins {}
 set register_clock_pins {}
 foreach iterm [[$block findNet clk_core] getITerms] {
-  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {![$iterm isInputSignal] || [$master isBlock]} {
+    continue
+  }
+  if {[string match ICG* [$master getName]]} {
+    lappend gate_clock_pins [get_pins [$iterm getName]]
+  } else {
     lappend register_clock_pins [get_pins [$iterm getName]]
   }
 }
-if {[llength $tile_clock_pins] != 6 || [llength $register_clock_pins] == 0} {
-  error "clock branches: [llength $tile_clock_pins] tile pins, [llength $register_clock_pins] other sinks"
+if {[llength $tile_clock_pins] != 6 || [llength $gate_clock_pins] == 0 || [llength $register_clock_pins] == 0} {
+  error "clock branches: [llength $tile_clock_pins] tile pins, [llength $gate_clock_pins] gates, [llength $register_clock_pins] registers"
 }
+set ungated_names [lmap pin $register_clock_pins {get_full_name $pin}]
 # insert_buffer appends a number to the names that it is given.
 proc output_net {buffer} {
   return [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
 }
 set tiles_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $tile_clock_pins \
   -location [list $root_x [expr {$root_y + 2.0}]] -buffer_name clk_core_tiles_root -net_name clk_core_tiles]
-set registers_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $register_clock_pins \
-  -location [list $root_x [expr {$root_y - 2.0}]] -buffer_name clk_core_registers_root -net_name clk_core_registers]
-set clock_nets [list [output_net $tiles_root] [output_net $registers_root] clk_fabric]
+set gates_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $gate_clock_pins \
+  -location [list $root_x [expr {$root_y - 2.0}]] -buffer_name clk_core_gates_root -net_name clk_core_gates]
+set ungated_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $register_clock_pins \
+  -location [list $root_x [expr {$root_y - 6.0}]] -buffer_name clk_core_ungated_root -net_name clk_core_ungated]
+set clock_nets [list [output_net $tiles_root] [output_net $gates_root] [output_net $ungated_root] clk_fabric]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend clock_nets [[$inst findITerm GCLK] getNet]
@@ -59,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 set clock_nets [lmap net $clock_nets {expr {[string match _* $net] ? [$net getName] : $net}}]
 detailed_placement
-puts "cts: [llength $register_clock_pins] register and gate clock pins and 6 tile pins on two branches, [llength $clock_nets] nets"
+puts "cts: [llength $register_clock_pins] ungated registers, [llength $gate_clock_pins] clock gates and 6 tile pins on three branches, [llength $clock_nets] nets"
 
 # The platform's clock wire estimate (51 ohm/um) is far above M6's, where the
 # trunks run (CLOCK_LAYERS), so the tree is sized on M6. Built with no limit
@@ -93,33 +105,37 @@ proc clock_driver {iterm} {
 proc register_pins {} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true"] -filter "is_clock == true"] {
-    if {![string match u_tile* [get_full_name $pin]] && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    if {![string match u_tile* [get_full_name $pin]] && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+        && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
       lappend pins $pin
     }
   }
   return $pins
 }
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
 estimate_parasitics -placement
 set gated [dict create]
-set all_arrivals {}
+set gated_arrivals {}
 foreach pin [register_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  lappend all_arrivals $arrival
   set driver [clock_driver [$block findITerm [get_full_name $pin]]]
   while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set driver [clock_driver [$driver findITerm A]]
   }
   if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
     dict lappend gated [$driver getName] $arrival
+    lappend gated_arrivals $arrival
   }
 }
-set branch_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / double([llength $all_arrivals])}]
+set branch_mean [mean $gated_arrivals]
 set moved_gates 0
 dict for {name arrivals} $gated {
   set gate [$block findInst $name]
-  set gated_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set leaf_buffer [clock_driver [$gate findITerm CLK]]
-  if {$gated_mean > $branch_mean + $::env(GATE_LATE_LIMIT) && $leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  if {[mean $arrivals] > $branch_mean + $::env(GATE_LATE_LIMIT) && $leaf_buffer ne ""
+      && [$leaf_buffer getName] ne [get_full_name $gates_root] && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
     set clock [$gate findITerm CLK]
     set parent [[$leaf_buffer findITerm A] getNet]
     $clock disconnect
@@ -128,7 +144,70 @@ dict for {name arrivals} $gated {
   }
 }
 estimate_parasitics -placement
-puts "cts: $moved_gates clock gates take their clock one level up the registers' branch"
+puts "cts: $moved_gates clock gates take their clock one level up the gates' branch"
+
+# UNGATED BRANCH DELAY
+# Buffers go in at the ungated branch's root, one at a time, until its mean
+# arrival at SS reaches that of the gated registers, and the last buffer's
+# size, or its removal, then takes it closest. The gated registers are those
+# that no ungated pin names.
+set gated_pins {}
+foreach pin [register_pins] {
+  if {[get_full_name $pin] ni $ungated_names} {
+    lappend gated_pins $pin
+  }
+}
+set delay_buffers {}
+proc balance_root {root_name pins target_script label x y} {
+  set buffers {}
+  set root [get_cells $root_name]
+  for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    set early [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set target [uplevel #0 $target_script]
+    if {$early >= $target} {
+      break
+    }
+    set before_last $early
+    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $root -filter "direction == input"] \
+      -location [list [expr {$x + $round * 1.0}] $y] -buffer_name ${label}_delay -net_name ${label}_delay]
+    lappend buffers $delay
+    set root $delay
+  }
+  if {[llength $buffers] > 0} {
+    set last [lindex $buffers end]
+    set best_cell BUFx4_ASAP7_75t_L
+    set best_error [expr {abs($early - $target)}]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set error [expr {abs([mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target)}]
+      if {$error < $best_error} {
+        set best_cell $cell
+        set best_error $error
+      }
+    }
+    replace_cell $last $best_cell
+    if {abs($before_last - $target) < $best_error} {
+      remove_buffers [list $last]
+      set buffers [lrange $buffers 0 end-1]
+    }
+  }
+  lappend ::delay_buffers {*}$buffers
+  estimate_parasitics -placement
+  return [list [llength $buffers] [expr {[llength $buffers] ? [get_full_name [lindex $buffers end]] : $root_name}] $target]
+}
+lassign [balance_root [get_full_name $ungated_root] $register_clock_pins {mean [lmap pin $gated_pins {get_property $pin arrival_max_rise}]} clk_core_ungated \
+  [expr {$root_x + 3.0}] [expr {$root_y - 10.0}]] ungated_buffers ungated_head
+puts [format "cts: %d buffers delay the ungated branch: ungated registers %.1f ps, gated registers %.1f ps at SS" $ungated_buffers \
+  [mean [lmap pin $register_clock_pins {get_property $pin arrival_max_rise}]] [mean [lmap pin $gated_pins {get_property $pin arrival_max_rise}]]]
+
+# One root for both register branches, which the next step delays.
+set registers_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+  -load_pins [get_pins -of_objects [get_cells [list [get_full_name $gates_root] $ungated_head]] -filter "direction == input"] \
+  -location [list $root_x [expr {$root_y - 14.0}]] -buffer_name clk_core_registers_root -net_name clk_core_registers]
+lappend delay_buffers $registers_root
+estimate_parasitics -placement
 
 # REGISTER BRANCH DELAY
 # The registers' branch gets buffers at its root, one at a time, until its
@@ -136,59 +215,15 @@ puts "cts: $moved_gates clock gates take their clock one level up the registers'
 # removal, then takes it closest. The target is REGISTER_OFFSET after the
 # tile flops' mean, which is the tile pins' mean plus the mean of the views'
 # clock tree paths (doc/constraints.rst, Core links).
-proc mean {values} {
-  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
-}
 source $::env(TILE_TREE_TCL)
 set tile_tree [expr {($tile_tree_min + $tile_tree_max) / 2.0}]
-set core_registers {}
-foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true"] -filter "is_clock == true"] {
-  if {![string match u_tile* [get_full_name $pin]] && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-    lappend core_registers $pin
-  }
-}
+set core_registers [register_pins]
 puts "cts: [llength $core_registers] register clock pins on clk_core"
-set register_delay_buffers 0
-set delay_buffers {}
-for {set round 0} {$round < 40} {incr round} {
-  estimate_parasitics -placement
-  set tile_flops [expr {[mean [lmap pin [get_pins u_tile*/clk_core] {get_property $pin arrival_max_rise}]] + $tile_tree}]
-  set registers [mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]]
-  set target [expr {$tile_flops + $::env(REGISTER_OFFSET)}]
-  if {$registers >= $target} {
-    break
-  }
-  set before_last $registers
-  set root [get_pins -of_objects $registers_root -filter "direction == input"]
-  set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root \
-    -location [list [expr {$root_x + 3.0 + $round * 1.0}] [expr {$root_y - 6.0}]] \
-    -buffer_name clk_core_registers_delay -net_name clk_core_registers_delay]
-  lappend delay_buffers $delay
-  set registers_root $delay
-  incr register_delay_buffers
-}
-if {[llength $delay_buffers] > 0} {
-  set last [lindex $delay_buffers end]
-  set best_cell BUFx4_ASAP7_75t_L
-  set best_error [expr {abs($registers - $target)}]
-  foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
-    replace_cell $last $cell
-    estimate_parasitics -placement
-    set error [expr {abs([mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]] - $target)}]
-    if {$error < $best_error} {
-      set best_cell $cell
-      set best_error $error
-    }
-  }
-  replace_cell $last $best_cell
-  if {abs($before_last - $target) < $best_error} {
-    remove_buffers [list $last]
-    set delay_buffers [lrange $delay_buffers 0 end-1]
-    incr register_delay_buffers -1
-  }
-  estimate_parasitics -placement
-  set registers [mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]]
-}
+set tile_flops {expr {[mean [lmap pin [get_pins u_tile*/clk_core] {get_property $pin arrival_max_rise}]] + $tile_tree}}
+lassign [balance_root [get_full_name $registers_root] $core_registers "expr {\[$tile_flops\] + $::env(REGISTER_OFFSET)}" \
+  clk_core_registers [expr {$root_x + 3.0}] [expr {$root_y - 18.0}]] register_delay_buffers registers_head target
+set registers [mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]]
+set tile_flops [uplevel #0 $tile_flops]
 foreach delay $delay_buffers {
   set_dont_touch $delay
 }
