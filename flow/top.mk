@@ -92,7 +92,7 @@ TOP_HOLD_MARGIN := 5
 # core link inputs gain what the outputs lose: at 15 ps the routed top read
 # -24.5 ps at the inputs and +20.8 ps at the outputs in the slow corner alone
 # (doc/constraints.rst, Core links).
-TOP_REGISTER_OFFSET := -8
+TOP_REGISTER_OFFSET := 0
 # A clock gate whose registers come more than this (ps) after the mean of the
 # registers' branch takes its clock from one level further up the tree.
 TOP_GATE_LATE_LIMIT := 15
