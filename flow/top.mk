@@ -89,13 +89,14 @@ TOP_CLOCK_SKEW_LIMIT := 40
 TOP_CLOCK_BUFFER_DISTANCE := 100
 TOP_HOLD_MARGIN := 5
 # The top's registers are clocked this much (ps) after the tile flops, by the
-# tree stage's estimate at SS. Their mean must lie within 10 ps of the core
-# links' clock reference at SS and at FF (doc/constraints.rst, Clock reference).
+# tree stage's estimate at SS. Their mean must lie within 15 ps of the core
+# links' clock reference at SS and at FF (doc/constraints.rst, Core links).
 # At 0 the routed top's registers came 8.3 ps before the reference at SS and
 # 18.3 ps before it at FF, because the top's tree and clock gates gain less
-# from the fast corner than the tiles' trees do; 16 puts the two corners
-# about evenly on either side.
-TOP_REGISTER_OFFSET := 16
+# from the fast corner than the tiles' trees do. Each picosecond later costs
+# the core inputs and the grants into the tiles one at SS, so the offset
+# takes FF inside the tolerance with a few picoseconds to spare, not more.
+TOP_REGISTER_OFFSET := 10
 # A clock gate whose registers come more than this (ps) after the mean of the
 # registers' branch takes its clock from one level further up the tree.
 TOP_GATE_LATE_LIMIT := 15

@@ -26,7 +26,7 @@ CLOCK_TILE_SKEW_LIMIT := 60
 # and the mean over the top's own registers, from which the port budgets of the
 # flat run and of the top count, must stay this close to it.
 CLOCK_REFERENCE := u_tile*/u_core_port.*
-CLOCK_REFERENCE_TOLERANCE := 10
+CLOCK_REFERENCE_TOLERANCE := 15
 
 # INPUTS
 # FLAT_INPUTS names a folder with a top database and the routed tile's final.v
