@@ -87,20 +87,7 @@ proc leaf_parents {} {
 
 set parents [leaf_parents]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set buffer_half [expr {[$sram_buffer getWidth] / 2}]
-set dbu [$block getDbUnitsPerMicron]
-set row_margin $dbu
-
-# VDD straps on M5
-set vdd_straps {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5" && [$sbox getDY] > [$sbox getDX]} {
-      lappend vdd_straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-    }
-  }
-}
-set vdd_straps [lsort -integer $vdd_straps]
+set clearance [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] ok x y
@@ -113,28 +100,23 @@ foreach sram $srams {
       if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
   }
-  # The buffer stands under the first VDD strap that keeps it 1 um clear of the row's
-  # end at the SRAM's halo. At the end itself a BUFx12 drew its current through the
-  # rail alone and set the tile's worst drop. Legalization moves it onto a site.
+  # The buffer stands in the rows beside the SRAM's pin edge, and legalization moves it onto a site.
   set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
   set sram_box [$sram getBBox]
   if {$x > ([$sram_box xMin] + [$sram_box xMax]) / 2} {
-    set row_end [expr {[$sram_box xMax] + [[$sram getHalo] xMax]}]
-    set strap [lindex [lmap strap $vdd_straps { expr {$strap - $buffer_half >= $row_end + $row_margin ? $strap : [continue]} }] 0]
+    $buffer setLocation [expr {$x + $clearance}] $y
   } else {
-    set row_end [expr {[$sram_box xMin] - [[$sram getHalo] xMin]}]
-    set strap [lindex [lmap strap $vdd_straps { expr {$strap + $buffer_half <= $row_end - $row_margin ? $strap : [continue]} }] end]
+    $buffer setLocation [expr {$x - $clearance - [$sram_buffer getWidth]}] $y
   }
-  $buffer setLocation [expr {$strap - $buffer_half}] $y
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block clknet_sram_$name]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  puts [format "cts: %s clocked through %s from %s, %.1f um away, under the VDD strap at x %.3f um" [$sram getName] \
-    [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}] [expr {$strap / double($dbu)}]]
+  puts [format "cts: %s clocked through %s from %s, %.1f um away" [$sram getName] [$buffer getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 detailed_placement
