@@ -48,7 +48,7 @@ Runs
        bad kind, column and word out of range, duplicate done token), a
        release behind a full read table; a row start taken from two cycles
        before to two cycles after a flush is applied, with ``ENABLE`` set
-       and clear (review R19)
+       and clear (review R19); the read checks below
    * - ``ret_ready``
      - a core that holds ``ret_ready`` until its next write is accepted;
        ``OUTSTANDING`` + 1 reads accepted with ``ret_ready`` held low
@@ -56,7 +56,8 @@ Runs
    * - ``corners``
      - two independent rows after reset with the lower one faster, a first
        row after a flush; a release waiting for its context set with
-       ``OUTSTANDING`` - 1 reads behind it (review R16)
+       ``OUTSTANDING`` - 1 reads behind it (review R16); requests that follow a completing write, and three ports reading bank 3
+       under the fairness check (both below)
    * - ``wrap``
      - rows 4060 to 4099, dependent across 4079 to 0, and queued bank
        lookups on rows with high row-number bits
@@ -133,13 +134,41 @@ after reset still fails them. With ``--only gatesim`` at commit ``9e7f831``
 the top passes 24 of 24 runs, and with ``--only bench,gatesim`` on the same
 RTL the tile passes 15 of 15 and 24 of 24.
 
+Read checks
+-----------
+
+The ``registers`` run ends with one row alone for each outcome of the read
+check in :doc:`interface` (Errors). Its reads go one at a time, with its
+writes held until they have returned, and every read is held to 9 cycles
+from acceptance to return. The specification bounds only a border read, so
+for the other reads the 9 cycles are the bench's own bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected response
+     - measured
+   * - kind 2, kind 3, a row two above, the active row, the row below,
+       column ``WIDTH``, border word 19, context word 8, a read from a first
+       row, a read with no active row
+     - 256 bits of zeros on ``ret_data`` within 9 cycles, in place, and only
+       the port's ``PORT_ERROR`` bit set
+     - zeros after 3 cycles
+   * - a context read from an independent row
+     - as above, behind the row's context release
+     - zeros after 8 cycles
+   * - good context and border reads of a dependent row
+     - the words written, within 9 cycles, no ``PORT_ERROR`` bit
+     - 8 cycles
+
 Surviving mutants
 -----------------
 
-We answer each survivor of the sign-off draw with a test where the
-specification gives a check that the mutant fails, and with a proof where no
-input can show the change. The others change only an order or a delay that
-the specification leaves free, and stay listed here.
+The draw at this branch's start (``signoff run ... --only
+bench,coverage,mutants`` on both levels) left top 6, 9, 10, 94, 98, 102 and
+105 and tile 2, 26 and 100. Each new check was run against the sign-off
+command's own mutant build (``+signoff_mutant=N``) and on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -155,22 +184,55 @@ the specification leaves free, and stay listed here.
      - tile 4's read ready no longer counts a release that waits for a read
        entry
      - equivalent
+   * - top 98, ``rde_scoreboard.v:88``
+     - in tile 0, slot 0 shows complete one cycle after the grant of its
+       last write instead of at once
+     - caught by the completing-write reads in ``corners`` (first return
+       14 cycles after the write, against 13)
+   * - top 9, ``rde_bank_queue.v:63``
+     - row bit 6 of the last write queued by port 4 in tile 2 reads wrong,
+       so a write that continues the one before waits for its own lookup
+     - caught by the completing-write writes in ``corners`` (no write 11
+       cycles after the completing write)
+   * - top 105, ``rde_bank_grant.v:180``
+     - bank 3 ranks reads by port number after its first idle cycle
+     - caught by the fairness check in ``corners`` (a read of core 4
+       overtaken 4 times by core 3 with one read at the bank)
+   * - top 6, ``rde_round_robin.v:14``
+     - port 3 loses its place in one of tile 3's eight read arbitrations
+     - survives: the fairness run passes with it
+   * - tile 2, ``rde_bank_grant.v:30``
+     - the wrong SRAM group is held back from the next cycle's writes
+     - survives: neither new test sees it
+   * - tile 26, ``rde_bank_queue.v:63``
+     - row bit 4 of entry 2 of port 2's write queue reads 1
+     - survives: the completing-write case on core 2 does not leave entry 2
+       last when a continuing write arrives
    * - top 10, ``rde_response_fifo.v:116``
      - tile 0's return announcement misses an entry behind a held head
-     - survives, state not reached
-   * - top 98, ``rde_scoreboard.v:88``
-     - tile 0 sees a slot complete one cycle after the grant of its last
-       write instead of at once
-     - survives, delay only
-   * - top 9 and tile 26, ``rde_bank_queue.v:63``
-     - one row bit of the last write queued by a port reads wrong, so a
-       write can be missed as continuing the one before
-     - survives, delay only
-   * - top 6, top 105 and tile 2, ``rde_round_robin.v:14``,
-       ``rde_bank_grant.v:180`` and ``:30``
-     - the order between ports at a bank, or between a read and a write on
-       one SRAM
-     - survives, order free
+     - survives, state not reached. ``ret_ready`` does not hold a bank's
+       head, which waits only for its port's return link, so a test that
+       holds ``ret_ready`` low does not reach it
+   * - top 102 and tile 100
+     - new in this draw (dispatcher ``owed_taken`` of port 3, a column-end
+       flag of the core port)
+     - not yet examined
+
+The completing-write cases stop a row before word 14 of one column, and the
+independent row below either reads that column or writes it, so its
+requests wait in the bank. From the acceptance of word 14 the first three
+reads return 13, 14 and 15 cycles later, and the writes that the grants of
+the queued writes let in are accepted 10, 11, 12 and 13 cycles later. Only
+those offsets are checked, because the fourth read (a side word) and the
+other writes move with the traffic before the case.
+
+The fairness check is armed while three rows on cores 3, 4 and 5 read one
+pair of columns each in bank 3, with all data complete. A read of port q
+overtakes a read of port p at a bank when it is accepted in the same cycle or
+later and returns first. With round robin q can overtake at most once for
+each read of p at that bank, and the check allows twice that for cycles in
+which p loses its SRAM. On the RTL no read was overtaken more often than
+that count of reads.
 
 Top 8
 ~~~~~

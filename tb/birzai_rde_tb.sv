@@ -75,11 +75,14 @@ module birzai_rde_tb;
   logic                    enabled;
   logic                    enable_allowed;
   logic                    dispatch_check;
-  logic [3:0]              inject[6];
+  logic [4:0]              inject[6];
   logic [7:0]              inject_sequence[6];
   logic [5:0]              hold_idle_read;
   logic [5:0]              hold_return;
   logic [5:0]              hold_write;
+  logic [8:0]              read_limit[6];
+  logic [5:0]              write_stop_on;
+  logic [31:0]             write_stop[6];
   int                      picture;
 
   // MODEL STATUS
@@ -381,6 +384,9 @@ module birzai_rde_tb;
       .hold_idle_read       (hold_idle_read[k]),
       .hold_return          (hold_return[k]),
       .hold_write           (hold_write[k]),
+      .read_limit           (read_limit[k]),
+      .write_stop_on        (write_stop_on[k]),
+      .write_stop           (write_stop[k]),
       .measure              (measure),
       .injected             (injected[k]),
       .read_interval_sum    (read_interval_sum[k]),
@@ -1060,7 +1066,7 @@ module birzai_rde_tb;
   endtask
 
   // Each core in the mask sends one error in its next suitable row, and only the bits of those ports may be set.
-  task automatic inject_errors(input logic [3:0] code, input logic [5:0] cores, input logic depends_rows);
+  task automatic inject_errors(input logic [4:0] code, input logic [5:0] cores, input logic depends_rows);
     logic [31:0] previous[6];
     for (int k = 0; k < CORES; k++) begin
       previous[k] = injected[k];
@@ -1140,7 +1146,7 @@ module birzai_rde_tb;
     inject_errors(INJ_WRITE_KIND, 6'b100000, 1'b1);
     inject_errors(INJ_READ_COLUMN, 6'b000001, 1'b1);
     for (int code = INJ_READ_WRONG_ROW; code <= INJ_CONTEXT_WRITE_WORD; code++)
-      inject_errors(4'(code), 6'b111111, 1'b1);
+      inject_errors(5'(code), 6'b111111, 1'b1);
     inject_errors(INJ_CONTEXT_READ_INDEPENDENT, 6'b111111, 1'b0);
 
     // Read from a first row
@@ -1317,6 +1323,7 @@ module birzai_rde_tb;
   endtask
 
   `include "tb/rde_tb_read_path.svh"
+  `include "tb/rde_tb_fairness.svh"
 
   // RUN
   initial begin
@@ -1339,8 +1346,11 @@ module birzai_rde_tb;
     hold_idle_read = 6'd0;
     hold_return = 6'd0;
     hold_write = 6'd0;
+    write_stop_on = 6'd0;
     picture = 0;
     for (int k = 0; k < CORES; k++) begin
+      read_limit[k] = 9'h1FF;
+      write_stop[k] = 32'd0;
       inject[k] = INJ_NONE;
       inject_sequence[k] = 8'd0;
     end
@@ -1366,6 +1376,7 @@ module birzai_rde_tb;
       "registers": begin
         test_registers();
         test_flush_enabled();
+        test_read_checks();
       end
       "ret_ready": begin
         test_ret_ready();
@@ -1374,6 +1385,8 @@ module birzai_rde_tb;
       "corners": begin
         test_corners();
         test_release_credit();
+        test_follow_writes();
+        test_bank_fairness();
       end
       "wrap": test_wrap();
       "xcheck": test_xcheck();
@@ -1381,6 +1394,9 @@ module birzai_rde_tb;
       "release_credit": test_release_credit();
       "return_bound": test_return_bound();
       "flush_enabled": test_flush_enabled();
+      "read_checks": test_read_checks();
+      "follow_writes": test_follow_writes();
+      "bank_fairness": test_bank_fairness();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

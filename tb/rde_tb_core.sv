@@ -10,11 +10,14 @@ module rde_tb_core
   input  logic [7:0]   gap_percent,
   input  logic [1:0]   ret_mode,          // 0 ready, 1 random stalls, 2 ready only when no write waits
   input  logic         quiet,
-  input  logic [3:0]   inject,
+  input  logic [4:0]   inject,
   input  logic [7:0]   inject_sequence,
   input  logic         hold_idle_read,
   input  logic         hold_return,       // ret_ready low while set
   input  logic         hold_write,        // no new write offered while set
+  input  logic [8:0]   read_limit,        // no border read of this column or above offered
+  input  logic         write_stop_on,
+  input  logic [31:0]  write_stop,        // this write is not offered while write_stop_on is set
   input  logic         measure,
   output logic [31:0]  injected,
   output logic [31:0]  read_interval_sum,
@@ -69,9 +72,10 @@ module rde_tb_core
   logic        late_context;
   logic        probe;
   logic        paired;
+  logic        single;
   int          context_reads;
   logic [63:0] token;
-  logic [3:0]  row_inject;
+  logic [4:0]  row_inject;
   logic [7:0]  served_sequence;
 
   // READ AND WRITE PLANS
@@ -149,12 +153,19 @@ module rde_tb_core
     case (row_inject)
       INJ_READ_WRONG_ROW: return header(KIND_BORDER, row_above(row_above(row)), 0, 0);
       INJ_READ_KIND: return header(2'd2, row_above(row), 0, 0);
+      INJ_READ_KIND3: return header(2'd3, row_above(row), 0, 0);
+      INJ_READ_OWN_ROW: return header(KIND_BORDER, row, 0, 0);
+      INJ_READ_ROW_BELOW: return header(KIND_BORDER, row_after(row, 1), 0, 0);
       INJ_READ_COLUMN: return header(KIND_BORDER, row_above(row), width, 0);
       INJ_READ_WORD: return header(KIND_BORDER, row_above(row), 0, 19);
       INJ_CONTEXT_READ_WORD: return header(KIND_CONTEXT, row_above(row), 0, 8);
       INJ_READ_FIRST_ROW: return header(KIND_BORDER, row_above(row), 0, 0);
       default: return header(KIND_CONTEXT, row_above(row), 0, 0);
     endcase
+  endfunction
+
+  function automatic logic beyond_limit(input logic [31:0] request);
+    return request[1:0] == KIND_BORDER && {1'b0, request[21:14]} >= read_limit;
   endfunction
 
   // Border position of a write, or -1 for a context or injected word.
@@ -188,9 +199,10 @@ module rde_tb_core
     endcase
   endfunction
 
-  function automatic logic is_read_inject(input logic [3:0] code, input logic row_depends, input logic row_first);
+  function automatic logic is_read_inject(input logic [4:0] code, input logic row_depends, input logic row_first);
     case (code)
-      INJ_READ_WRONG_ROW, INJ_READ_KIND, INJ_READ_COLUMN, INJ_READ_WORD, INJ_CONTEXT_READ_WORD:
+      INJ_READ_WRONG_ROW, INJ_READ_KIND, INJ_READ_COLUMN, INJ_READ_WORD, INJ_CONTEXT_READ_WORD, INJ_READ_KIND3,
+      INJ_READ_OWN_ROW, INJ_READ_ROW_BELOW:
         return row_depends && !row_first;
       INJ_CONTEXT_READ_INDEPENDENT: return !row_depends && !row_first;
       INJ_READ_FIRST_ROW: return row_first;
@@ -198,7 +210,7 @@ module rde_tb_core
     endcase
   endfunction
 
-  function automatic logic is_write_inject(input logic [3:0] code);
+  function automatic logic is_write_inject(input logic [4:0] code);
     return code == INJ_WRITE_WRONG_ROW || code == INJ_WRITE_KIND || code == INJ_WRITE_COLUMN ||
            code == INJ_WRITE_WORD || code == INJ_CONTEXT_WRITE_WORD;
   endfunction
@@ -268,9 +280,12 @@ module rde_tb_core
         late_context = start_token[PAY_LATE_CONTEXT];
         probe = start_token[PAY_PROBE];
         paired = start_token[PAY_PAIRED];
+        single = start_token[PAY_SINGLE];
         reading = (depends || start_token[PAY_BORDER_READS]) && !first;
         context_reads = depends ? CONTEXT_WORDS : 0;
         context_column = late_context ? width - 1 : ((width > 1) ? 1 : 0);
+        if (start_token[PAY_CONTEXT_FIRST])
+          context_column = -1;
         row_inject = INJ_NONE;
         if (inject != INJ_NONE && inject_sequence != served_sequence &&
             (is_read_inject(inject, depends, first) || is_write_inject(inject) || inject == INJ_DONE_TWICE)) begin
@@ -406,7 +421,8 @@ module rde_tb_core
         if (read_gap > 0) begin
           read_gap--;
         end else if (active && read_position < read_total) begin
-          if (!probe || read_position < read_inject_count + context_reads || (quiet && pending_count == 0)) begin
+          if ((!probe || read_position < read_inject_count + context_reads || (quiet && pending_count == 0)) &&
+              !(single && pending_count != 0) && !beyond_limit(read_header(read_position))) begin
             rd_valid <= 1'b1;
             rd_addr <= read_header(read_position);
             read_is_injected = read_position < read_inject_count;
@@ -426,7 +442,8 @@ module rde_tb_core
         write_is_idle = 1'b0;
         if (write_gap > 0) begin
           write_gap--;
-        end else if (active && write_position < write_total && !hold_write) begin
+        end else if (active && write_position < write_total && !hold_write &&
+                     !(write_stop_on && write_header(write_position) == write_stop)) begin
           border = write_border(write_position);
           column = (border >= 0) ? column_at(border / BORDER_WORDS) : 0;
           if (!reading || border < 0 || border % BORDER_WORDS != 0 ||
@@ -480,6 +497,7 @@ module rde_tb_core
   initial begin
     seeded = 1'b0;
     paired = 1'b0;
+    single = 1'b0;
     context_reads = 0;
     pending_head = 0;
     pending_count = 0;

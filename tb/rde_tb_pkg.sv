@@ -30,26 +30,31 @@ package rde_tb_pkg;
   localparam int PAY_SLOW = 24;      // gaps between the row's words
   localparam int PAY_LATE_CONTEXT = 25;  // context set written after the last column
   localparam int PAY_PROBE = 26;     // isolated reads for the latency check
+  localparam int PAY_SINGLE = 27;    // one read in flight at a time
+  localparam int PAY_CONTEXT_FIRST = 28;  // context set written before column 0
   localparam int PAY_PAIRED = 29;    // columns in pairs from two banks, reads alternating word by word
   localparam int PAY_BORDER_READS = 30;  // an independent row that still reads the border above
 
   // ERRORS INJECTED BY A CORE MODEL
-  localparam logic [3:0] INJ_NONE = 4'd0;
-  localparam logic [3:0] INJ_READ_WRONG_ROW = 4'd1;
-  localparam logic [3:0] INJ_WRITE_WRONG_ROW = 4'd2;
-  localparam logic [3:0] INJ_DONE_TWICE = 4'd3;
-  localparam logic [3:0] INJ_READ_KIND = 4'd4;
-  localparam logic [3:0] INJ_WRITE_KIND = 4'd5;
-  localparam logic [3:0] INJ_READ_COLUMN = 4'd6;
-  localparam logic [3:0] INJ_WRITE_COLUMN = 4'd7;
-  localparam logic [3:0] INJ_READ_WORD = 4'd8;
-  localparam logic [3:0] INJ_WRITE_WORD = 4'd9;
-  localparam logic [3:0] INJ_CONTEXT_READ_WORD = 4'd10;
-  localparam logic [3:0] INJ_CONTEXT_WRITE_WORD = 4'd11;
-  localparam logic [3:0] INJ_CONTEXT_READ_INDEPENDENT = 4'd12;
-  localparam logic [3:0] INJ_READ_FIRST_ROW = 4'd13;
-  localparam logic [3:0] INJ_READ_IDLE = 4'd14;
-  localparam logic [3:0] INJ_WRITE_IDLE = 4'd15;
+  localparam logic [4:0] INJ_NONE = 5'd0;
+  localparam logic [4:0] INJ_READ_WRONG_ROW = 5'd1;
+  localparam logic [4:0] INJ_WRITE_WRONG_ROW = 5'd2;
+  localparam logic [4:0] INJ_DONE_TWICE = 5'd3;
+  localparam logic [4:0] INJ_READ_KIND = 5'd4;
+  localparam logic [4:0] INJ_WRITE_KIND = 5'd5;
+  localparam logic [4:0] INJ_READ_COLUMN = 5'd6;
+  localparam logic [4:0] INJ_WRITE_COLUMN = 5'd7;
+  localparam logic [4:0] INJ_READ_WORD = 5'd8;
+  localparam logic [4:0] INJ_WRITE_WORD = 5'd9;
+  localparam logic [4:0] INJ_CONTEXT_READ_WORD = 5'd10;
+  localparam logic [4:0] INJ_CONTEXT_WRITE_WORD = 5'd11;
+  localparam logic [4:0] INJ_CONTEXT_READ_INDEPENDENT = 5'd12;
+  localparam logic [4:0] INJ_READ_FIRST_ROW = 5'd13;
+  localparam logic [4:0] INJ_READ_IDLE = 5'd14;
+  localparam logic [4:0] INJ_WRITE_IDLE = 5'd15;
+  localparam logic [4:0] INJ_READ_KIND3 = 5'd16;
+  localparam logic [4:0] INJ_READ_OWN_ROW = 5'd17;
+  localparam logic [4:0] INJ_READ_ROW_BELOW = 5'd18;
 
   bit failed = 0;
 
