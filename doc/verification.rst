@@ -312,36 +312,6 @@ columns no held head had an entry behind it. 240 wavefronts of random width
 core models cannot time the reads of several ports at one bank to the cycle,
 so we have no directed case that reaches the state.
 
-Top 98
-~~~~~~
-
-The bypass term of ``border_complete`` (line 88) is lost, so in the cycle
-after the grant of a slot's last write the slot shows incomplete, and
-complete one cycle later. A read that waits in a queue for that write, or a
-write of the next row that waits for the slot, is granted one cycle later.
-The input lookup of a read that arrives in that cycle has its own bypass
-(``rde_read_match.v``) and is not affected. A write of the same row could
-look eligible in that cycle, but it would be a 20th word of the column,
-which rule 1 of :doc:`interface` excludes. The specification bounds only a
-read whose data is eligible when it is accepted, so the delay has no check.
-
-Top 9 and tile 26
-~~~~~~~~~~~~~~~~~
-
-``last_data`` of a write queue gives the kind, row and slot of the entry
-pushed last, and a new write that equals it is marked as continuing it, so
-that it inherits its eligibility at the grant. Top 9 reads row bit 6 of port
-4's queue in tile 2 wrong, and tile 26 reads row bit 4 of entry 2 of port 2's
-queue as 1 in every tile.
-
-- A write that continues the last one can be taken as a new request. It then
-  waits for its own lookup, one cycle, which the specification does not bound.
-- The opposite, a new request taken as a continuation, which would skip its
-  lookup, needs two writes of one port to one slot whose rows differ in that
-  bit alone, by 64 (top) or 16 (tile). A port writes only the rows of its
-  core, which differ by multiples of 6, and 4080 is a multiple of 6. Neither
-  64, 16, 4016 nor 4064 is.
-
 Top 6, top 105 and tile 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
