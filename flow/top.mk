@@ -91,12 +91,12 @@ TOP_HOLD_MARGIN := 5
 # The top's registers are clocked this much (ps) after the tile flops, by the
 # tree stage's estimate at SS. Their mean must lie within 15 ps of the core
 # links' clock reference at SS and at FF (doc/constraints.rst, Core links).
-# At 0 the routed top's registers came 8.3 ps before the reference at SS and
-# 18.3 ps before it at FF, because the top's tree and clock gates gain less
-# from the fast corner than the tiles' trees do. Each picosecond later costs
-# the core inputs and the grants into the tiles one at SS, so the offset
-# takes FF inside the tolerance with a few picoseconds to spare, not more.
-TOP_REGISTER_OFFSET := 10
+# At 0 the first routed top with balanced register branches put them 8.3 ps
+# before the reference at SS and 18.3 ps before it at FF, because the top's
+# tree and clock gates gain less from the fast corner than the tiles' trees
+# do. At 10 the core inputs, the grants into the tiles and a clock gate's
+# enable from disp_ready lost as much at SS, and the ECO stage left -28.2 ps.
+TOP_REGISTER_OFFSET := 0
 # A clock gate whose registers come more than this (ps) after the mean of the
 # registers' branch takes its clock from one level further up the tree.
 TOP_GATE_LATE_LIMIT := 15
@@ -192,7 +192,11 @@ TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_
 
 top-final: $(TOP_GDS)
 
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/eco.odb
+# Hold in the shift mode once more, on the routed database.
+$(TOP_LAYOUT)/eco_shift.odb: $(TOP_SCRIPTS)/eco_shift.tcl $(TOP_ECO_TCL) $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/eco.odb $(TOP_SHIFT_SDC)
+	$(call top_stage,eco_shift)
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/eco_shift.odb
 	$(call top_stage,final)
 
 $(TOP_GDS): $(TOP_SCRIPTS)/merge_gds.py $(TOP_LAYOUT)/final.def $(PLATFORM_GDS) $(wildcard $(TILE_GDS))

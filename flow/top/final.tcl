@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-open_stage eco
+open_stage eco_shift
 
 # FILLERS
 # Plain fillers of every flavour, so that each gap takes the implant of its

@@ -10,27 +10,9 @@ estimate_parasitics -placement
 puts "timing in shift before repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
-
-# The functional constraints take no hold on these paths (rst_core_n has a
-# false hold path there), so the route stage's setup repair took the shift
-# buffers out again, and the flat check of the routed top read -66.1 ps at
-# rst_core_n in shift. They are kept from here on.
-set kept 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "shift: $kept hold buffers kept"
 
 estimate_parasitics -placement
 puts "timing in shift after repair"
