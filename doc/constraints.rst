@@ -89,14 +89,49 @@ Tile budgets
 Core links
 ~~~~~~~~~~
 
-Each core link runs from the top's port through a port buffer in the band
-between the die edge and the tile, and on to the tile pin over a few
-microns of wire. The top's 350 ps counts from the mean clock arrival at the
-top's registers, and the tile's budget from the mean at its own flops. Two
-costs lie between them on an input.
+The core links are not retimed, so a core's link flops and the tile's
+core-port registers must take the same clock edge. We define one clock
+reference for them, R: the mean clock arrival at the tiles' core-port
+registers (``u_tile*/u_core_port.*``), counted from the ``clk_core`` pin
+midway between early and late arrival, with the 5% derates, as sign-off
+counts clock latency. The cores' designers build their link flops to R
+within 15 ps at SS and at FF, and :doc:`integration` gives its figures.
 
-- The port buffer and its short wires take about 18 ps at SS
-  (``BUFx6f_ASAP7_75t_SL``, with the derate).
+Every level counts its port budgets from a mean clock arrival (the sign-off
+command's ``at_mean_arrival``), so each level's own mean must stand at R.
+
+- The flat check counts from the mean over every register of the die. The
+  tiles' 83,000 flops hold it within a few picoseconds of R.
+- The tile counts from the mean over its own flops. The core-port
+  registers are a fifth of them, and the tile's tree holds all its flops
+  within 34 ps, so the two means lie within a picosecond of each other.
+- The top's sign-off counts from the mean over the top's 1,907 registers.
+  The clock tree stage clocks them at the tile flops' mean plus
+  ``TOP_REGISTER_OFFSET``, and the own clock check (``make clock-skew``)
+  checks that their mean lies within 15 ps of R at SS and at FF.
+
+The tolerance of 15 ps is about half the spread of the tiles' own
+core-port registers at SS (36 ps on the routed tile), so a core's link
+flops are held as close to R as the tile's registers are. A core whose link
+flops sit off R moves each link's setup or hold slack by as much, in the
+core's favour or against it. On the top's side, the tolerance covers what no
+single delay can even out: the top's tree and clock gates gain less from the
+fast corner than the tiles' trees do. With the top's registers set to the
+tiles' mean at SS, the first routed top with balanced register branches put
+them 8.3 ps before R at SS and 18.3 ps before it at FF. Clocking them 10 ps
+later would centre the two corners, but it cost the core inputs, the grants
+into the tiles and a clock gate's enable from ``disp_ready`` as much at SS,
+and the ECO stage then left -28.2 ps. ``TOP_REGISTER_OFFSET`` is therefore
+0, and the top's registers are expected a few picoseconds outside the
+tolerance at FF, where sign-off counts the core links' hold from them (the
+flat check counts from R and is the judge there).
+
+Each core input runs from the top's port through a port buffer in the band
+between the die edge and the tile, and on to the tile pin over a few
+microns of wire. Two costs lie between the top's 350 ps and the tile pin.
+
+- The port buffer and its short wires take about 18 ps at SS with the
+  derate.
 - Sign-off times the top flat, so the 5% derates act on the whole clock
   path on both sides of the tile's edge, where the tile alone saw only its
   own part. With no buffer in the path, the routed top missed setup by
@@ -105,18 +140,9 @@ costs lie between them on an input.
 
 The tile therefore keeps 385 ps as its core input delay, 35 ps more than
 the top's budget. The core outputs keep 350 ps, because they had 65 ps of
-slack at the top's ports with no buffer.
-
-The top's register branch sets where the two directions meet: clocking the
-top's registers earlier gives the core inputs what it takes from the
-outputs (``TOP_REGISTER_OFFSET`` in ``flow/top.mk``). With the registers
-15 ps after the tile flops, the routed top read -24.5 ps at the core
-inputs and +20.8 ps at the core outputs at SS, in a session that loaded
-the slow corner alone. The registers now run 8 ps ahead of the tile flops,
-which splits the two about evenly. Together they are still about 4 ps
-short, so the tile's core inputs need more of the cycle: the next step is
-the tile's least input delay, which still assumes no cell ahead of its
-pins and costs the core inputs hold padding inside the tile.
+slack at the top's ports with no buffer. The read check and the done
+token's register were changed under the RTL freeze so that the tile keeps
+that delay with margin (:doc:`plan`, Core link inputs).
 
 The inner edge has three kinds of link, and each gets its share of the
 top's cycle.

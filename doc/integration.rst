@@ -10,11 +10,10 @@ feed it, time its ports and test it. What is seen at the ports and registers
 is in :doc:`interface`, and the constraints are derived in
 :doc:`constraints`.
 
-The design is not signed off yet. Every figure below names the run in
-``runs/`` that it comes from. The top is being laid out again with a band of
-port buffers along its north and south edges (see `Outline`_), so figures
-taken on the previous outline are marked as such, and a figure that no run
-has measured yet reads "to be measured on the release run".
+The tile is signed off (``runs/tile-route-5.rst``); the block is not yet.
+Every figure below names the run in ``runs/`` that it comes from. Figures
+taken on an earlier outline of the top are marked as such, and a figure that
+no run has measured yet reads "to be measured on the release run".
 
 Outline
 -------
@@ -190,9 +189,12 @@ release run.
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's port
-registers, as the sign-off command's SDC procedures take it, and the block
-meets it against the driver and load below. The budgets are the
+Every port budget counts from the block's clock reference R (see
+`Clocks`_). Sign-off counts the budgets from the mean clock arrival at the
+spine's registers, which the clock tree holds within 15 ps of R, and the
+project's flat check from the mean over every register, which the tiles'
+flops hold within a few picoseconds of R. The block meets the budgets
+against the driver and load below. The budgets are the
 specification's, and :doc:`constraints` derives the tiles' shares from them.
 
 .. list-table::
@@ -290,58 +292,58 @@ Slack left at each interface:
 Clocks
 ------
 
-``clk_core`` enters on the west edge at the spine's centre line and runs
-as two branches from the port. One feeds the six tile clock pins, which sit
-in the middle of each tile's inner edge and are balanced within 20 ps. The
-other feeds the spine's registers, delayed so that they meet the tiles'
-registers. ``clk_fabric`` enters on the west edge and clocks only the AHB
-slave and its half of the register crossing.
+``clk_core`` enters on the west edge at the spine's centre line and splits
+at the port into three branches. One feeds the six tile clock pins, which
+sit in the middle of each tile's inner edge and are balanced within 20 ps.
+One feeds the spine's clock gates and one the spine's registers that no gate
+drives, and the second is delayed at its root until the two groups meet. Both
+are then delayed together to the tiles' registers. ``clk_fabric`` enters on
+the west edge and clocks only the AHB slave and its half of the register
+crossing.
 
 The core links are registered in the tiles at the die edge and are not
-retimed, so the cores' trees must put their own link registers at the
-block's insertion delay. Any skew between a core's link registers and the
-block's mean arrival comes straight out of the 350 ps budget for setup and
-out of the least delay of 0 for hold. Row starts and display tokens are
-registered at the west end of the spine and carry the same condition
-against the spine's registers.
+retimed, so each core must clock its link registers at the block's clock
+reference R: the mean clock arrival at the tiles' core-port registers,
+counted from the ``clk_core`` pin midway between early and late arrival,
+with the 5% derates (:doc:`constraints`, Core links). The cores' link
+registers must lie within 15 ps of R at SS and at FF. An offset from R comes
+straight out of the 350 ps budget for setup and out of the least delay of 0
+for hold. Row starts and display tokens are registered at the west end of
+the spine and carry the same condition.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
-     - arrival at SS
-     - arrival at FF
-     - source
-   * - the six tile clock pins, from ``clk_core``
-     - 283.0 to 284.9 ps (1.9 ps apart)
-     - to be measured on the release run
-     - router's extraction, 509.220 um layout (``runs/top-route-3.rst``)
-   * - tile registers and SRAMs, from the tile clock pin
-     - 298.7 to 332.7 ps (34.0 ps spread)
-     - 174.5 to 196.0 ps (21.5 ps spread)
-     - routed tile (``runs/tile-route-2.rst``)
-   * - tile registers and SRAMs, core link registers among them, from
-       ``clk_core``
-     - about 582 to 618 ps, the sum of the two rows above
-     - to be measured on the release run
-     - sum of the two runs
-   * - spine registers, the row start and display registers among them
-     - up to 653.7 ps, mean 579.1 ps
-     - to be measured on the release run
-     - router's figure (``runs/top-route-3.rst``)
-   * - core link registers alone, and the block-wide spread
-     - to be measured on the release run
-     - to be measured on the release run
-     - ``make clock-skew`` on the routed top
-   * - ``clk_fabric`` registers
-     - to be measured on the release run
-     - to be measured on the release run
-     -
+   * - figure
+     - SS
+     - FF
+   * - R, the core links' clock reference
+     - 574.8 ps
+     - 357.6 ps
+   * - tolerance on R for the cores' link registers
+     - 15 ps
+     - 15 ps
+   * - the six tile clock pins
+     - 281.8 to 285.2 ps, late (router's extraction)
+     - not measured
+   * - every register of the block, mean less R
+     - +1.5 ps
+     - +0.2 ps
+   * - the spine's registers, mean less R
+     - -17.0 ps (outside the tolerance)
+     - -28.6 ps (outside the tolerance)
+   * - latest flop or SRAM clock pin (insertion delay)
+     - 595.8 ps
+     - 373.6 ps
+   * - skew across the block, in a tile
+     - 82.3 ps, 29.5 ps
+     - 78.6 ps, 23.4 ps
+
+The figures come from ``make clock-skew`` on the routed top (commit ``f7c4c9f``, ``runs/top-route-5.rst``), which
+reads the arrivals of the flat timing sessions.
 
 The specification limits insertion delay to 650 ps and skew to 120 ps
-across the block and 60 ps in a tile. The spine's latest register at
-653.7 ps is over that limit by the router's figure, and the block-wide skew
-has not been measured on a routed top.
+across the block and 60 ps in a tile.
 
 Resets
 ------
