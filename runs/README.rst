@@ -169,3 +169,33 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 4 regions (0.10 reserve)
      - 0 router violations
      - 468.180 x 517.860 um
+   * - `tile-route-4 <tile-route-4.rst>`_ (rails fed at SRAM row ends)
+     - ``ir-r2`` branch scripts at ``3cd5090``, netlist of ``d00239c``
+     - ``rde_tile``
+     - final DEF; sign-off groups ir, slack, electrical, placement, routing, grid
+     - +3.3 (sign-off)
+     - 0 (sign-off)
+     - +1.2 ps at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 149.364 x 169.560 um
+   * - `tile-route-5 <tile-route-5.rst>`_ (signed off)
+     - ``deecc5d`` (tile files as at ``f7c4c9f``)
+     - ``rde_tile``
+     - final DEF and GDS; whole sign-off run: SIGNOFF PASS
+     - +6.3 (sign-off)
+     - 0 (sign-off)
+     - +3.9 ps at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 149.364 x 169.560 um
+   * - `top-route-5 <top-route-5.rst>`_ (three clock branches, eco_shift)
+     - ``f7c4c9f``
+     - ``birzai_rde``
+     - final DEF and GDS; whole sign-off run unfinished when recorded
+     - -19.7 (ECO stage's reading at SS alone)
+     - -34.9
+     - +6.7 ps (ECO stages, both modes)
+     - 6 regions (0.10 reserve)
+     - 0 router violations
+     - 468.180 x 517.860 um
