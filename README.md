@@ -11,57 +11,57 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-![Routed top, spine and the tiles' inner edges](runs/top-route-4.png)
+![Routed top, spine and the tiles' inner edges](runs/top-route-5.png)
 
-**Status: not signed off.** Both levels are built to GDS by `make`, each
-with an ECO stage on its routed database. The tile's whole sign-off run
-(`runs/tile-route-3.rst`, commit `d00239c`) passes 27 checks and misses
-static IR by 0.005% (0.305% of VDD against 0.3%, at one SRAM clock buffer).
-The top (`runs/top-route-4.rst`) now has a buffer at every switching port,
-in 4.32 um bands between the tiles and the die edge, and routes with no
-router violation. Its whole sign-off run (commit `1171f08`, unfinished when
-recorded) passes slack in both modes at every corner (+2.5 ps setup at SS,
-+6.0 ps hold at FF), parasitics, drc, lvs, grid, gatesim, crossings and
-structure. It misses the slew limit on 29 scan-enable pins (416.5 ps
-against 320 ps), and sign-off's placement legality check stops inside the
-tool on this layout, whose row gap under the spine its region test can't
-handle (`tests/cases/placement`; the own `make placement-check` passes). A
-probe of an earlier layout with the same clock tree failed clocks: 5 of 118 port registers 106 ps ahead of the mean. The project's own checks on the final databases miss
-the block's clock skew (163.2 ps against 120 ps), the top's SLVT share
-(37.8% against 25%) and flat timing at the core link inputs (-36.2 ps,
-where sign-off reads +2.5 ps through the tile views). Open items stand in
-`signoff/pending` with their figures. The RTL is frozen (`doc/plan.rst`,
-RTL freeze); the two changes since then are listed there with their
-failing tests.
+**Status: the tile is signed off; the block is not.** Both levels are built
+to GDS by `make`, each with ECO stages on its routed database. The tile's
+whole sign-off run (`runs/tile-route-5.rst`, commit `deecc5d`, whose tile
+files are those of `f7c4c9f`) ends in SIGNOFF PASS: 28 checks pass, with
++6.3 ps setup, +3.9 ps hold and 0.26% static drop. The top
+(`runs/top-route-5.rst`, commit `f7c4c9f`) now clocks its gated and ungated
+registers on balanced branches, so the block's skew is 82.3 ps (was
+163.2 ps), and its scan enable meets the slew limit. Its whole sign-off run
+had not ended when this was written; the checks it had printed are in the
+record. Open on the top: setup at SS from `disp_ready` into two clock-gate
+enables (-19.7 ps in the ECO stage, -31.4 ps in the flat check), hold at FF
+on `disp_token` in the flat check (-25.9 ps), the top registers' mean
+against the core links' clock reference (17.0 ps at SS and 28.6 ps at FF
+against a 15 ps tolerance), the top's SLVT share (34.5% against 25%), and
+sign-off's placement check, which stops inside the tool on the port bands'
+row gap (`tests/cases/placement`; the own `make placement-check` stands in).
+Open items stand in `signoff/pending` with their figures. The RTL is frozen
+(`doc/plan.rst`, RTL freeze); the changes since then are listed there with
+their reasons.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +7.1 ps setup, +3.0 ps hold | `runs/tile-route-3.rst`, `d00239c` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | +2.5 ps setup (`core3_rd_addr[13]`), +6.0 ps hold at FF; shift mode met | `runs/top-route-4.rst`, `1171f08` |
-| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | registers +3.3 ps; core link inputs -36.2 ps (miss); outputs +17.3 ps; hold met | `make flat-timing`, `1171f08` |
-| insertion delay | 650 ps | 546.5 ps, latest flop in a tile (own check `clock-skew`, SS) | `make timing-checks`, `1171f08` |
-| skew across the block | 120 ps | 163.2 ps (miss: ungated top registers about 130 ps ahead of the gated ones) | `make timing-checks`, `1171f08` |
-| skew in a tile | 60 ps | 33.5 ps in each tile (own check, flat); sign-off `clocks` passed on the tile | `make timing-checks`, `1171f08`; `runs/tile-route-3.rst` |
-| tile clock pins balanced | 20 ps | 1.7 ps at SS, routed (276.3 to 278.0 ps) | `runs/top-route-4.rst`, `1171f08` |
-| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, `d00239c` |
-| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, `d00239c` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +6.3 ps setup, +3.9 ps hold at FF | `runs/tile-route-5.rst`, `deecc5d` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | whole run unfinished when recorded; ECO stage -19.7 ps at SS (`disp_ready` to two gate enables), hold +6.7 ps in both modes | `runs/top-route-5.rst`, `f7c4c9f` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -31.4 ps at `disp_ready` (miss), registers +6.3 ps, outputs +33.1 ps; hold -25.9 ps at FF on `disp_token` (miss) | `make timing-checks`, `f7c4c9f` |
+| insertion delay | 650 ps | 595.8 ps at SS, 373.6 ps at FF (own check `clock-skew`) | `make timing-checks`, `f7c4c9f` |
+| skew across the block | 120 ps | 82.3 ps at SS, 78.6 ps at FF | `make timing-checks`, `f7c4c9f` |
+| skew in a tile | 60 ps | 29.5 ps at SS, 23.4 ps at FF (own check, flat); sign-off `clocks` passed on the tile | `make timing-checks`, `f7c4c9f`; `runs/tile-route-5.rst` |
+| tile clock pins balanced | 20 ps | 3.4 ps at SS, routed (281.8 to 285.2 ps) | `runs/top-route-5.rst`, `f7c4c9f` |
+| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 574.8 ps at SS, 357.6 ps at FF; every register +1.5 / +0.2 ps; top registers -17.0 / -28.6 ps (miss) | `make timing-checks`, `f7c4c9f` |
+| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, `deecc5d` |
+| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, `deecc5d` |
 | read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
-| mutants caught (all, control), top | 85%, 70% | 27 of 30, 17 of 20 | `doc/verification.rst`, `a4db9cd` |
-| mutants caught (all, control), tile | 85%, 70% | 28 of 30, 20 of 20; sign-off `mutants` passed | `runs/tile-route-3.rst`, `d00239c` |
-| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/tile-route-3.rst`, `d00239c`; `runs/top-route-4.rst` |
+| mutants caught (all, control), top | 85%, 70% | sign-off `mutants` passed | whole run of `f7c4c9f` (`runs/top-route-5.rst`) |
+| mutants caught (all, control), tile | 85%, 70% | sign-off `mutants` passed | `runs/tile-route-5.rst`, `deecc5d` |
+| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/tile-route-5.rst`, `deecc5d`; `runs/top-route-5.rst`, `f7c4c9f` |
 | scan chain length | 1,200 flops | 867 (tile), 634 (top); all 100 chains of the final top netlist shift | `make scan-shift` on the final databases, `1171f08` |
 | tile utilization | 62% | 62.5% placed | `runs/tile-route-3.rst`, `d00239c` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 10.0% tile, 37.8% top (miss), final netlists (`make audit` on them) | `1171f08` |
+| SLVT share of combinational cells | 25% | 15.4% tile, 34.5% top (miss), 18.7% block, final netlists (`make audit` on them) | `f7c4c9f` |
 | off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
-| synthesized cells | 129,000 tile, 102,000 top | 40,205 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
-| static IR drop per rail, tile | 0.3% | 0.305% on VDD (miss) | `runs/tile-route-3.rst`, `d00239c` |
+| synthesized cells | 129,000 tile, 102,000 top | 40,098 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
+| static IR drop per rail, tile | 0.3% | 0.22% VDD, 0.26% VSS | `runs/tile-route-5.rst`, `deecc5d` |
 | static IR drop per rail, top | 1.7% | see the top's whole run (not printed when recorded) | `runs/top-route-4.rst` |
-| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed | `runs/tile-route-3.rst`, `d00239c` |
+| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed | `runs/tile-route-5.rst`, `deecc5d` |
 | DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed | `runs/top-route-4.rst`, `1171f08` |
 | equivalence to the RTL | proved | both levels' final netlists (`make equiv` on the final databases; sign-off `equiv` at both levels) | `1171f08` |
-| power, tile, workload | none set | 46.36 mW | `runs/signoff.csv`, `d00239c` |
+| power, tile, workload | none set | 46.62 mW | `runs/signoff.csv`, `deecc5d` |
 
 `OUTSTANDING` is 4, not the planned 6: two cores often read one bank in
 the wavefront and a bank returns one word per cycle, so only 4 or fewer
