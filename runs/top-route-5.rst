@@ -11,6 +11,12 @@ record covers the changes made for each, one trial layout on the earlier
 tile (``wt`` trial below, top flow of ``c927c0d``) and the kept layout of
 ``f7c4c9f``, built on the tile of ``runs/tile-route-5.rst``.
 
+.. image:: top-route-5.png
+   :alt: Spine of the fifth routed top and the tiles' inner edges, supply mesh hidden
+
+The picture (``make top-final-picture``) shows the spine and 20 um of the
+tiles on either side; the whole die with cells shaded by kind was not made.
+
 Clock tree
 ----------
 
