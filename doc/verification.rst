@@ -324,16 +324,13 @@ Top 6, top 105 and tile 2
 - Tile 2 holds back the wrong SRAM group from the writes of the next cycle
   after a read lost its group to a write, so the read can lose again.
 
-Every grant stays one-hot and within its requests, so each mutant changes only
-which request goes first. :doc:`interface` gives no order between ports at
-one bank, and either order between a read and a write that want one SRAM.
-With a fixed ranking a port could wait as long as two others keep the bank
-busy, but each port asks a bank for at most one read in two cycles on
-average (four reads in an eight-cycle credit loop), so this needs three
-ports at one bank, whose rows run 12 columns apart. Three rows started 12
-columns apart drifted apart within a few columns, and the worst border read
-at bank 3 went from 11 to 17 cycles with top 105, which no bound in the
-specification covers.
+Every grant stays one-hot and within its requests, so each mutant changes
+only which request goes first. :doc:`interface` states round-robin
+arbitration between the ports at one bank, and the fairness check of the
+``corners`` run bounds how often a waiting read may be overtaken: top 105,
+which ranks reads by port number, fails it. Top 6 and tile 2 change the
+order in one arbitration only, and the fairness run passes with them. They
+remain test gaps, not equivalents.
 
 Flat timing and clock skew
 --------------------------
