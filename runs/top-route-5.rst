@@ -193,5 +193,44 @@ Sign-off
 --------
 
 The whole sign-off run of ``f7c4c9f`` was started at 15:57 and had not
-ended when this record was written. The lines that it had printed are at the
-end of this record.
+ended when this record was written. It had printed these lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 132 s
+   PASS  structure    7 of 7 items passed, 142 s
+   PASS  design       14 of 14 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 215 s
+   PASS  rtl          6 of 6 items passed, 263 s
+   PASS  bench        16 of 16 items passed, 443 s
+   PASS  coverage     3 of 3 items passed, 466 s
+   PASS  gatesim      24 of 24 items passed, 643 s
+   PASS  crossings    10 of 10 items passed, 1118 s
+   PASS  mutants      2 of 2 items passed, 1172 s
+
+Its timing sessions had written their reports for func at SS and FF and
+shift at SS:
+
+.. list-table:: Worst slack in the run's reports (ps)
+   :header-rows: 1
+
+   * - session
+     - setup
+     - hold
+   * - func SS
+     - -11.8 (``disp_ready`` to the skid gate's enable; -3.1 to the output
+       gate's; +7.6 at ``core3_rd_addr[16]``, the worst core link)
+     - +26.5
+   * - func FF
+     - +145.8
+     - +5.9
+   * - shift SS
+     - +4,756.5
+     - +26.5
+
+The worst pin slew at SS is 319.6 ps against 320 ps. The own checks of the
+same databases: ``make scan-shift`` passes 16 of 16 tile chains and 100 of
+100 top chains, ``make equiv`` proves both final netlists, ``make
+placement-check``, ``make floorplan-check`` and ``make power-sources-check``
+pass, and ``make view-readback`` misses at SS (see ``signoff/pending``).
