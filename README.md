@@ -21,9 +21,11 @@ files are those of `f7c4c9f`) ends in SIGNOFF PASS: 28 checks pass, with
 (`runs/top-route-5.rst`, commit `f7c4c9f`) now clocks its gated and ungated
 registers on balanced branches, so the block's skew is 82.3 ps (was
 163.2 ps), and its scan enable meets the slew limit. Its whole sign-off run
-had not ended when this was written; the checks it had printed are in the
-record. Open on the top: setup at SS from `disp_ready` into two clock-gate
-enables (-19.7 ps in the ECO stage, -31.4 ps in the flat check), hold at FF
+had not ended when this was written: the 11 checks it had printed pass, and
+its timing reports read -11.8 ps of setup at SS, with every core link met
+(+7.6 ps) and hold met in both modes. Open on the top: setup at SS from
+`disp_ready` into two clock-gate enables (-11.8 ps in sign-off, -31.4 ps in
+the flat check), hold at FF
 on `disp_token` in the flat check (-25.9 ps), the top registers' mean
 against the core links' clock reference (17.0 ps at SS and 28.6 ps at FF
 against a 15 ps tolerance), the top's SLVT share (34.5% against 25%), and
@@ -36,7 +38,7 @@ their reasons.
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +6.3 ps setup, +3.9 ps hold at FF | `runs/tile-route-5.rst`, `deecc5d` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | whole run unfinished when recorded; ECO stage -19.7 ps at SS (`disp_ready` to two gate enables), hold +6.7 ps in both modes | `runs/top-route-5.rst`, `f7c4c9f` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -11.8 ps setup (`disp_ready` to two gate enables; core links +7.6 ps), +5.9 ps hold at FF; shift met (run's reports, run unfinished) | `runs/top-route-5.rst`, `f7c4c9f` |
 | core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -31.4 ps at `disp_ready` (miss), registers +6.3 ps, outputs +33.1 ps; hold -25.9 ps at FF on `disp_token` (miss) | `make timing-checks`, `f7c4c9f` |
 | insertion delay | 650 ps | 595.8 ps at SS, 373.6 ps at FF (own check `clock-skew`) | `make timing-checks`, `f7c4c9f` |
 | skew across the block | 120 ps | 82.3 ps at SS, 78.6 ps at FF | `make timing-checks`, `f7c4c9f` |
