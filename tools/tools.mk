@@ -26,6 +26,8 @@ export TOP_ECO_SETUP_TCL := tools/hooks/top_eco_setup.tcl
 export TOP_ECO_TCL := tools/hooks/top_eco.tcl
 # scan_en is held by case analysis in the functional mode, and its net is still buffered.
 export REPAIR_DESIGN_ARGS := -case_ports
+# The tile's views time tied inputs of a gate one by one, as sign-off does.
+export TILE_VIEWS_TCL := tools/hooks/views.tcl
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST,BLACKBOXES)
