@@ -50,7 +50,7 @@ $(BUILD)/$(TILE)/final.gds: flow/tile/stream.py $(TILE_LAYOUT)/final.def
 	  -rd top=$(TILE) -r flow/tile/stream.py > $(TILE_LAYOUT)/logs/stream.log 2>&1 || { tail -n 20 $(TILE_LAYOUT)/logs/stream.log; exit 1; }
 
 # One session a corner. Sign-off reads the typical view too.
-$(TILE_VIEWS)/$(TILE)_%.lib: flow/tile/views.tcl $(TILE_LAYOUT)/final.odb $(TILE_FUNC_SDC)
+$(TILE_VIEWS)/$(TILE)_%.lib: flow/tile/views.tcl $(TILE_VIEWS_TCL) $(TILE_LAYOUT)/final.odb $(TILE_FUNC_SDC)
 	@mkdir -p $(TILE_VIEWS)
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/tile/views.tcl > $(TILE_LAYOUT)/logs/views_$*.log 2>&1 \
 	  || { tail -n 30 $(TILE_LAYOUT)/logs/views_$*.log; exit 1; }

@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 read_sdc $views/rde_tile.view.sdc
 
 read_spef $layout/final.spef
+
+# TIMING MODEL
+# The hook has the router time the tied inputs of a gate one by one, as
+# sign-off does, or the views ask more hold than the netlist at such gates.
+source $::env(TILE_VIEWS_TCL)
 set name rde_tile_[string tolower $corner]
 write_timing_model -library_name $name -cell_name rde_tile $views/$name.lib
 if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $views/rde_tile.lef }
