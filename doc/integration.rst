@@ -567,13 +567,10 @@ fault that we want to see, and above the model's own error.
   and a clock path of about 270 ps at SS).
 - A view of the other corner is off by far more. The setup requirement of
   ``core_rd_addr[0]`` is 126 ps at SS and 62 ps at FF.
-- On the routed tile the view agrees with the netlist within 1 ps on every
-  output figure and on all but 13 of the 4,824 input figures (setup and
-  hold, rising and falling) at SS, and all but 12 at FF. Those differ by up
-  to 6.6 ps at SS and 4.1 ps at FF. The view is the harsher on all of them
-  but one, the falling setup of ``core_rd_valid`` at SS, where it is 3.0 ps
-  kinder. With both slews on the tables' points (20 ps) the same ports
-  differ by the same amounts, so the difference is not interpolation.
+- On the routed tile the view agrees with the netlist within 0.33 ps on
+  all 4,824 input figures (setup and hold, rising and falling) at SS and
+  within 0.19 ps at FF, and within 0.8 ps on every output figure. That is
+  the model's own error, the tables' interpolation included.
 
 The check fails on a port that is timed on one side only, and on a session
 that stops or a table that it can't read.
@@ -587,16 +584,28 @@ that stops or a table that it can't read.
      - insertion, earliest and latest
      - result
    * - SS, ``flow/tile/views.tcl``
-     - +6.60 ps setup (``core_rd_addr[0]``), +5.78 ps hold
-       (``core_start_ready``)
-     - +0.86 ps, -0.65 ps
-     - -0.05 ps, -0.03 ps
+     - +0.33 ps setup (``core_wr_data[207]``), -0.30 ps hold
+       (``core_wr_data[212]``)
+     - +0.72 ps, -0.78 ps
+     - -0.13 ps, +0.00 ps
      - pass
    * - FF, ``flow/tile/views.tcl``
-     - +4.09 ps setup (``core_rd_addr[0]``), +2.85 ps hold
-       (``tok_start_valid``)
-     - +0.63 ps, -0.36 ps
-     - +0.08 ps, +0.08 ps
+     - +0.19 ps setup (``tile_id[0]``), -0.15 ps hold
+       (``tok_start_token[15]``)
+     - +0.42 ps, -0.37 ps
+     - +0.01 ps, -0.02 ps
+     - pass
+   * - SS, tied inputs timed as switching together
+     - +8.47 ps setup (``core_rd_addr[19]``), +11.77 ps hold
+       (``core_rd_addr[26]``)
+     - +0.72 ps, -0.78 ps
+     - -0.13 ps, +0.00 ps
+     - fail, at the core inputs
+   * - FF, tied inputs timed as switching together
+     - +6.91 ps setup (``tile_id[1]``), +8.89 ps hold
+       (``core_rd_addr[26]``)
+     - +0.42 ps, -0.37 ps
+     - +0.01 ps, -0.02 ps
      - pass
    * - SS, written without the derate lines
      - -34.80 ps setup (``pwr_grant``), -28.76 ps hold
@@ -626,3 +635,96 @@ reference of the port delay.
   sign-off's reference register 5.0 ps later than sign-off does.
 - The top's data path to the tile pin reads 0.7 ps slower, and the tile's
   clock pin and the view against the netlist 1.6 ps.
+
+Tied inputs
+^^^^^^^^^^^
+
+By default the router times the inputs of one gate that carry one signal
+as switching together, while sign-off and OpenSTA time them one by one. The
+views are therefore written with the router set to time them one by one
+(``TILE_VIEWS_TCL``, see ``tools/README.rst``). Written the other way, the
+views of the tile of ``deecc5d`` were harsher than its netlist by 1 ps or
+more in 34 input figures at 19 ports at SS, and in 27 at 16 ports at FF,
+and the SS view failed the check (rows above).
+
+The worst case was the rising hold of ``core_rd_addr[26]`` at SS. Its early
+path runs through an AO332 (``_65850_``) whose A1, B1 and C1 all hang on
+one net. Timed as switching together, its C1 to Y arc took 8.74 ps and left
+a 6.19 ps slew. Timed one by one it took 19.32 ps and left 11.59 ps, which
+also slows the next gate by 1.09 ps. The rest of the hold figure was the
+same in the router's session and in OpenSTA's.
+
+.. list-table:: Rising hold of ``core_rd_addr[26]`` at SS (ps), data slew
+   20 ps and clock slew 25 ps
+   :header-rows: 1
+
+   * - part
+     - netlist, OpenSTA
+     - router, tied inputs together
+     - router, one by one
+   * - clock arrival at ``u_core_port.prd_valid``, late
+     - 342.79
+     - 342.81
+     - 342.81
+   * - library hold time
+     - 2.10
+     - 2.08
+     - 2.08
+   * - wire to ``_65850_/C1``
+     - 8.16
+     - 8.16
+     - 8.16
+   * - ``_65850_`` C1 to Y
+     - 19.31
+     - 8.74
+     - 19.32
+   * - data arrival, early
+     - 188.92
+     - 177.19
+     - 188.95
+   * - hold requirement
+     - 151.77
+     - 163.54
+     - 151.79
+
+Both sessions read the same SPEF and the same derates, and the port and
+clock pin took the same slews. The view's own table gives 163.54 ps at
+these slews, as the router's session does, so interpolation adds nothing.
+
+Against the views written before, only setup and hold tables and the clock
+pin's minimum period moved. Every one of them moved down, and no value rose
+by more than 0.01 ps. The top was laid out against the earlier views, so
+its readings at these pins can only improve.
+
+.. list-table:: Tables that moved (largest change at a data slew of 20 ps
+   and a clock slew of 25 ps)
+   :header-rows: 1
+
+   * - view
+     - setup and hold tables moved
+     - ports
+     - hold
+     - setup
+     - minimum period
+   * - SS
+     - 336 of 4,824
+     - 152
+     - -11.76 ps (``core_rd_addr[26]``)
+     - -8.37 ps (``core_rd_addr[19]``)
+     - -6.83 ps
+   * - TT
+     - 325 of 4,824
+     - 153
+     - -9.90 ps (``core_rd_addr[26]``)
+     - -6.59 ps (``tile_id[1]``)
+     - -3.57 ps
+   * - FF
+     - 297 of 4,824
+     - 154
+     - -8.91 ps (``core_rd_addr[26]``)
+     - -6.97 ps (``tile_id[1]``)
+     - -5.61 ps
+
+All 27 bits of ``core_rd_addr`` moved, and most other moves are small
+(``tok_start_token``, ``core_done_token``). ``scripts/views/compare_views.py``
+compares two views table by table.
