@@ -117,7 +117,7 @@ $(TOP_ENV) $(PNR) $(TOP_SCRIPTS)/$(1).tcl > $(TOP_LAYOUT)/$(1).log 2>&1 \
 	|| { tail -n 40 $(TOP_LAYOUT)/$(1).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-shift top-route top-eco top-final top-picture top-final-picture \
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-shift top-route top-eco top-final top-picture top-final-picture top-die-picture \
 	floorplan-check test-floorplan-check placement-check test-placement-case
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
@@ -230,6 +230,22 @@ $(TOP_FINAL_PICTURE): $(TOP_SCRIPTS)/picture.tcl $(TOP_LAYOUT)/final.def
 	$(OPENROAD) -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LAYOUT)/final_picture.log 2>&1 \
 		|| { tail -n 20 $(TOP_LAYOUT)/final_picture.log; exit 1; }
 	convert $(TOP_LAYOUT)/final_full.png -resize 900x -colors 64 PNG8:$@
+
+# The README's picture of the whole die, drawn from the final DEF with cells
+# shaded by kind. The database is not a prerequisite, so the picture never
+# starts a layout run, and it fails if the database is missing.
+TOP_DIE_DEF ?= $(TOP_LAYOUT)/final.def
+TOP_DIE_PICTURE := runs/top-die.png
+
+top-die-picture:
+	@test -s $(TOP_DIE_DEF) || { echo "top-die-picture: no database $(TOP_DIE_DEF)"; exit 1; }
+	@test -s $(TILE_LEF) || { echo "top-die-picture: no tile abstract $(TILE_LEF)"; exit 1; }
+	@mkdir -p $(TOP_LAYOUT)
+	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/die_picture.py -rd def=$(TOP_DIE_DEF) -rd lefs="$(CELL_LEFS)" \
+		-rd tile_lef=$(TILE_LEF) -rd width=900 -rd out=$(TOP_LAYOUT)/die.png > $(TOP_LAYOUT)/die_picture.log 2>&1 \
+		|| { tail -n 20 $(TOP_LAYOUT)/die_picture.log; exit 1; }
+	@grep '^die_picture' $(TOP_LAYOUT)/die_picture.log
+	cp $(TOP_LAYOUT)/die.png $(TOP_DIE_PICTURE)
 
 # FLOORPLAN CHECK
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
