@@ -1,3 +1,7 @@
+![Whole die of birzai_rde, cells shaded by kind, supply mesh hidden](runs/top-die.png)
+
+*The whole top die from the final database of `f7c4c9f` (`runs/top-route-5.rst`), drawn by `make top-die-picture`.*
+
 # Birzai-RDE
 
 Birzai-RDE is the row-distribution engine of a six-core HEVC Main 10
@@ -10,8 +14,6 @@ their completion tokens in row order for display. Six hardened tiles
 (`birzai_rde`) that holds the crossbar, the row dispatcher, the reorder
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
-
-![Routed top, spine and the tiles' inner edges](runs/top-route-5.png)
 
 **Status: the tile is signed off; the block is not.** Both levels are built
 to GDS by `make`, each with ECO stages on its routed database. The tile's
@@ -78,6 +80,7 @@ make ci         # every check that a landing must pass (the test command)
 make tile-final tile-views top-final   # both levels to GDS, ECO stages included
 make handoff    # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels
 make own-checks # the project's checks on the final databases
+make top-die-picture # the picture above, from the top's final DEF
 make signoff    # both levels rebuilt, the sign-off command whole at each, then own-checks
 make model      # the Murphi models (needs the rumur package; not in CI)
 ```
@@ -106,7 +109,8 @@ only SIGNOFF PASS counts as signed off, and items not met yet stand in
 `signoff/pending` and `tb/pending`. Synthesis, layout, simulation and
 equivalence run through the tools that `tools/README.rst` lists, with their
 versions and which step each runs. The open tools do the rest: Verilator for
-the bench, OpenROAD for pictures, Python 3 for the project's scripts.
+the bench, OpenROAD and KLayout for pictures, Python 3 for the project's
+scripts.
 
 ## Layout of the repository
 
