@@ -7,6 +7,21 @@ class Unreadable(Exception):
     pass
 
 
+# Report order, the key in the session report and the name in the tables.
+INTERFACES = [
+    ("core_in", "core inputs"),
+    ("core_out", "core outputs"),
+    ("crossbar_in", "crossbar into tiles"),
+    ("crossbar_out", "crossbar out of tiles"),
+    ("links_in", "other links into tiles"),
+    ("links_out", "other links out of tiles"),
+    ("west_in", "west and other inputs"),
+    ("west_out", "west and other outputs"),
+    ("registers", "top registers"),
+    ("inside", "inside the tiles"),
+]
+
+
 # SESSION REPORT
 
 class Session:
@@ -20,7 +35,8 @@ class Session:
         self.total = {}
         self.paths = {}
         self.crossings = {}
-        self.groups = {}
+        self.interfaces = {}
+        self.unclassified = []
         self.cases = []
         self.seconds = None
 
@@ -72,9 +88,16 @@ def read_session(path):
             if check not in ("setup", "hold"):
                 raise Unreadable(f"{path}: unknown check in '{line}'")
             session.crossings[(check, launch, capture)] = None if slack == "none" else number(slack, path, line)
-        elif key == "group" and len(words) == 4:
-            check, group, slack = words[1:]
-            session.groups[(check, group)] = None if slack == "none" else number(slack, path, line)
+        elif key == "interface" and (len(words) == 4 and words[3] == "none" or len(words) == 6):
+            check, name = words[1:3]
+            if check not in ("setup", "hold") or name not in dict(INTERFACES):
+                raise Unreadable(f"{path}: unknown check or interface in '{line}'")
+            if (check, name) in session.interfaces:
+                raise Unreadable(f"{path}: '{line}' repeats an interface")
+            slack = None if words[3] == "none" else number(words[3], path, line)
+            session.interfaces[(check, name)] = (slack, " ".join(words[4:]))
+        elif key == "unclassified" and len(words) >= 3:
+            session.unclassified.append(" ".join(words[1:]))
         elif key == "seconds" and len(words) == 2:
             session.seconds = number(words[1], path, line)
         else:
@@ -85,6 +108,12 @@ def read_session(path):
         raise Unreadable(f"{path}: no mode, corner or top parasitics")
     if set(session.slack) != {"setup", "hold"}:
         raise Unreadable(f"{path}: setup or hold slack missing")
+    missing = [f"{check} {name}" for name, _ in INTERFACES for check in ("setup", "hold")
+               if (check, name) not in session.interfaces]
+    if missing:
+        raise Unreadable(f"{path}: no figure for the interfaces " + ", ".join(missing))
+    if session.unclassified:
+        raise Unreadable(f"{path}: fits no interface: " + "; ".join(session.unclassified))
     if session.cases:
         raise Unreadable(f"{path}: the mode's case analysis does not reach the blocks: " + "; ".join(session.cases))
     return session
@@ -94,6 +123,17 @@ def read_session(path):
 
 def shown(slack):
     return "-" if slack is None else f"{slack:.1f}"
+
+
+def interface_table(sessions, mode):
+    chosen = sorted((session for session in sessions if session.mode == mode), key=lambda session: session.corner,
+                    reverse=True)
+    columns = [(session, check) for session in chosen for check in ("setup", "hold")]
+    print(f"{mode}, worst slack by interface (ps):")
+    print(f"{'':26}" + "".join(f"{session.corner + ' ' + check:>11}" for session, check in columns))
+    for name, label in INTERFACES:
+        cells = [shown(session.interfaces[(check, name)][0]) for session, check in columns]
+        print(f"  {label:24}" + "".join(f"{cell:>11}" for cell in cells))
 
 
 def crossing_table(session, check):
@@ -148,12 +188,8 @@ def main():
                 if verdict == "MISS" and check in session.paths:
                     start, end = session.paths[check]
                     print(f"{'':22}worst path {start} to {end}")
-        print("worst slack by group (ps), registers by clock and port paths apart:")
-        for session in sessions:
-            groups = sorted({group for (_, group) in session.groups})
-            text = ", ".join(f"{group} {shown(session.groups.get(('setup', group)))} / "
-                             f"{shown(session.groups.get(('hold', group)))}" for group in groups)
-            print(f"  {session.mode} {session.corner} (setup / hold): {text}")
+        for mode in sorted({session.mode for session in sessions}):
+            interface_table(sessions, mode)
         if any(session.crossings for session in sessions):
             print("worst crossing between blocks:")
             for session in sessions:

@@ -82,18 +82,121 @@ foreach {check delay} {setup max hold min} {
   puts $report "${check}_path [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]"
 }
 
-# REGISTERS AND PORTS APART
-# Port budgets count from the mean clock arrival, which in a flat run is
-# the mean over the tiles' registers too, so port paths are shown apart.
-group_path -name inputs -from [all_inputs]
-group_path -name outputs -to [all_outputs]
-foreach group [concat [lmap clock [all_clocks] { get_name $clock }] inputs outputs] {
-  foreach {check delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1]
-    set slack [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
-    puts $report "group $check $group $slack"
+# INTERFACES
+# Every path is put in one interface by its startpoint, its endpoint and the
+# block pins it crosses. Ports are sorted by name patterns, and a port that no
+# pattern takes, or a pattern that takes no port, is printed as unclassified.
+proc port_set {patterns direction} {
+  set ports {}
+  foreach pattern $patterns {
+    set found [get_ports -quiet $pattern -filter "direction == $direction"]
+    if {![llength $found] && ![llength [get_ports -quiet $pattern]]} {
+      puts $::report "unclassified pattern $pattern"
+    }
+    foreach port $found {
+      dict set ::sorted_ports [get_full_name $port] 1
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+proc region {name} {
+  set block [lindex [split $name /] 0]
+  if {[lsearch -exact $::blocks $block] >= 0} { return $block }
+  return top
+}
+
+set sorted_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set sorted_ports [get_full_name $source] 1
   }
 }
+set core_inputs [port_set $::env(FLAT_CORE_PORTS) input]
+set core_outputs [port_set $::env(FLAT_CORE_PORTS) output]
+set west_inputs [port_set $::env(FLAT_WEST_PORTS) input]
+set west_outputs [port_set $::env(FLAT_WEST_PORTS) output]
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {![dict exists $sorted_ports [get_full_name $port]]} {
+    puts $report "unclassified port [get_full_name $port]"
+  }
+}
+
+# Registers and endpoints by region
+set top_starts {}
+set top_ends {}
+foreach block $blocks {
+  set block_starts($block) {}
+  set block_ends($block) {}
+}
+foreach pin [all_registers -clock_pins] {
+  set place [region [get_full_name $pin]]
+  if {$place eq "top"} { lappend top_starts $pin } else { lappend block_starts($place) $pin }
+}
+foreach pin [sta::endpoints] {
+  if {[get_property $pin is_port]} continue
+  set place [region [get_full_name $pin]]
+  if {$place eq "top"} { lappend top_ends $pin } else { lappend block_ends($place) $pin }
+}
+set block_starts_all [concat {*}[lmap block $blocks { set block_starts($block) }]]
+set register_starts [concat $top_starts $block_starts_all]
+set register_ends [concat $top_ends {*}[lmap block $blocks { set block_ends($block) }]]
+
+# Block pins: crossbar links, and every other pin of the block
+set crossing_inputs {}
+set crossing_outputs {}
+set link_inputs {}
+set link_outputs {}
+foreach block $blocks {
+  set crossing {}
+  foreach port [concat $::env(FLAT_CROSSING_INPUTS) $::env(FLAT_CROSSING_OUTPUTS)] {
+    foreach pin [get_pins -quiet $block/$port] {
+      dict set crossing [get_full_name $pin] 1
+    }
+  }
+  foreach pin [get_pins -quiet $block/*] {
+    set input [expr {[get_property $pin direction] eq "input"}]
+    if {[dict exists $crossing [get_full_name $pin]]} {
+      if {$input} { lappend crossing_inputs $pin } else { lappend crossing_outputs $pin }
+    } else {
+      if {$input} { lappend link_inputs $pin } else { lappend link_outputs $pin }
+    }
+  }
+}
+
+# Each interface takes what the ones above it leave: port paths first, then
+# paths into a block, out of a block, between top registers and inside a block.
+# An interface is the union of its queries, and a query with an empty pin list
+# has no path.
+proc interface {name args} {
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach query $args {
+      if {[lsearch -exact $query {}] >= 0} continue
+      foreach end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$query] {
+        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+      }
+    }
+    if {$worst eq ""} {
+      puts $::report "interface $check $name none"
+    } else {
+      puts $::report [format "interface %s %s %.2f %s %s" $check $name [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+}
+
+interface core_in [list -from $core_inputs]
+interface west_in [list -from $west_inputs]
+interface core_out [list -from $register_starts -to $core_outputs]
+interface west_out [list -from $register_starts -to $west_outputs]
+interface crossbar_in [list -from $register_starts -through $crossing_inputs -to $register_ends]
+interface links_in [list -from $register_starts -through $link_inputs -to $register_ends]
+interface crossbar_out [list -from $block_starts_all -through $crossing_outputs -to $top_ends]
+interface links_out [list -from $block_starts_all -through $link_outputs -to $top_ends]
+interface registers [list -from $top_starts -to $top_ends]
+interface inside {*}[lmap block $blocks { list -from $block_starts($block) -to $block_ends($block) }]
 
 # CROSSINGS BETWEEN BLOCKS
 # Worst slack of the paths that leave one block by a crossing output and enter
@@ -111,6 +214,25 @@ foreach launch $blocks {
       }
       puts $report "crossing $check $launch $capture $slack"
     }
+  }
+}
+
+# UNSORTED PATHS
+# All that begins at a sorted port or a register clock pin is grouped; the
+# worst path of every other group begins elsewhere and fits no interface.
+set registers {}
+foreach pin $register_starts {
+  dict set registers [get_full_name [$pin instance]] 1
+}
+group_path -name sorted -from [concat $core_inputs $west_inputs $register_starts]
+foreach check {setup hold} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port] ? [dict exists $sorted_ports [get_full_name $start]] \
+          : [dict exists $registers [get_full_name [$start instance]]]} continue
+    puts $report [format "unclassified path %s %.2f %s %s" $check [get_property $end slack] \
+      [get_full_name $start] [get_full_name [get_property $end endpoint]]]
   }
 }
 

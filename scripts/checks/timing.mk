@@ -17,6 +17,10 @@ FLAT_CROSSING_OUTPUTS := pwr_valid pwr_bank[*] pwr_req[*] pwr_data[*] pwr_next_v
 FLAT_CROSSING_INPUTS := pret_valid pret_tag[*] pret_data[*] pack[*] bwr_valid bwr_port[*] bwr_req[*] \
 	bwr_data[*] brd_valid[*] brd_req[*]
 
+# The top's ports by interface. Every port but a clock must match one pattern.
+FLAT_CORE_PORTS := core?_*
+FLAT_WEST_PORTS := row_start_* disp_* ahb_* rst_* scan_* test_mode
+
 CLOCK_INSERTION_LIMIT := 650
 CLOCK_SKEW_LIMIT := 120
 CLOCK_TILE_SKEW_LIMIT := 60
@@ -80,13 +84,14 @@ $(FLAT_DIR)/top.v: scripts/checks/flat_netlist.tcl $(FLAT_DIR)/inputs.txt $(absp
 	  $(PNR) scripts/checks/flat_netlist.tcl > $(FLAT_DIR)/top.log 2>&1 || { tail -n 20 $(FLAT_DIR)/top.log; exit 1; }
 	@grep '^flat netlist' $(FLAT_DIR)/top.log
 
-# $(call flat_session,MODE,CORNER,REPORT,ARRIVALS,TOP NETLIST,TOP SPEF,TILE NETLIST,TILE SPEF,TOP,TILES,SDC,PARASITICS)
+# $(call flat_session,MODE,CORNER,REPORT,ARRIVALS,TOP NETLIST,TOP SPEF,TILE NETLIST,TILE SPEF,TOP,TILES,SDC,PARASITICS[,WEST PORTS])
 define flat_session
 FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_REPORT=$(strip $(3)) FLAT_ARRIVALS=$(strip $(4)) \
   FLAT_TOP_NETLIST=$(strip $(5)) FLAT_TOP_SPEF=$(strip $(6)) FLAT_BLOCK_NETLIST=$(strip $(7)) \
   FLAT_BLOCK_SPEF=$(strip $(8)) FLAT_TOP=$(strip $(9)) FLAT_BLOCKS="$(strip $(10))" FLAT_SDC=$(strip $(11)) \
   FLAT_TOP_PARASITICS=$(strip $(12)) FLAT_EXTRA_SDC=$(FLAT_TILE_SDC) FLAT_MEMORIES='$(FLAT_MEMORIES)' \
   FLAT_CROSSING_OUTPUTS='$(FLAT_CROSSING_OUTPUTS)' FLAT_CROSSING_INPUTS='$(FLAT_CROSSING_INPUTS)' \
+  FLAT_CORE_PORTS='$(FLAT_CORE_PORTS)' FLAT_WEST_PORTS='$(or $(13),$(FLAT_WEST_PORTS))' \
   $(PNR) scripts/checks/flat_timing.tcl > $(basename $(strip $(3))).log 2>&1 \
   || { tail -n 20 $(basename $(strip $(3))).log; exit 1; }
 endef
@@ -118,16 +123,21 @@ $(FLAT_ARRIVALS): $(FLAT_DIR)/arrivals-%.txt: $(FLAT_DIR)/func-%.rpt ;
 # from a register, so the mode's case analysis does not reach it. That, a
 # session report that stops early, an arrival line that can't be read and a
 # missing corner must stop the checks, and the runner must fail a miss that
-# the pending list lacks.
+# the pending list lacks. In the good case each path of the small top must
+# land in its interface, with in_data taken for a core input. A port that no
+# pattern takes, an unknown interface and a missing one must stop the check.
 TIMING_CASES := tests/cases/timing
 TIMING_TEST_DIR := $(BUILD)/tests/timing
+TIMING_TESTS := test-flat-timing test-clock-skew test-run-check
+$(TIMING_TESTS): FLAT_CORE_PORTS := in_data
+$(TIMING_TESTS): FLAT_WEST_PORTS := out_data scan_en test_mode
 
-# $(call timing_case,NAME,TILE NETLIST[,TOP NETLIST[,CORNER]])
+# $(call timing_case,NAME,TILE NETLIST[,TOP NETLIST[,CORNER[,WEST PORTS]]])
 define timing_case
 @mkdir -p $(TIMING_TEST_DIR)
 $(call flat_session,func,$(or $(4),SS),$(TIMING_TEST_DIR)/$(1).rpt,$(TIMING_TEST_DIR)/$(1)_arrivals.txt,$(TIMING_CASES)/$(or $(3),small_top.v), \
   $(TIMING_CASES)/small_top.spef,$(TIMING_CASES)/$(2),$(TIMING_CASES)/small_tile.spef,small_top,u_tile0 u_tile1, \
-  $(TIMING_CASES)/small.sdc,given)
+  $(TIMING_CASES)/small.sdc,given,$(5))
 endef
 
 # $(call expect,LOG,EXIT,LINE,COMMAND)
@@ -151,14 +161,36 @@ skew_arrivals = $(foreach corner,SS FF,--arrivals $(1)_$(corner)_arrivals.txt)
 
 test-timing-checks: test-flat-timing test-clock-skew test-run-check
 
+# The good case's path of each interface, START END, or none.
+TIMING_INTERFACES := core_in:in_data:clock_gate/ENA core_out:none \
+	crossbar_in:u_tile0/launch_reg/QN:u_tile1/capture_reg/D crossbar_out:none \
+	links_in:top_reg/QN:u_tile0/capture_reg/SI links_out:none west_in:none \
+	west_out:u_tile1/ram_reg/QN:out_data registers:top_reg/QN:gated_reg/SI inside:u_tile0/ram/rd_out[0]:u_tile0/ram_reg/D
+
 test-flat-timing: | $(BUILD)/.exists
 	$(call timing_case,good,small_tile.v)
 	$(call timing_case,long,small_tile_long.v)
 	$(call timing_case,open,small_tile.v,small_top_open.v)
+	$(call timing_case,unsorted,small_tile.v,,,scan_en test_mode)
+	@for entry in $(TIMING_INTERFACES); do \
+	  set -- $$(echo "$$entry" | tr : ' '); \
+	  awk -v name=$$1 -v start=$$2 -v end=$$3 '$$1 == "interface" && $$2 == "setup" && $$3 == name && \
+	    ($$4 == start || $$5 == start && $$6 == end) { found = 1 } END { exit !found }' $(TIMING_TEST_DIR)/good.rpt \
+	  || { echo "$@: good case lacks $$entry"; exit 1; }; done
 	$(call expect,flat_good,0,FLAT TIMING PASS,$(FLAT_TIMING_TEST) --crossings func $(TIMING_TEST_DIR)/good.rpt)
+	@grep -q '^  crossbar into tiles  *[0-9.]*  *[0-9.]*$$' $(TIMING_TEST_DIR)/flat_good.log \
+	  || { echo "$@: no crossbar row in the interface table"; exit 1; }
 	$(call expect,flat_long,1,MISS flat-timing-func-SS-setup,$(FLAT_TIMING_TEST) $(TIMING_TEST_DIR)/long.rpt)
 	$(call expect,flat_cut,2,FLAT TIMING ERROR,$(FLAT_TIMING_TEST) $(TIMING_CASES)/cut_short.rpt)
 	$(call expect,flat_open,2,FLAT TIMING ERROR,$(FLAT_TIMING_TEST) $(TIMING_TEST_DIR)/open.rpt)
+	$(call expect,flat_unsorted,2,FLAT TIMING ERROR: .*fits no interface: port out_data,$(FLAT_TIMING_TEST) \
+	  $(TIMING_TEST_DIR)/unsorted.rpt)
+	@sed 's/^interface setup registers /interface setup spine /' $(TIMING_TEST_DIR)/good.rpt > $(TIMING_TEST_DIR)/unknown.rpt
+	$(call expect,flat_unknown,2,FLAT TIMING ERROR: .*unknown check or interface,$(FLAT_TIMING_TEST) \
+	  $(TIMING_TEST_DIR)/unknown.rpt)
+	@grep -v '^interface hold inside ' $(TIMING_TEST_DIR)/good.rpt > $(TIMING_TEST_DIR)/partial.rpt
+	$(call expect,flat_partial,2,FLAT TIMING ERROR: .*no figure for the interfaces hold inside,$(FLAT_TIMING_TEST) \
+	  $(TIMING_TEST_DIR)/partial.rpt)
 	@echo "test-flat-timing: PASS"
 
 test-clock-skew: | $(BUILD)/.exists
