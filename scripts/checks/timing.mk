@@ -70,6 +70,19 @@ clock-skew: $(FLAT_ARRIVALS)
 
 timing-checks: flat-timing clock-skew
 
+# SIGN-OFF BESIDE THE FLAT CHECK
+# Sign-off's worst slack by interface, from the endpoint tables of a run's
+# slack group, for the same layout as the flat sessions.
+SIGNOFF_SLACK_DIR ?= $(BUILD)/signoff/$(TOP)
+INTERFACE_SORTING = --core-ports '$(FLAT_CORE_PORTS)' --west-ports '$(FLAT_WEST_PORTS)' \
+	--crossing-inputs '$(FLAT_CROSSING_INPUTS)' --crossing-outputs '$(FLAT_CROSSING_OUTPUTS)'
+
+.PHONY: interface-slack test-interface-slack
+
+interface-slack: $(FLAT_REPORTS)
+	$(PYTHON) scripts/checks/interface_slack.py --signoff $(SIGNOFF_SLACK_DIR) $(INTERFACE_SORTING) \
+	  --blocks '$(FLAT_TILES)' $(FLAT_REPORTS) | tee $(FLAT_DIR)/interface_slack.txt
+
 # The inputs are written down, so that another database or tile reruns the sessions.
 $(FLAT_DIR)/inputs.txt: FORCE | $(BUILD)/.exists
 	@mkdir -p $(@D)
@@ -128,7 +141,7 @@ $(FLAT_ARRIVALS): $(FLAT_DIR)/arrivals-%.txt: $(FLAT_DIR)/func-%.rpt ;
 # pattern takes, an unknown interface and a missing one must stop the check.
 TIMING_CASES := tests/cases/timing
 TIMING_TEST_DIR := $(BUILD)/tests/timing
-TIMING_TESTS := test-flat-timing test-clock-skew test-run-check
+TIMING_TESTS := test-flat-timing test-clock-skew test-run-check test-interface-slack
 $(TIMING_TESTS): FLAT_CORE_PORTS := in_data
 $(TIMING_TESTS): FLAT_WEST_PORTS := out_data scan_en test_mode
 
@@ -159,7 +172,7 @@ CLOCK_SKEW_TEST := $(PYTHON) scripts/checks/clock_skew.py $(addprefix --block ,u
 	--reference 'u_tile*/capture_reg/*' --tolerance $(CLOCK_REFERENCE_TOLERANCE)
 skew_arrivals = $(foreach corner,SS FF,--arrivals $(1)_$(corner)_arrivals.txt)
 
-test-timing-checks: test-flat-timing test-clock-skew test-run-check
+test-timing-checks: test-flat-timing test-clock-skew test-run-check test-interface-slack
 
 # The good case's path of each interface, START END, or none.
 TIMING_INTERFACES := core_in:in_data:clock_gate/ENA core_out:none \
@@ -216,6 +229,38 @@ test-clock-skew: | $(BUILD)/.exists
 	$(call expect,skew_corner,2,CLOCK SKEW ERROR: no arrivals at FF,$(CLOCK_SKEW_TEST) \
 	  --arrivals $(TIMING_TEST_DIR)/even_SS_arrivals.txt)
 	@echo "test-clock-skew: PASS"
+
+# The sign-off table of the small top is hand-written, in the layout of a
+# run's timing folder. A startpoint that no pattern takes, a line of an
+# unknown kind and a stated worst slack that its endpoints do not reach must
+# stop the comparison.
+INTERFACE_TEST = $(PYTHON) scripts/checks/interface_slack.py $(INTERFACE_SORTING) --blocks 'u_tile0 u_tile1'
+INTERFACE_CASE := $(TIMING_CASES)/signoff
+INTERFACE_BAD := $(TIMING_TEST_DIR)/signoff_bad
+
+# $(call interface_bad,NAME,SED SCRIPT)
+define interface_bad
+@rm -rf $(INTERFACE_BAD) && cp -r $(INTERFACE_CASE) $(INTERFACE_BAD)
+@sed -i '$(2)' $(INTERFACE_BAD)/timing/func/SS/sta.tsv
+endef
+
+test-interface-slack: | $(BUILD)/.exists
+	$(call timing_case,interface,small_tile.v)
+	$(call expect,interface_good,0,  crossbar into tiles  *[0-9.]*  *170.3  *[0-9.]*  *148.0$$,$(INTERFACE_TEST) \
+	  --signoff $(INTERFACE_CASE) $(TIMING_TEST_DIR)/interface.rpt)
+	@for row in 'core inputs .* 262.1 .* 6.1' 'other links into tiles .* 251.0 .* 52.7' \
+	  'west and other outputs .* 172.8 .* 254.1' 'top registers .* 342.0 .* 46.2'; do \
+	  grep -q "^  $$row$$" $(TIMING_TEST_DIR)/interface_good.log || { echo "$@: no row '$$row'"; exit 1; }; done
+	$(call interface_bad,unsorted,s/\tin_data$$/\tmystery_port/)
+	$(call expect,interface_unsorted,2,INTERFACE SLACK ERROR: .*fits no interface: port mystery_port,$(INTERFACE_TEST) \
+	  --signoff $(INTERFACE_BAD) $(TIMING_TEST_DIR)/interface.rpt)
+	$(call interface_bad,unparsed,1i path\tmax\ttop_reg/D)
+	$(call expect,interface_unparsed,2,INTERFACE SLACK ERROR: .*unparsed line,$(INTERFACE_TEST) \
+	  --signoff $(INTERFACE_BAD) $(TIMING_TEST_DIR)/interface.rpt)
+	$(call interface_bad,stated,s/^worst\tmax\t.*/worst\tmax\t0.100000/)
+	$(call expect,interface_stated,2,INTERFACE SLACK ERROR: .*not the one it states,$(INTERFACE_TEST) \
+	  --signoff $(INTERFACE_BAD) $(TIMING_TEST_DIR)/interface.rpt)
+	@echo "test-interface-slack: PASS"
 
 # Each pending list names a key of its own, so that the project's list never decides these cases.
 test-run-check: | $(BUILD)/.exists
