@@ -172,7 +172,7 @@ CLOCK_SKEW_TEST := $(PYTHON) scripts/checks/clock_skew.py $(addprefix --block ,u
 	--reference 'u_tile*/capture_reg/*' --tolerance $(CLOCK_REFERENCE_TOLERANCE)
 skew_arrivals = $(foreach corner,SS FF,--arrivals $(1)_$(corner)_arrivals.txt)
 
-test-timing-checks: test-flat-timing test-clock-skew test-run-check test-interface-slack
+test-timing-checks: test-flat-timing test-clock-skew test-run-check test-interface-slack test-hold-padding
 
 # The good case's path of each interface, START END, or none.
 TIMING_INTERFACES := core_in:in_data:clock_gate/ENA core_out:none \
@@ -272,6 +272,58 @@ test-run-check: | $(BUILD)/.exists
 	$(call expect,run_error,2,OWN CHECK ERROR,$(PYTHON) scripts/checks/run_check.py --pending $(TIMING_CASES)/pending \
 	  --name flat-timing -- $(FLAT_TIMING_TEST) $(TIMING_CASES)/cut_short.rpt)
 	@echo "test-run-check: PASS"
+
+# HOLD PADDING ON THE CORE INPUTS
+# The buffers from each core input port to the first pins that its net
+# reaches, on the top's netlist and parasitics of the flat check, with the
+# tile's view of each corner. Hold repair names its buffers hold<N>.
+PADDING_DIR := $(BUILD)/checks/hold_padding
+PADDING_CORNERS := SS FF
+PADDING_NAMES := hold*
+PADDING_TILE_VIEWS ?= $(BUILD)/$(TILE)/views
+PADDING_REPORTS := $(foreach corner,$(PADDING_CORNERS),$(PADDING_DIR)/chains-$(corner).txt)
+lower = $(subst F,f,$(subst S,s,$(subst T,t,$(1))))
+
+# $(call padding_session,CORNER,REPORT,TOP NETLIST,TOP SPEF,TILE VIEW,TOP,TILE,SDC,PORTS)
+define padding_session
+PADDING_CORNER=$(strip $(1)) PADDING_REPORT=$(strip $(2)) PADDING_NETLIST=$(strip $(3)) PADDING_SPEF=$(strip $(4)) \
+  PADDING_TILE_VIEW=$(strip $(5)) PADDING_TOP=$(strip $(6)) PADDING_TILE=$(strip $(7)) PADDING_SDC=$(strip $(8)) \
+  PADDING_PORTS='$(strip $(9))' $(PNR) scripts/checks/hold_padding.tcl > $(basename $(strip $(2))).log 2>&1 \
+  || { tail -n 20 $(basename $(strip $(2))).log; exit 1; }
+endef
+
+.PHONY: hold-padding test-hold-padding
+
+hold-padding: $(PADDING_REPORTS)
+	$(PYTHON) scripts/checks/hold_padding.py --hold-names '$(PADDING_NAMES)' $(PADDING_REPORTS) \
+	  | tee $(PADDING_DIR)/hold_padding.txt
+
+$(PADDING_REPORTS): $(PADDING_DIR)/chains-%.txt: scripts/checks/hold_padding.tcl $(FLAT_DIR)/top.v \
+                    $(PADDING_TILE_VIEWS)/$(TILE)_$$(call lower,%).lib constraints/$(TOP).func.sdc
+	@mkdir -p $(@D)
+	$(call padding_session,$*,$@,$(FLAT_DIR)/top.v,$(or $(FLAT_TOP_SPEF),$(FLAT_DIR)/top.spef), \
+	  $(PADDING_TILE_VIEWS)/$(TILE)_$(call lower,$*).lib,$(TOP),$(TILE),constraints/$(TOP).func.sdc,$(FLAT_CORE_PORTS))
+
+# The small top's in_data passes a port buffer and two hold buffers to a tile
+# pin, and a register takes it after the port buffer. An end of no known kind
+# and a cut report must stop the count.
+test-hold-padding: | $(BUILD)/.exists
+	@mkdir -p $(TIMING_TEST_DIR)
+	$(call padding_session,SS,$(TIMING_TEST_DIR)/chains-SS.txt,$(TIMING_CASES)/padding_top.v,,$(TIMING_CASES)/small_tile.v, \
+	  small_top,small_tile,$(TIMING_CASES)/small.sdc,in_data)
+	$(call padding_session,FF,$(TIMING_TEST_DIR)/chains-FF.txt,$(TIMING_CASES)/padding_top.v,,$(TIMING_CASES)/small_tile.v, \
+	  small_top,small_tile,$(TIMING_CASES)/small.sdc,in_data)
+	$(call expect,padding_good,0,hold buffers (hold\*) between 1 core inputs and their first pins: 2$$,$(PYTHON) \
+	  scripts/checks/hold_padding.py $(TIMING_TEST_DIR)/chains-SS.txt $(TIMING_TEST_DIR)/chains-FF.txt)
+	@grep -q '^in_data  *1  *3  *2  *0-2  *[0-9.]*  *[0-9.]*   2 register, 1 tile$$' $(TIMING_TEST_DIR)/padding_good.log \
+	  || { echo "$@: no row for in_data"; exit 1; }
+	@sed 's/^chain in_data tile /chain in_data port /' $(TIMING_TEST_DIR)/chains-FF.txt > $(TIMING_TEST_DIR)/chains-odd.txt
+	$(call expect,padding_odd,2,HOLD PADDING ERROR: .*a pin of no known kind,$(PYTHON) \
+	  scripts/checks/hold_padding.py $(TIMING_TEST_DIR)/chains-SS.txt $(TIMING_TEST_DIR)/chains-odd.txt)
+	@grep -v '^end' $(TIMING_TEST_DIR)/chains-FF.txt > $(TIMING_TEST_DIR)/chains-cut.txt
+	$(call expect,padding_cut,2,HOLD PADDING ERROR: .*ended before,$(PYTHON) \
+	  scripts/checks/hold_padding.py $(TIMING_TEST_DIR)/chains-SS.txt $(TIMING_TEST_DIR)/chains-cut.txt)
+	@echo "test-hold-padding: PASS"
 
 # INPUT DEPTH
 # The worst path from each core link input of the tile to its first register,
