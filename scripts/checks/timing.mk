@@ -298,8 +298,11 @@ hold-padding: $(PADDING_REPORTS)
 	$(PYTHON) scripts/checks/hold_padding.py --hold-names '$(PADDING_NAMES)' $(PADDING_REPORTS) \
 	  | tee $(PADDING_DIR)/hold_padding.txt
 
+$(foreach corner,$(PADDING_CORNERS),$(eval $(PADDING_DIR)/chains-$(corner).txt: \
+  $(PADDING_TILE_VIEWS)/$(TILE)_$(call lower,$(corner)).lib))
+
 $(PADDING_REPORTS): $(PADDING_DIR)/chains-%.txt: scripts/checks/hold_padding.tcl $(FLAT_DIR)/top.v \
-                    $(PADDING_TILE_VIEWS)/$(TILE)_$$(call lower,%).lib constraints/$(TOP).func.sdc
+                    constraints/$(TOP).func.sdc
 	@mkdir -p $(@D)
 	$(call padding_session,$*,$@,$(FLAT_DIR)/top.v,$(or $(FLAT_TOP_SPEF),$(FLAT_DIR)/top.spef), \
 	  $(PADDING_TILE_VIEWS)/$(TILE)_$(call lower,$*).lib,$(TOP),$(TILE),constraints/$(TOP).func.sdc,$(FLAT_CORE_PORTS))
