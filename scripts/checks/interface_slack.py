@@ -112,7 +112,9 @@ def read_signoff(path, sorter):
             key = (check, name)
             if key not in worst or slack < worst[key][0]:
                 worst[key] = (slack, start, end)
-            item = fields[2].replace(" ", "_")
+            # The report's items part the ends by kind: a port ends an output item, whatever the
+            # table calls its check (an output under set_max_delay is a plain setup there).
+            item = check if "/" in end else f"output_{check}"
             by_item[item] = min(by_item.get(item, slack), slack)
         elif kind == "worst" and len(fields) == 3 and fields[1] in ("max", "min"):
             stated[fields[1]] = float(fields[2]) * 1000
