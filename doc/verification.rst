@@ -397,9 +397,69 @@ the top's:
 Port budgets count from the mean clock arrival at the registers, and in a
 flat run that mean is taken over the tiles' registers too. Port paths
 therefore read differently from the top's sign-off, and the report gives the
-worst slack of register paths (by clock) and of input and output paths
-apart. It also gives the crossbar crossings between every ordered pair of
-tiles (review R10), as tables of setup slack at SS and hold slack at FF.
+worst setup and hold slack of each interface apart. It also gives the
+crossbar crossings between every ordered pair of tiles (review R10), as
+tables of setup slack at SS and hold slack at FF.
+
+Interfaces
+~~~~~~~~~~
+
+Each path falls in the first interface of this list that takes it. Ports
+are sorted by the name patterns ``FLAT_CORE_PORTS`` and ``FLAT_WEST_PORTS``,
+and a tile pin is a crossbar pin when ``FLAT_CROSSING_INPUTS`` or
+``FLAT_CROSSING_OUTPUTS`` names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - paths
+   * - core inputs
+     - from a ``core{k}_*`` input
+   * - west and other inputs
+     - from ``row_start_*``, ``disp_*``, ``ahb_*``, ``rst_*``, ``scan_*`` or
+       ``test_mode``
+   * - core outputs, west and other outputs
+     - from a register to an output of the same patterns
+   * - crossbar into tiles
+     - from a register, through a tile's crossbar input, to a register
+   * - other links into tiles
+     - the same through any other tile input (grants, tokens, control, reset)
+   * - crossbar out of tiles
+     - from a tile register, through a tile's crossbar output, to a top
+       register or clock gate
+   * - other links out of tiles
+     - the same through any other tile output
+   * - top registers
+     - between the top's own registers and clock gates
+   * - inside the tiles
+     - from a tile's register to an end in the same tile
+
+The list covers every path that starts at a sorted port or a register. A
+port that no pattern takes, a pattern that takes no port and a path from any
+other startpoint are printed as unclassified, and the check then stops with
+exit 2, as it does for a report without a figure for every interface.
+
+``make interface-slack`` prints the same interfaces for each mode and corner
+beside sign-off's, from a run of its slack group (``SIGNOFF_SLACK_DIR``,
+default ``build/signoff/birzai_rde``). Sign-off's table of endpoints gives
+the worst path of each endpoint with its startpoint, and the script sorts
+these by the same rules and checks that their worst setup and hold are the
+ones that the run's ``report.json`` states. An interface that is never the
+worst at any endpoint shows no sign-off figure, and sign-off has none for
+the inside of a tile. Sign-off's paths end at the tile pins, where the flat
+check follows them to the tile's registers.
+
+Hold padding
+~~~~~~~~~~~~
+
+``make hold-padding`` follows each core input from its port through
+buffers and inverters to the first pins that its net reaches (a tile pin, a
+register or other logic), on the top netlist and parasitics of the flat
+check and the tile's view of each corner. Hold repair names its buffers
+``hold<N>`` (``PADDING_NAMES``). The count prints the hold buffers by input
+group and by core, each counted once, with the sum of their own cell delays,
+early at FF and late at SS. An end of an unknown kind stops it with exit 2.
 
 Clock arrivals
 ~~~~~~~~~~~~~~
@@ -429,7 +489,7 @@ Tests
 
 The tests time a small top (``tests/cases/timing``) with two instances of a
 small tile, each with a hand-written SPEF, through the same session script,
-and take about five seconds. CI runs them with ``make test-timing-checks``.
+and take about 35 seconds in all. CI runs them with ``make test-timing-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +509,17 @@ and take about five seconds. CI runs them with ``make test-timing-checks``.
      - exit 2
    * - the setup miss through the runner, not listed and listed as pending
      - exit 1, then 0; a cut report exits 2 even where its key is listed
+   * - the good case's worst path of each interface
+     - the expected start and end in each, ``none`` where the small top has
+       no such path
+   * - a port outside the patterns, an unknown interface, a missing one
+     - ``flat-timing`` exits 2
+   * - a hand-written sign-off table of the small top beside its session
+     - ``interface-slack`` prints its figures in the expected rows; an
+       unsorted startpoint, an unknown line and a wrong stated worst exit 2
+   * - a core input through a port buffer and two hold buffers to a tile
+     - ``hold-padding`` counts two; an end of no known kind and a cut report
+       exit 2
 
 Development run
 ~~~~~~~~~~~~~~~
