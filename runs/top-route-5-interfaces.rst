@@ -100,7 +100,7 @@ These lines of the flat sessions give the two port misses.
 What the table shows:
 
 - The core inputs miss setup by 18.6 ps at SS in the flat check, which
-  :doc:`../doc/constraints` makes the judge of the core links, on the read
+  ``doc/constraints.rst`` makes the judge of the core links, on the read
   address into the tile's read check. Sign-off sees +7.6 ps at the same pin.
   Part of the 26 ps between them is the clock reference (the top's
   registers stand 17.0 ps ahead of R at SS, and sign-off's input delays
@@ -110,7 +110,7 @@ What the table shows:
   It is covered by ``flat-timing-func-SS-setup`` in ``signoff/pending``, but
   that entry's reason does not name it.
 - At FF the flat check gives the core inputs 34.6 ps more hold than sign-off,
-  as expected from the two clock references (:doc:`../doc/constraints`, Core
+  as expected from the two clock references (``doc/constraints.rst``, Core
   links).
 - At SS the flat check gives less setup slack on every interface, by 9.9 ps
   (crossbar out of tiles) to 63.9 ps (west outputs). The two count port
