@@ -67,6 +67,7 @@ module birzai_rde_tb;
   int                      width_now;
   logic [7:0]              gap_percent;
   logic [7:0]              display_stall;
+  logic                    display_hold;
   logic [1:0]              ret_mode;
   logic                    quiet;
   logic                    measure;
@@ -106,6 +107,7 @@ module birzai_rde_tb;
   int                      dispatched;
   int                      finished_rows;
   int                      displayed;
+  int                      display_stalls;
   int                      next_number;
   logic                    parser_empty;
   logic                    progress;
@@ -305,11 +307,14 @@ module birzai_rde_tb;
 
   rde_tb_display u_display (
     .clk           (clk_core),
+    .in_reset      (core_held),
     .seed          (32'(seed)),
     .stall_percent (display_stall),
+    .hold          (display_hold),
     .disp_valid    (disp_valid),
     .disp_ready    (disp_ready),
-    .disp_token    (disp_token)
+    .disp_token    (disp_token),
+    .stalls        (display_stalls)
   );
 
   rde_tb_ahb u_ahb (
@@ -1335,6 +1340,7 @@ module birzai_rde_tb;
     width_now = MAX_WIDTH;
     gap_percent = 8'd0;
     display_stall = 8'd0;
+    display_hold = 1'b0;
     ret_mode = 2'd0;
     quiet = 1'b1;
     measure = 1'b0;
@@ -1381,6 +1387,7 @@ module birzai_rde_tb;
       "ret_ready": begin
         test_ret_ready();
         test_return_bound();
+        test_display_hold();
       end
       "corners": begin
         test_corners();
@@ -1397,6 +1404,11 @@ module birzai_rde_tb;
       "read_checks": test_read_checks();
       "follow_writes": test_follow_writes();
       "bank_fairness": test_bank_fairness();
+      "display_hold": begin
+        set_width(6);
+        enable(1'b1);
+        test_display_hold();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -232,3 +232,47 @@
     wait_drained(20000);
     check_next_row();
   endtask
+
+  // DISPLAY BACK PRESSURE
+  // Eight done tokens collect behind a held display. disp_ready then falls for 1, 2 and 17 cycles after single
+  // takes, and two takes follow each other before the last fall of one cycle. Each take moves one token and each
+  // low cycle offers one, unchanged (rde_tb_display), and the scoreboard sees every row once, in order.
+  task automatic test_display_hold();
+    int lengths[5];
+    int done_before;
+    int stalls_before;
+    int taken_before;
+    int stalled;
+    lengths = '{1, 2, 17, 0, 1};
+    wait_drained(2000);
+    watchdog_pause = 1'b1;
+    display_hold = 1'b1;
+    done_before = finished_rows;
+    queue_picture(8, width_now);
+    wait_finished(done_before + 8, 20000);
+    wait_core(4);
+    if (disp_valid !== 1'b1)
+      fail("no display token offered with eight rows done");
+
+    // Each round takes one token at its first edge and none at the next L edges.
+    display_hold = 1'b0;
+    step();
+    stalls_before = display_stalls;
+    taken_before = displayed;
+    stalled = 0;
+    foreach (lengths[i]) begin
+      display_hold = lengths[i] != 0;
+      repeat (lengths[i])
+        step();
+      display_hold = 1'b0;
+      step();
+      stalled += lengths[i];
+    end
+    if (displayed - taken_before != 5 || display_stalls - stalls_before != stalled)
+      fail($sformatf("display held for %0d cycles and released 5 times: %0d tokens taken, %0d offered in held cycles",
+                     stalled, displayed - taken_before, display_stalls - stalls_before));
+    watchdog_pause = 1'b0;
+    wait_drained(2000);
+    if (displayed != accepted)
+      fail("display tokens lost after the held display");
+  endtask
