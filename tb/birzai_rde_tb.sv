@@ -1329,6 +1329,7 @@ module birzai_rde_tb;
 
   `include "tb/rde_tb_read_path.svh"
   `include "tb/rde_tb_fairness.svh"
+  `include "tb/rde_tb_progress.svh"
 
   // RUN
   initial begin
@@ -1394,6 +1395,8 @@ module birzai_rde_tb;
         test_release_credit();
         test_follow_writes();
         test_bank_fairness();
+        test_late_column();
+        test_column_counts();
       end
       "wrap": test_wrap();
       "xcheck": test_xcheck();
@@ -1404,10 +1407,14 @@ module birzai_rde_tb;
       "read_checks": test_read_checks();
       "follow_writes": test_follow_writes();
       "bank_fairness": test_bank_fairness();
-      "display_hold": begin
+      "display_hold", "late_column", "column_counts": begin
         set_width(6);
         enable(1'b1);
-        test_display_hold();
+        case (test)
+          "display_hold": test_display_hold();
+          "late_column": test_late_column();
+          default: test_column_counts();
+        endcase
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

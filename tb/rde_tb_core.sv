@@ -73,6 +73,7 @@ module rde_tb_core
   logic        probe;
   logic        paired;
   logic        single;
+  logic        reversed;
   int          context_reads;
   logic [63:0] token;
   logic [4:0]  row_inject;
@@ -131,10 +132,12 @@ module rde_tb_core
   // Columns go in groups of four as 0, 2, 1, 3, so that neighbours in the order lie in different banks. Reads
   // take each pair of the order word by word in turn. Odd rows start their groups at column 2, so that rows of
   // either parity share one bank of their pairs and not the other. Columns outside a whole group keep their
-  // own order.
+  // own order. A reversed row takes its columns from the last down.
   function automatic int column_at(input int index);
     int offset;
     int base;
+    if (reversed)
+      return width - 1 - index;
     offset = 2 * (row % 2);
     if (!paired || index < offset)
       return index;
@@ -281,6 +284,7 @@ module rde_tb_core
         probe = start_token[PAY_PROBE];
         paired = start_token[PAY_PAIRED];
         single = start_token[PAY_SINGLE];
+        reversed = start_token[PAY_REVERSED];
         reading = (depends || start_token[PAY_BORDER_READS]) && !first;
         context_reads = depends ? CONTEXT_WORDS : 0;
         context_column = late_context ? width - 1 : ((width > 1) ? 1 : 0);
@@ -498,6 +502,7 @@ module rde_tb_core
     seeded = 1'b0;
     paired = 1'b0;
     single = 1'b0;
+    reversed = 1'b0;
     context_reads = 0;
     pending_head = 0;
     pending_count = 0;

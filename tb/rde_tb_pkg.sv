@@ -34,6 +34,7 @@ package rde_tb_pkg;
   localparam int PAY_CONTEXT_FIRST = 28;  // context set written before column 0
   localparam int PAY_PAIRED = 29;    // columns in pairs from two banks, reads alternating word by word
   localparam int PAY_BORDER_READS = 30;  // an independent row that still reads the border above
+  localparam int PAY_REVERSED = 31;      // columns from WIDTH - 1 down to 0
 
   // ERRORS INJECTED BY A CORE MODEL
   localparam logic [4:0] INJ_NONE = 5'd0;
