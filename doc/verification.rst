@@ -52,17 +52,23 @@ Runs
    * - ``ret_ready``
      - a core that holds ``ret_ready`` until its next write is accepted;
        ``OUTSTANDING`` + 1 reads accepted with ``ret_ready`` held low
-       (review R18)
+       (review R18); ``disp_ready`` held low for 1, 2 and 17 cycles with
+       tokens waiting (below)
    * - ``corners``
      - two independent rows after reset with the lower one faster, a first
        row after a flush; a release waiting for its context set with
-       ``OUTSTANDING`` - 1 reads behind it (review R16); requests that follow a completing write, and three ports reading bank 3
-       under the fairness check (both below)
+       ``OUTSTANDING`` - 1 reads behind it (review R16); requests that
+       follow a completing write, three ports reading bank 3 under the
+       fairness check, a core's next row handed out before the last column
+       of its previous row is counted, and reversed rows counted at bank 2
+       (all below)
    * - ``wrap``
      - rows 4060 to 4099, dependent across 4079 to 0, and queued bank
        lookups on rows with high row-number bits
 
-Every core model asserts rule 2 of :doc:`interface` on its own traffic.
+Every core model asserts rule 2 of :doc:`interface` on its own traffic, and
+the display sink asserts that an offered display token stays offered and
+unchanged until it is taken.
 The RTL asserts that a bank grant selects its SRAM in the next cycle, that
 the 256x64 pair takes one access a cycle, that queues never overflow, and
 that the crossbar grants only items that wait in their output registers.
@@ -162,13 +168,41 @@ for the other reads the 9 cycles are the bench's own bound.
      - the words written, within 9 cycles, no ``PORT_ERROR`` bit
      - 8 cycles
 
+Display back pressure
+---------------------
+
+The ``ret_ready`` run ends with eight done tokens collected behind a held
+display, so that the reorder buffer holds tokens throughout. ``disp_ready``
+is then driven low for 1, 2 and 17 cycles, each after one cycle high, then
+high for two cycles in a row and low for one more. The test counts the
+edges with ``disp_valid`` high and ``disp_ready`` low, which must be 21, and
+the transfers, which must be 5. It looks only at the ports, so it does not
+depend on how the output registers are loaded or gated.
+
+- The sink fails the run when an offered token changes or ``disp_valid``
+  falls before the token is taken.
+- The scoreboard takes a token only at an edge with both ``disp_valid`` and
+  ``disp_ready`` high, and checks that it is the next row's done token, so a
+  token lost, taken twice or out of order fails.
+
+A copy of the RTL whose output register also loads while ``disp_ready`` is
+low (``rde_reorder_buffer.v``, the enable of ``u_output_gate``) fails the
+test alone at its first held cycle (``disp_token changed from
+24c0000100060000 to 4d41000100061001 while disp_ready was low``). In the
+whole ``ret_ready`` run the sink check already fails it at the random
+display stalls of the first part, at 4.1 us. The RTL passes both.
+
 Surviving mutants
 -----------------
 
-The draw at this branch's start (``signoff run ... --only
-bench,coverage,mutants`` on both levels) left top 6, 9, 10, 94, 98, 102 and
-105 and tile 2, 26 and 100. Each new check was run against the sign-off
-command's own mutant build (``+signoff_mutant=N``) and on the RTL.
+Sign-off's draw (``signoff run ... --only bench,coverage,mutants`` on both
+levels) left top 6, 9, 10, 94, 98, 102 and 105 and tile 2, 26 and 100. The
+checks for top 8, 9, 98 and 105 were run against the sign-off command's own
+mutant build (``+signoff_mutant=N``). For top 6, 10 and 102 and tile 2, 26
+and 100 each mutation was made by hand in a scratch copy of the RTL, in the
+one instance that the draw names (tile mutants in ``u_tile0``, where the
+tile's bench runs them), and the new checks were run on that copy and on the
+RTL. The copies are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -198,25 +232,34 @@ command's own mutant build (``+signoff_mutant=N``) and on the RTL.
      - bank 3 ranks reads by port number after its first idle cycle
      - caught by the fairness check in ``corners`` (a read of core 4
        overtaken 4 times by core 3 with one read at the bank)
+   * - top 102, ``rde_dispatcher.v:215``
+     - a row handed to core 3 while the last column of the core's previous
+       row is still owed counts that column as its own
+     - caught by the late-column rows in ``corners`` (row 124 handed out
+       after one column of row 123)
+   * - tile 100, ``rde_core_port.v:265``
+     - in core port 0, the word-14 mark of acknowledgement place 3 of bank 2
+       is written by the writes of the other three places and not by its
+       own, so a column is counted early and a later one not at all
+     - caught by the reversed rows when run alone (row 1 handed out before
+       row 0 completed 2 columns); the whole ``corners`` run fails earlier
    * - top 6, ``rde_round_robin.v:14``
      - port 3 loses its place in one of tile 3's eight read arbitrations
      - survives: the fairness run passes with it
    * - tile 2, ``rde_bank_grant.v:30``
      - the wrong SRAM group is held back from the next cycle's writes
-     - survives: neither new test sees it
+     - survives: no run meets a read and a write at one SRAM pair in the
+       cycle that would show it
    * - tile 26, ``rde_bank_queue.v:63``
-     - row bit 4 of entry 2 of port 2's write queue reads 1
-     - survives: the completing-write case on core 2 does not leave entry 2
-       last when a continuing write arrives
+     - row bit 4 of entry 2 of port 2's write queue reads 1, so a write
+       that continues the one in entry 2 waits one cycle for its own lookup
+     - survives: no completing-write case on core 2 at bank 0 is fixed to
+       the cycle in the ``corners`` run (below)
    * - top 10, ``rde_response_fifo.v:116``
      - tile 0's return announcement misses an entry behind a held head
      - survives, state not reached. ``ret_ready`` does not hold a bank's
        head, which waits only for its port's return link, so a test that
        holds ``ret_ready`` low does not reach it
-   * - top 102 and tile 100
-     - new in this draw (dispatcher ``owed_taken`` of port 3, a column-end
-       flag of the core port)
-     - not yet examined
 
 The completing-write cases stop a row before word 14 of one column, and the
 independent row below either reads that column or writes it, so its
@@ -233,6 +276,81 @@ later and returns first. With round robin q can overtake at most once for
 each read of p at that bank, and the check allows twice that for cycles in
 which p loses its SRAM. On the RTL no read was overtaken more often than
 that count of reads.
+
+Top 102
+~~~~~~~
+
+The dispatcher counts a column of a row when the grant of its word-14 write
+reaches it as a pulse from the port. A row's done token reaches it a few
+cycles ahead of the pulse of the row's last column, so the core's next row
+can be handed out first. The pulses still owed by the earlier row are then
+kept in ``owed`` and counted off before the new row's (line 215). The mutant
+takes one off ``owed`` at every hand-out to core 3 that has no pulse in its
+own cycle, so the earlier row's last pulse counts as a column of the new
+row. The row below is then handed out after one column instead of two.
+
+The test (``test_late_column``, ``tb/rde_tb_progress.svh``) runs once for
+each core k. A dependent row goes to core k, five independent rows follow,
+so that core k's next row goes out on the cycles after the done token, and
+that next row is independent and slow. The dependent row below it is on a
+free core, so it waits only for the slow row's second column, which the
+scoreboard counts from the word-14 writes taken at the pins. The rows are 6
+columns wide and have no random gaps. After the fairness check, at 36
+columns and with gaps, core 3's next row went out only once the last column
+of the earlier row had been counted, and the mutant passed. On the scratch
+copy the test alone fails with ``row 46 handed out before row 45 completed 2
+columns`` and the whole ``corners`` run with ``row 124 handed out before row
+123 completed 2 columns``. The RTL passes both.
+
+Tile 100
+~~~~~~~~
+
+A core port keeps, for each bank, one flag for each of its ``OUTSTANDING``
+(4) write acknowledgements in flight, set when the write is its column's
+word 14. The mutant inverts ``flag_write[3]`` in the load of bank 2's flags
+(line 265), so place 3 is loaded by the writes of places 0 to 2 and keeps
+that value for its own write. A word 13 at place 3 followed by a word 14 at
+place 0 then gives two pulses, and a word 14 at place 3 gives none. Every
+such early count is followed by a missed one, in the same row or in the
+core's next row, so the dispatcher's count is off by one only in between.
+A row in column order writes bank 2 from its fifth column on, after the two
+columns that the dispatch rules wait for, and no run in column order showed
+the difference.
+
+The test (``test_column_counts``) writes rows in reverse column order, 5
+down to 0, at a width of 6, so that a row's first two columns are those of
+bank 2. Two pictures of six such rows, the first row on core 0, go out on
+free cores, and every dependent row waits for two columns of the row above.
+A row moves its port two places on at each bank, so the two rows of a core
+start at different places. An early count fails the scoreboard's hand-out
+check, and a missed one should hold the row below past the 40 cycles of the
+dispatch check. On the scratch copy the first reversed row of core 0 already
+has its second column counted early, and the test alone fails with ``row 1
+handed out before row 0 completed 2 columns``. The RTL passes. We did not
+see the case of a missed count, so whether the second picture catches the
+mutant from every starting place is not shown.
+In the whole ``corners`` run the scratch copy fails earlier, in the
+completing-write reads (``read 1 of column 0 returned 16 cycles after the
+completing write, expected 14``), because the changed counts move the
+traffic before that case.
+
+Tile 26
+~~~~~~~
+
+The mutant makes a write of port 2 in bank 0 that follows the write in
+queue entry 2 lose its chain flag when its row has bit 4 clear, so it waits
+one cycle for its own lookup after that write is granted. It shows only
+when port 2 has writes queued behind each other in bank 0, and only when
+the queued writes take entries 2 and 3 in that order. A completing-write
+case that stops core 1 before word 14 of column 1 and queues the writes of
+core 2 behind it (bank 0, slot 1) catches it when run alone: the RTL takes
+the four writes 10, 11, 12 and 13 cycles after the completing write, and
+the scratch copy 10, 11, 13 and 14. Within the ``corners`` run, after the
+other cases, the RTL took them 10, 11, 16 and 17 cycles after it, so the
+case is not fixed to the cycle there and is not part of the bench. The
+tile's last whole sign-off run records the same mutant as caught by the
+``corners`` run, but on our copy that run passes, and we have not found the
+cause of the difference. Tile 26 remains a test gap.
 
 Top 8
 ~~~~~
@@ -310,7 +428,11 @@ A probe in a copy of the RTL counted the held heads in tiles 0 to 5: in the
 columns no held head had an entry behind it. 240 wavefronts of random width
 (12 to 180 columns), gaps and seeds on the mutated design all passed. The
 core models cannot time the reads of several ports at one bank to the cycle,
-so we have no directed case that reaches the state.
+so we have no directed case that reaches the state. The first point rests
+on the core models, which read at most two banks at once. The interface
+allows a core to read three banks in turn, and a head of one of them could
+then be held for two cycles, so "not reached" holds for this bench and is
+not a proof that the state cannot occur. Top 10 remains a test gap.
 
 Top 6, top 105 and tile 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +451,14 @@ only which request goes first. :doc:`interface` states round-robin
 arbitration between the ports at one bank, and the fairness check of the
 ``corners`` run bounds how often a waiting read may be overtaken: top 105,
 which ranks reads by port number, fails it. Top 6 and tile 2 change the
-order in one arbitration only, and the fairness run passes with them. They
-remain test gaps, not equivalents.
+order in one arbitration only, and the fairness run passes with them. For a
+read and a write that want one SRAM pair :doc:`interface` leaves the order
+free, so tile 2 is seen at the pins only as a write or read one cycle later,
+after a read has lost its pair to a write. Where the lost pair is pair 0,
+the mutant holds back the writes of the 256x64 pair in the next cycle
+instead, and a side write that meets nothing then waits a cycle. No
+directed case fixes that cycle, so top 6 and tile 2 remain test gaps, not
+equivalents.
 
 Flat timing and clock skew
 --------------------------
