@@ -109,9 +109,13 @@ Before the row alone of the ``links`` run (commit ``0b190f0``) the top caught
 26 of 30 and 17 of 20, with top 8 among the survivors. The tile caught 28 of
 30 and 20 of 20 in both runs. The twelve runs took 44.4 s in all at the top,
 against 42.0 s before, on a shared machine, and sign-off notes every total
-over 40 s. The RTL is frozen
-(``doc/plan.rst``, RTL freeze), and CI's ``bench-top`` step runs the coverage
-check with the bench and the mutants.
+over 40 s. The late-column, column-count and display cases take ``corners``
+from 18,925 to 33,798 core cycles and ``ret_ready`` from 10,444 to 11,885.
+With them ``signoff run signoff/birzai_rde.toml --only bench,mutants`` took
+62 s for the twelve runs (58 s in the last whole run before them), and the
+workload's figures stayed at 40, 40 and 4. The RTL is frozen
+(``doc/plan.rst``, RTL freeze), and CI's ``bench-top`` step runs the
+coverage check with the bench and the mutants.
 
 Gate-level runs
 ---------------
@@ -203,6 +207,11 @@ and 100 each mutation was made by hand in a scratch copy of the RTL, in the
 one instance that the draw names (tile mutants in ``u_tile0``, where the
 tile's bench runs them), and the new checks were run on that copy and on the
 RTL. The copies are not kept.
+
+With the new cases, ``signoff run signoff/birzai_rde.toml --only
+bench,mutants`` caught 28 of 30 and 19 of 20 at the top. Its draw numbers
+top 6, 10 and 102 as top 5, 9 and 103. Top 103 was caught by ``corners``,
+and top 5, 9 and 94 survived.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,8 @@
   // columns moves its port two places on at each bank. Reversed rows write columns 5 and 4 first, both in bank 2,
   // so the second column of the dispatch rules is counted there. Two pictures of six such rows, the first on
   // core 0, go out on free cores, each row held by the second column of the row above. A count that comes early
-  // fails the hand-out check, and one that is missed holds the row below past the 40 cycles of the dispatch check.
+  // fails the hand-out check, and one that is missed would hold the row below past the 40 cycles of the dispatch
+  // check.
   task automatic test_column_counts();
     logic [63:0] token;
     int row;
