@@ -204,14 +204,20 @@ levels) left top 6, 9, 10, 94, 98, 102 and 105 and tile 2, 26 and 100. The
 checks for top 8, 9, 98 and 105 were run against the sign-off command's own
 mutant build (``+signoff_mutant=N``). For top 6, 10 and 102 and tile 2, 26
 and 100 each mutation was made by hand in a scratch copy of the RTL, in the
-one instance that the draw names (tile mutants in ``u_tile0``, where the
-tile's bench runs them), and the new checks were run on that copy and on the
-RTL. The copies are not kept.
+one instance that the draw names, and the new checks were run on that copy
+and on the RTL. The copies are not kept. A tile mutant was made in
+``u_tile0`` alone, while sign-off's mutated tile stands in all six tile
+instances and its runs start from random register values, so our copy is
+a smaller change than sign-off's.
 
 With the new cases, ``signoff run signoff/birzai_rde.toml --only
 bench,mutants`` caught 28 of 30 and 19 of 20 at the top. Its draw numbers
 top 6, 10 and 102 as top 5, 9 and 103. Top 103 was caught by ``corners``,
-and top 5, 9 and 94 survived.
+and top 5, 9 and 94 survived. The same run of ``signoff/rde_tile.toml``
+caught 29 of 30 and 20 of 20 at the tile, with tile 2 the only survivor.
+There tile 26 was caught by ``corners``, and tile 100 is another site of
+that draw (``rde_slot_lookup.v:33``), caught by ``readahead``, so the
+column-end flag mutant below was checked on our copy alone.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +268,8 @@ and top 5, 9 and 94 survived.
    * - tile 26, ``rde_bank_queue.v:63``
      - row bit 4 of entry 2 of port 2's write queue reads 1, so a write
        that continues the one in entry 2 waits one cycle for its own lookup
-     - survives: no completing-write case on core 2 at bank 0 is fixed to
-       the cycle in the ``corners`` run (below)
+     - caught by ``corners`` in sign-off's draw, where every tile carries
+       it. Our copy, with it in tile 0 alone, passes (below)
    * - top 10, ``rde_response_fifo.v:116``
      - tile 0's return announcement misses an entry behind a held head
      - survives, state not reached. ``ret_ready`` does not hold a bank's
@@ -356,10 +362,12 @@ core 2 behind it (bank 0, slot 1) catches it when run alone: the RTL takes
 the four writes 10, 11, 12 and 13 cycles after the completing write, and
 the scratch copy 10, 11, 13 and 14. Within the ``corners`` run, after the
 other cases, the RTL took them 10, 11, 16 and 17 cycles after it, so the
-case is not fixed to the cycle there and is not part of the bench. The
-tile's last whole sign-off run records the same mutant as caught by the
-``corners`` run, but on our copy that run passes, and we have not found the
-cause of the difference. Tile 26 remains a test gap.
+case is not fixed to the cycle there and is not part of the bench.
+Sign-off's mutated tile stands in all six tile instances, and with it the
+``corners`` run fails, both in the last whole run and in the run with the
+new cases. With the mutant in tile 0 alone the run passes, so the bench
+catches tile 26 only through another tile, and we have no case for tile 0
+alone.
 
 Top 8
 ~~~~~
