@@ -67,6 +67,7 @@ module birzai_rde_tb;
   int                      width_now;
   logic [7:0]              gap_percent;
   logic [7:0]              display_stall;
+  logic                    display_hold;
   logic [1:0]              ret_mode;
   logic                    quiet;
   logic                    measure;
@@ -106,6 +107,7 @@ module birzai_rde_tb;
   int                      dispatched;
   int                      finished_rows;
   int                      displayed;
+  int                      display_stalls;
   int                      next_number;
   logic                    parser_empty;
   logic                    progress;
@@ -305,11 +307,14 @@ module birzai_rde_tb;
 
   rde_tb_display u_display (
     .clk           (clk_core),
+    .in_reset      (core_held),
     .seed          (32'(seed)),
     .stall_percent (display_stall),
+    .hold          (display_hold),
     .disp_valid    (disp_valid),
     .disp_ready    (disp_ready),
-    .disp_token    (disp_token)
+    .disp_token    (disp_token),
+    .stalls        (display_stalls)
   );
 
   rde_tb_ahb u_ahb (
@@ -1324,6 +1329,7 @@ module birzai_rde_tb;
 
   `include "tb/rde_tb_read_path.svh"
   `include "tb/rde_tb_fairness.svh"
+  `include "tb/rde_tb_progress.svh"
 
   // RUN
   initial begin
@@ -1335,6 +1341,7 @@ module birzai_rde_tb;
     width_now = MAX_WIDTH;
     gap_percent = 8'd0;
     display_stall = 8'd0;
+    display_hold = 1'b0;
     ret_mode = 2'd0;
     quiet = 1'b1;
     measure = 1'b0;
@@ -1381,12 +1388,15 @@ module birzai_rde_tb;
       "ret_ready": begin
         test_ret_ready();
         test_return_bound();
+        test_display_hold();
       end
       "corners": begin
         test_corners();
         test_release_credit();
         test_follow_writes();
         test_bank_fairness();
+        test_late_column();
+        test_column_counts();
       end
       "wrap": test_wrap();
       "xcheck": test_xcheck();
@@ -1397,6 +1407,15 @@ module birzai_rde_tb;
       "read_checks": test_read_checks();
       "follow_writes": test_follow_writes();
       "bank_fairness": test_bank_fairness();
+      "display_hold", "late_column", "column_counts": begin
+        set_width(6);
+        enable(1'b1);
+        case (test)
+          "display_hold": test_display_hold();
+          "late_column": test_late_column();
+          default: test_column_counts();
+        endcase
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
