@@ -8,3 +8,6 @@ if {[llength $::long_nets] > 0} {
 # default price, the crossings between far tiles were repeated with BUFx2
 # cells at 60 to 110 ps each.
 set_opt_config -area_per_period 20
+# Inputs of one gate that carry one signal are timed one by one, as sign-off
+# times them; laypnr's default times them as switching together.
+set_joint_inputs 0
