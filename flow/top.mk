@@ -97,9 +97,12 @@ TOP_HOLD_MARGIN := 5
 # do. At 10 the core inputs, the grants into the tiles and a clock gate's
 # enable from disp_ready lost as much at SS, and the ECO stage left -28.2 ps.
 TOP_REGISTER_OFFSET := 0
-# A clock gate whose registers come more than this (ps) after the mean of the
-# registers' branch takes its clock from one level further up the tree.
-TOP_GATE_LATE_LIMIT := 15
+# The route stage sets the registers' branch again where it lies further than
+# this (ps) from its target.
+TOP_REGISTER_TOLERANCE := 3
+# A clock gate whose registers come more than this (ps) ahead of the gated
+# registers' mean is delayed at its clock pin (flow/top/cts.tcl).
+TOP_GATE_TOLERANCE := 5
 
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
@@ -107,7 +110,7 @@ TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	MUX_BAND=$(TOP_MUX_BAND) MUX_GAP=$(TOP_MUX_GAP) MUX_SLICES=$(TOP_MUX_SLICES) MUX_ROWS=$(TOP_MUX_ROWS) PLACE_ADJUSTMENT=$(TOP_PLACE_ADJUSTMENT) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) LONG_NET=$(TOP_LONG_NET) LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) LAYOUT_DIR=$(TOP_LAYOUT) CELLS_DIR=$(CELLS_DIR) \
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
 	CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
-	HOLD_MARGIN=$(TOP_HOLD_MARGIN) REGISTER_OFFSET=$(TOP_REGISTER_OFFSET) GATE_LATE_LIMIT=$(TOP_GATE_LATE_LIMIT) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) REGISTER_OFFSET=$(TOP_REGISTER_OFFSET) REGISTER_TOLERANCE=$(TOP_REGISTER_TOLERANCE) GATE_TOLERANCE=$(TOP_GATE_TOLERANCE) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) \
 	ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR)
 
 # $(call top_stage,NAME)
@@ -137,7 +140,7 @@ $(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/pdn.odb ;
 $(TOP_LAYOUT)/scan.odb: $(TOP_SCRIPTS)/scan.tcl $(TOP_LAYOUT)/pdn.odb
 	$(call top_stage,scan)
 
-$(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/placed.def &: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/long_nets.tcl $(TOP_LAYOUT)/scan.odb \
+$(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/placed.def &: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/long_nets.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_LAYOUT)/scan.odb \
                                                    $(CELLS_DIR)/dont_use_cells.txt
 	$(call top_stage,place)
 
@@ -152,7 +155,7 @@ $(TILE_TREE_LIB_FAST): $(TILE_LIB_FAST) $(TOP_SCRIPTS)/clock_pin_view.py
 
 top-cts: $(TOP_LAYOUT)/cts.odb
 
-$(TOP_LAYOUT)/cts.odb: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/place.odb \
+$(TOP_LAYOUT)/cts.odb: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_SCRIPTS)/clocks.tcl $(TOP_LAYOUT)/place.odb \
                        $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) $(TILE_TREE_TCL)
 	$(call top_stage,cts)
 

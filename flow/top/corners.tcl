@@ -1,5 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 source [file dirname [info script]]/long_nets.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clocks.tcl
 
 # SS AND FF LIBERTY
 # Setup is judged at SS and hold at FF, so both corners are loaded from the
@@ -28,10 +30,15 @@ set_thread_count $::env(THREADS)
 
 # CELL LIST
 # The list also names the SRAM flavour, which is not loaded.
+# SLVT buffers, inverters and delay cells are barred as well, so that repairs
+# after placement buffer in LVT and RVT, and SLVT comes only from sizing logic
+# cells on paths that need it. With them free, repair buffers and repeaters
+# made 15,800 of the routed top's 22,000 SLVT cells (34.5% against 25%).
 proc bar_listed_cells {} {
   set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
   set_dont_use [get_lib_cells -quiet [split [string trim [read $handle]] "\n"]]
   close $handle
+  set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}]
 }
 
 # STAGE SET-UP
@@ -94,3 +101,4 @@ proc report_clock_arrivals {file} {
   }
   close $out
 }
+

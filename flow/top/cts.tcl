@@ -20,6 +20,36 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_middle [expr {([[[$block findInst u_tile3] getBBox] yMax] + [[[$block findInst u_tile0] getBBox] yMin]) / 2.0 / $dbu}]
 
+# CLOCK GATES AT THEIR REGISTERS
+# Placement leaves a clock gate near the logic of its enable, up to 108 um
+# from the centre of its registers, so that its own tree carried the
+# distance and its clock pin stood up to 200 ps ahead of them. Each gate is
+# moved to the centre of its registers, where its tree is short, and the
+# gates' branch carries the distance instead.
+set moved_gates 0
+foreach gate [clock_gates] {
+  set registers [gate_registers $gate]
+  if {[llength $registers] == 0 || [$gate getGroup] ne "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set box [$gate getBBox]
+  set x [expr {$x / [llength $registers] - [$box getDX] / 2}]
+  set y [expr {$y / [llength $registers] - [$box getDY] / 2}]
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 5 * $dbu} {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates clock gates moved to the centre of their registers"
+
 # CLOCK TREE IN THREE BRANCHES
 # clk_core enters on the west edge. A tile's flops sit its own tree (about
 # 290 ps, the views' clock tree paths) behind its clock pin, so one tree
@@ -89,62 +119,39 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # CLOCK GATES
-# Each clock gate's tree is built on its own, behind a leaf of the registers'
-# branch, and the registers of two reorder entries came 654 ps after the
-# clock port, 65 ps after the branch's mean and over the 650 ps that a
-# register may take. A gate whose registers come more than GATE_LATE_LIMIT
-# after the mean takes its clock from one level further up.
-proc clock_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
-proc register_pins {} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true"] -filter "is_clock == true"] {
-    if {![string match u_tile* [get_full_name $pin]] && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
-        && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-proc mean {values} {
-  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
-}
+# The tree balances the gates' clock pins, and each gate's own tree then
+# clocks its registers early or late by its size and spread: the reorder
+# buffer's skid and output gates put their 128 registers 50 ps ahead of the
+# gated mean, which an enable from disp_ready and the hold at disp_token
+# both lost. Each gate whose registers come more than GATE_TOLERANCE ahead of
+# the gated registers' mean at SS is delayed at its clock pin until they
+# reach that mean.
 estimate_parasitics -placement
+report_gate_table $reports/gates_tree.rpt
 set gated [dict create]
-set gated_arrivals {}
-foreach pin [register_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  set driver [clock_driver [$block findITerm [get_full_name $pin]]]
-  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set driver [clock_driver [$driver findITerm A]]
-  }
-  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-    dict lappend gated [$driver getName] $arrival
-    lappend gated_arrivals $arrival
+foreach gate [clock_gates] {
+  set pins [lmap iterm [gate_registers $gate] {get_pins [$iterm getName]}]
+  if {[llength $pins] > 0} {
+    dict set gated [$gate getName] $pins
   }
 }
-set branch_mean [mean $gated_arrivals]
-set moved_gates 0
-dict for {name arrivals} $gated {
-  set gate [$block findInst $name]
-  set leaf_buffer [clock_driver [$gate findITerm CLK]]
-  if {[mean $arrivals] > $branch_mean + $::env(GATE_LATE_LIMIT) && $leaf_buffer ne ""
-      && [$leaf_buffer getName] ne [get_full_name $gates_root] && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    set clock [$gate findITerm CLK]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    $clock disconnect
-    $clock connect $parent
-    incr moved_gates
+set gated_target [mean [lmap pin [concat {*}[dict values $gated]] {get_property $pin arrival_max_rise}]]
+set delayed_gates 0
+set gate_buffers 0
+dict for {name pins} $gated {
+  if {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] >= $gated_target - $::env(GATE_TOLERANCE)} {
+    continue
   }
+  set box [[$block findInst $name] getBBox]
+  set added [delay_pin [get_pins $name/CLK] $pins $gated_target [regsub -all {[^A-Za-z0-9_]+} $name _] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 0.5}]]
+  incr gate_buffers [llength $added]
+  incr delayed_gates
 }
 estimate_parasitics -placement
-puts "cts: $moved_gates clock gates take their clock one level up the gates' branch"
+report_gate_table $reports/gates_balanced.rpt
+puts [format "cts: %d clock gates delayed by %d buffers to the gated registers' mean of %.1f ps at SS" \
+  $delayed_gates $gate_buffers $gated_target]
 
 # UNGATED BRANCH DELAY
 # Buffers go in at the ungated branch's root, one at a time, until its mean
@@ -157,44 +164,9 @@ foreach pin [register_pins] {
     lappend gated_pins $pin
   }
 }
-set delay_buffers {}
 proc balance_root {root_name pins target_script label x y} {
-  set buffers {}
-  set root [get_cells $root_name]
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set early [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    set target [uplevel #0 $target_script]
-    if {$early >= $target} {
-      break
-    }
-    set before_last $early
-    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $root -filter "direction == input"] \
-      -location [list [expr {$x + $round * 1.0}] $y] -buffer_name ${label}_delay -net_name ${label}_delay]
-    lappend buffers $delay
-    set root $delay
-  }
-  if {[llength $buffers] > 0} {
-    set last [lindex $buffers end]
-    set best_cell BUFx4_ASAP7_75t_L
-    set best_error [expr {abs($early - $target)}]
-    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
-      replace_cell $last $cell
-      estimate_parasitics -placement
-      set error [expr {abs([mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target)}]
-      if {$error < $best_error} {
-        set best_cell $cell
-        set best_error $error
-      }
-    }
-    replace_cell $last $best_cell
-    if {abs($before_last - $target) < $best_error} {
-      remove_buffers [list $last]
-      set buffers [lrange $buffers 0 end-1]
-    }
-  }
-  lappend ::delay_buffers {*}$buffers
-  estimate_parasitics -placement
+  set target [uplevel #0 $target_script]
+  set buffers [delay_pin [get_pins -of_objects [get_cells $root_name] -filter "direction == input"] $pins $target $label $x $y]
   return [list [llength $buffers] [expr {[llength $buffers] ? [get_full_name [lindex $buffers end]] : $root_name}] $target]
 }
 lassign [balance_root [get_full_name $ungated_root] $register_clock_pins {mean [lmap pin $gated_pins {get_property $pin arrival_max_rise}]} clk_core_ungated \
@@ -210,20 +182,15 @@ lappend delay_buffers $registers_root
 estimate_parasitics -placement
 
 # REGISTER BRANCH DELAY
-# The registers' branch gets buffers at its root, one at a time, until its
-# mean arrival at SS reaches its target, and the last buffer's size, or its
-# removal, then takes it closest. The target is REGISTER_OFFSET after the
-# tile flops' mean, which is the tile pins' mean plus the mean of the views'
-# clock tree paths (doc/constraints.rst, Core links).
-source $::env(TILE_TREE_TCL)
-set tile_tree [expr {($tile_tree_min + $tile_tree_max) / 2.0}]
+# The registers' branch is delayed at its root to its target against the
+# tile flops (register_target). The route stage sets it again on the global
+# routes.
 set core_registers [register_pins]
 puts "cts: [llength $core_registers] register clock pins on clk_core"
-set tile_flops {expr {[mean [lmap pin [get_pins u_tile*/clk_core] {get_property $pin arrival_max_rise}]] + $tile_tree}}
-lassign [balance_root [get_full_name $registers_root] $core_registers "expr {\[$tile_flops\] + $::env(REGISTER_OFFSET)}" \
+lassign [balance_root [get_full_name $registers_root] $core_registers {register_target} \
   clk_core_registers [expr {$root_x + 3.0}] [expr {$root_y - 18.0}]] register_delay_buffers registers_head target
 set registers [mean [lmap pin $core_registers {get_property $pin arrival_max_rise}]]
-set tile_flops [uplevel #0 $tile_flops]
+set tile_flops [expr {[register_target] - $::env(REGISTER_OFFSET)}]
 foreach delay $delay_buffers {
   set_dont_touch $delay
 }
@@ -270,5 +237,6 @@ report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock
   -fields {slew capacitance fanout} -digits 1 > $reports/hold.rpt
 report_clock_arrivals $reports/clock_arrivals.rpt
 report_design_area
+report_vt_causes "clock tree"
 
 write_db $::env(LAYOUT_DIR)/cts.odb

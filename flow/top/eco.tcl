@@ -33,6 +33,8 @@ report_extracted "ECO" $::env(LAYOUT_DIR)/eco.spef
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -include_internal_latency -digits 1
 report_clock_arrivals $reports/clock_arrivals.rpt
+report_gate_table $reports/gates_routed.rpt
+report_vt_causes "hold ECO"
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \

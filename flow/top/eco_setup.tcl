@@ -21,5 +21,6 @@ if {$setup < 0.0} {
   set setup [setup_at_ss $::env(LAYOUT_DIR)/eco_setup.spef]
 }
 write_db $::env(LAYOUT_DIR)/eco_setup.odb
+report_vt_causes "setup ECO"
 puts [format "eco_setup: setup WNS %.1f ps, TNS %.1f ps at SS" $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 report_checks -path_delay max -corner ss -group_path_count 10 -format end -digits 1

@@ -21,6 +21,7 @@ if {$hold < $::env(ECO_HOLD_FLOOR)} {
   source $::env(TOP_ECO_TCL)
 }
 write_db $::env(LAYOUT_DIR)/eco_shift.odb
+report_vt_causes "shift ECO"
 
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $reports/eco_shift.spef

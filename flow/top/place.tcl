@@ -1,4 +1,5 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/reports.tcl
 
 read_db $::env(LAYOUT_DIR)/scan.odb
 read_sdc $::env(TOP_SDC)
@@ -200,8 +201,10 @@ set_dont_use $slvt_cells
 # it: a core port's in the band between the die edge and its tile pin. The
 # inputs under case analysis in the functional mode are left out by the
 # command and get theirs one by one. The net between a port and its buffer is
-# held, so that no repair takes the buffer away.
-buffer_ports -inputs -outputs
+# held, so that no repair takes the buffer away, and the buffers stay fixed
+# in the bands, so they are LVT from the start: the default RVT cell took
+# 57 ps into an output's 10 fF at SS.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
@@ -361,18 +364,23 @@ foreach inst $side_buffers {
 }
 
 # SETUP REPAIR
-# Sizing and buffering of the die crossings, legalized again. SLVT cells are
-# free only for a second round, on what the first leaves short.
+# Sizing and buffering of the die crossings, legalized again. SLVT logic cells
+# are free only for a second round, on what the first leaves short, and SLVT
+# buffers, inverters and delay cells stay barred.
 estimate_parasitics -placement
+report_vt_causes "placement before setup repair"
 repair_timing -setup
+report_vt_causes "placement after the first setup round"
 unset_dont_use $slvt_cells
 set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
 set_dont_use [get_lib_cells -quiet [split [string trim [read $handle]] "\n"]]
 close $handle
+set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}]
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+report_vt_causes "placement"
 
 # SUPPLIES
 # Every placed cell must sit on both rails.

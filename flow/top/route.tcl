@@ -33,6 +33,20 @@ puts "route: [report_entries $reports/congestion_first.rpt] overflow regions aft
 estimate_parasitics -global_routing
 report_stage_timing "global route"
 
+# REGISTER BRANCH ON THE GLOBAL ROUTES
+# The tree stage sets the registers' branch against the tile flops on
+# placement estimates, and the routed branch then came 12 ps early in one run
+# and 2 ps late in another. It is set again on the global routes, before any
+# repair reads the clocks.
+set delay_estimate -global_routing
+global_route -start_incremental
+lassign [calibrate_registers $::env(REGISTER_TOLERANCE)] before after target added removed
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "route: registers' branch %+d buffers, %+d taken out: registers %.1f ps before, %.1f ps after, target %.1f ps at SS" \
+  $added [expr {-$removed}] $before [mean [lmap pin [register_pins] {get_property $pin arrival_max_rise}]] $target]
+
 # REPAIR ON GLOBAL ROUTES
 # Two rounds: the first round's reroute of the repaired nets lengthens some of
 # the critical ones again.
@@ -79,6 +93,7 @@ if {[file exists $reports/drc.rpt]} {
   set violations [report_entries $reports/drc.rpt]
 }
 puts "route: $violations router violations"
+report_vt_causes "route"
 
 write_db $::env(LAYOUT_DIR)/route.odb
 
