@@ -24,6 +24,7 @@ export TILE_ECO_SETUP_TCL := tools/hooks/tile_eco_setup.tcl
 export TILE_ECO_TCL := tools/hooks/routed.tcl
 export TOP_ECO_SETUP_TCL := tools/hooks/top_eco_setup.tcl
 export TOP_ECO_TCL := tools/hooks/top_eco.tcl
+export TOP_ECO_DESIGN_TCL := tools/hooks/top_eco_design.tcl
 # scan_en is held by case analysis in the functional mode, and its net is still buffered.
 export REPAIR_DESIGN_ARGS := -case_ports
 # The tile's views time tied inputs of a gate one by one, as sign-off does.
