@@ -196,7 +196,7 @@ TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_
 top-final: $(TOP_GDS)
 
 # Hold in the shift mode once more, on the routed database.
-$(TOP_LAYOUT)/eco_shift.odb: $(TOP_SCRIPTS)/eco_shift.tcl $(TOP_ECO_TCL) $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/eco.odb $(TOP_SHIFT_SDC)
+$(TOP_LAYOUT)/eco_shift.odb: $(TOP_SCRIPTS)/eco_shift.tcl $(TOP_ECO_TCL) $(TOP_ECO_DESIGN_TCL) $(TOP_SCRIPTS)/corners.tcl $(TOP_LAYOUT)/eco.odb $(TOP_SHIFT_SDC)
 	$(call top_stage,eco_shift)
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/eco_shift.odb

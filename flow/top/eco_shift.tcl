@@ -10,6 +10,27 @@ open_stage eco $::env(TOP_SHIFT_SDC)
 # on extracted wires, below the same floor as the functional ECO.
 set reports $::env(LAYOUT_DIR)/eco_reports
 file mkdir $reports
+
+# TEST PIN SLEW
+# Case analysis holds scan_en and test_mode in both modes, so no repair sees
+# their trees, while sign-off judges their slews all the same. After the ECO
+# stages had buffered other nets, one routed top had 37 pins of the test_mode
+# tree at up to 428 ps at SS (limit 320 ps). Their trees are repaired here
+# with the pins free, and the constraints are read again after it.
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $reports/eco_shift.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $reports/eco_shift.spef
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slews [sta::max_slew_violation_count]
+puts "eco_shift: $slews pins over their slew limit with the test pins free"
+if {$slews > 0} {
+  source $::env(TOP_ECO_DESIGN_TCL)
+  puts "eco_shift: [sta::max_slew_violation_count] pins over their slew limit after repair"
+}
+read_sdc $::env(TOP_SHIFT_SDC)
+
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $reports/eco_shift.spef
 foreach corner {ss ff} {
