@@ -201,9 +201,9 @@ set_dont_use $slvt_cells
 # it: a core port's in the band between the die edge and its tile pin. The
 # inputs under case analysis in the functional mode are left out by the
 # command and get theirs one by one. The net between a port and its buffer is
-# held, so that no repair takes the buffer away, and the buffers stay fixed
-# in the bands, so they are LVT from the start: the default RVT cell took
-# 57 ps into an output's 10 fF at SS.
+# held, so that no repair takes the buffer away. The buffers are LVT and
+# held as they are, since they stay fixed in the bands: the RVT cell that
+# placement's repairs had swapped in took 57 ps into an output's 10 fF at SS.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
@@ -222,6 +222,7 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] meets [llength $iterms] pins with no buffer of its own"
   }
   $net setDoNotTouch 1
+  [[lindex $iterms 0] getInst] setDoNotTouch 1
   incr port_buffers
 }
 puts "place: $port_buffers ports with a buffer of their own"
