@@ -61,11 +61,14 @@ proc delay_pin {input pins target label x y} {
 
 # REGISTER BRANCH AGAINST THE TILE FLOPS
 # The target of the registers' mean late arrival at SS is REGISTER_OFFSET
-# after the tile flops' mean, which is the tile pins' mean plus the mean of
-# the views' clock tree paths (doc/constraints.rst, Core links).
+# after the tile flops' late arrival, which is the tile pins' late arrival
+# plus the views' longest clock tree path (doc/constraints.rst, Core links).
+# The mean of the views' shortest and longest paths mixes the early and the
+# late derate, and put the top's registers 16 ps ahead of the reference at SS
+# on the routed top of f7c4c9f.
 proc register_target {} {
   source $::env(TILE_TREE_TCL)
-  set tile_tree [expr {($tile_tree_min + $tile_tree_max) / 2.0}]
+  set tile_tree $tile_tree_max
   set pins [mean [lmap pin [get_pins u_tile*/clk_core] {get_property $pin arrival_max_rise}]]
   return [expr {$pins + $tile_tree + $::env(REGISTER_OFFSET)}]
 }
@@ -131,6 +134,28 @@ proc calibrate_registers {tolerance} {
     odb::dbNet_destroy $output
     estimate_parasitics $::delay_estimate
     incr removed
+  }
+  # A buffer moves the mean by 15 to 25 ps, so the head of the branch then
+  # takes the size that brings it closest.
+  set head [register_branch_head]
+  set now [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  if {abs($now - $target) > $tolerance && [string match clk_core_registers_delay* [$head getName]]} {
+    set cell [get_cells [$head getName]]
+    set best_cell [get_property [get_lib_cells -of_objects $cell] name]
+    set best_error [expr {abs($now - $target)}]
+    unset_dont_touch $cell
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      replace_cell $cell $size
+      estimate_parasitics $::delay_estimate
+      set error [expr {abs([mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target)}]
+      if {$error < $best_error} {
+        set best_cell $size
+        set best_error $error
+      }
+    }
+    replace_cell $cell $best_cell
+    set_dont_touch $cell
+    estimate_parasitics $::delay_estimate
   }
   foreach delay $::delay_buffers {
     set_dont_touch $delay
