@@ -232,7 +232,7 @@ def audit_level(level, path, top, allowed, table, macros, stops):
     if total == 0:
         print("  no standard cell found")
     print(f"  {'pass' if passed else 'FAIL'}")
-    return passed, off_total, share
+    return passed, off_total, share, slvt, combinational, blocks
 
 
 def main():
@@ -266,8 +266,20 @@ def main():
         print("AUDIT FAIL (input not read)")
         return 2
 
-    figures = ", ".join(f"{name}: {off} off-list, SLVT {100 * share:.1f}%" for name, _ok, off, share in results)
-    if all(ok for _name, ok, _off, _share in results):
+    # BLOCK
+    # A level that holds audited hardened blocks is also counted with them.
+    counted = {name: (slvt, comb) for name, _ok, _off, _share, slvt, comb, _blocks in results}
+    for name, _ok, _off, _share, slvt, comb, blocks in results:
+        inside = {block: count for block, count in blocks.items() if block in counted}
+        if not inside:
+            continue
+        slvt += sum(count * counted[block][0] for block, count in inside.items())
+        comb += sum(count * counted[block][1] for block, count in inside.items())
+        parts = " and ".join(f"{count} x {block}" for block, count in sorted(inside.items()))
+        print(f"block {name} with {parts}: SLVT combinational {slvt} of {comb} ({100 * slvt / comb if comb else 0.0:.1f}%)")
+
+    figures = ", ".join(f"{name}: {off} off-list, SLVT {100 * share:.1f}%" for name, _ok, off, share, *_rest in results)
+    if all(ok for _name, ok, *_rest in results):
         print(f"AUDIT PASS ({figures})")
         return 0
     print(f"AUDIT FAIL ({figures})")
