@@ -106,17 +106,23 @@ command's ``at_mean_arrival``), so each level's own mean must stand at R.
   registers are a fifth of them, and the tile's tree holds all its flops
   within 34 ps, so the two means lie within a picosecond of each other.
 - The top's sign-off counts from the mean over the top's 1,907 registers.
-  The clock tree stage clocks them at the tile flops' mean plus
-  ``TOP_REGISTER_OFFSET``, and the own clock check (``make clock-skew``)
-  checks that their mean lies within 15 ps of R at SS and at FF.
+  The clock tree stage clocks their late arrival at SS at the tile pins'
+  late arrival plus the views' longest clock tree path, plus
+  ``TOP_REGISTER_OFFSET``, and the route stage sets the branch again on the
+  global routes. The own clock check (``make clock-skew``) checks that their
+  mean lies within 15 ps of R at SS and at FF. The mean of the views'
+  shortest and longest paths, used before, mixes the early and the late
+  derate and left the registers about 16 ps ahead of R at SS.
 
 The tolerance of 15 ps is about half the spread of the tiles' own
 core-port registers at SS (36 ps on the routed tile), so a core's link
 flops are held as close to R as the tile's registers are. A core whose link
 flops sit off R moves each link's setup or hold slack by as much, in the
 core's favour or against it. On the top's side, the tolerance covers what no
-single delay can even out: the top's tree and clock gates gain less from the
-fast corner than the tiles' trees do. With the top's registers set to the
+single delay can even out: the top's path to its registers is 89% cell
+delay, mostly its delay chain, against about 80% on R's path, and cells
+gain more from the fast corner than wires do, so the top's registers move
+about 12 ps further ahead of R at FF than at SS (``runs/top-route-6.rst``). With the top's registers set to the
 tiles' mean at SS, the first routed top with balanced register branches put
 them 8.3 ps before R at SS and 18.3 ps before it at FF. Clocking them 10 ps
 later would centre the two corners, but it cost the core inputs, the grants

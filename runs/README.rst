@@ -199,3 +199,13 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 6 regions (0.10 reserve)
      - 0 router violations
      - 468.180 x 517.860 um
+   * - `top-route-6 <top-route-6.rst>`_ (gates at their registers, SLVT kept to logic)
+     - ``b384168``
+     - ``birzai_rde``
+     - final DEF and GDS; no sign-off run on it
+     - -6.8 (ECO stage's reading at SS alone)
+     - -35.5
+     - +9.2 ps func, +7.3 ps shift (ECO stages)
+     - 6 regions (0.10 reserve)
+     - 0 router violations
+     - 468.180 x 517.860 um

@@ -1,6 +1,6 @@
 ![Whole die of birzai_rde, cells shaded by kind, supply mesh hidden](runs/top-die.png)
 
-*The whole top die from the final database of `f7c4c9f` (`runs/top-route-5.rst`), drawn by `make top-die-picture`.*
+*The whole top die from the final database of `b384168` (`runs/top-route-6.rst`), drawn by `make top-die-picture`.*
 
 # Birzai-RDE
 
@@ -18,21 +18,23 @@ list at 1.15 GHz.
 **Status: the tile is signed off; the block is not.** Both levels are built
 to GDS by `make`, each with ECO stages on its routed database. The tile's
 whole sign-off run (`runs/tile-route-5.rst`, commit `deecc5d`, whose tile
-files are those of `f7c4c9f`) ends in SIGNOFF PASS: 28 checks pass, with
-+6.3 ps setup, +3.9 ps hold and 0.26% static drop. The top
-(`runs/top-route-5.rst`, commit `f7c4c9f`) now clocks its gated and ungated
-registers on balanced branches, so the block's skew is 82.3 ps (was
-163.2 ps), and its scan enable meets the slew limit. Its whole sign-off run
-had not ended when this was written: the 11 checks it had printed pass, and
-its timing reports read -11.8 ps of setup at SS, with every core link met
-(+7.6 ps) and hold met in both modes. Open on the top: setup at SS from
-`disp_ready` into two clock-gate enables (-11.8 ps in sign-off, -31.4 ps in
-the flat check), hold at FF
-on `disp_token` in the flat check (-25.9 ps), the top registers' mean
-against the core links' clock reference (17.0 ps at SS and 28.6 ps at FF
-against a 15 ps tolerance), the top's SLVT share (34.5% against 25%), and
-sign-off's placement check, which stops inside the tool on the port bands'
-row gap (`tests/cases/placement`; the own `make placement-check` stands in).
+files are unchanged since) ends in SIGNOFF PASS: 28 checks pass, with
++6.3 ps setup, +3.9 ps hold and 0.26% static drop. Its timing views now time
+the tied inputs of a gate one by one, and the read-back check passes at SS
+and FF. The kept top (`runs/top-route-6.rst`, commit `b384168`) places each
+clock gate at its registers and balances the gated registers, keeps SLVT
+to sized logic cells (10.5%, was 34.5%) and repairs the test pins' slew on
+the routed database. Sign-off has not judged it yet. Its ECO stage reads
+-6.8 ps of setup at SS, and the flat check -6.1 ps, both at
+`core_rd_addr[16]` of the core inputs; hold meets at FF in both modes,
+`disp_ready` and `disp_token` included. Open on the top: that setup miss,
+the top registers' mean against the core links' clock reference at FF
+(17.8 ps against a 15 ps tolerance; SS passes), the static drop on VSS in
+the north port band (14.3% against 1.7%, sign-off's `ir` on the grid that
+the kept top shares), and sign-off's placement check, which stops inside the
+tool on the port bands' row gap (`tests/cases/placement`; the own
+`make placement-check` stands in), so the top can reach SIGNOFF OPEN at
+best until the tool is mended.
 Open items stand in `signoff/pending` with their figures. The RTL is frozen
 (`doc/plan.rst`, RTL freeze); the changes since then are listed there with
 their reasons.
@@ -40,13 +42,13 @@ their reasons.
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | +6.3 ps setup, +3.9 ps hold at FF | `runs/tile-route-5.rst`, `deecc5d` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -11.8 ps setup (`disp_ready` to two gate enables; core links +7.6 ps), +5.9 ps hold at FF; shift met (run's reports, run unfinished) | `runs/top-route-5.rst`, `f7c4c9f` |
-| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -31.4 ps at `disp_ready` (miss), registers +6.3 ps, outputs +33.1 ps; hold -25.9 ps at FF on `disp_token` (miss) | `make timing-checks`, `f7c4c9f` |
-| insertion delay | 650 ps | 595.8 ps at SS, 373.6 ps at FF (own check `clock-skew`) | `make timing-checks`, `f7c4c9f` |
-| skew across the block | 120 ps | 82.3 ps at SS, 78.6 ps at FF | `make timing-checks`, `f7c4c9f` |
-| skew in a tile | 60 ps | 29.5 ps at SS, 23.4 ps at FF (own check, flat); sign-off `clocks` passed on the tile | `make timing-checks`, `f7c4c9f`; `runs/tile-route-5.rst` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | not yet run on the kept top; its ECO stage reads -6.8 ps setup at SS (`core_rd_addr[16]`), +9.2 ps hold; the earlier top read -11.8 ps in sign-off | `runs/top-route-6.rst`, `b384168` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -6.1 ps at `core_rd_addr[16]` (miss), every other interface met; hold met at FF in both modes (+0.8 ps at `disp_token`) | `make timing-checks`, `b384168` |
+| insertion delay | 650 ps | 632.1 ps at SS, 377.1 ps at FF (own check `clock-skew`) | `make timing-checks`, `b384168` |
+| skew across the block | 120 ps | 70.9 ps at SS, 51.6 ps at FF | `make timing-checks`, `b384168` |
+| skew in a tile | 60 ps | 29.5 ps at SS, 23.4 ps at FF (own check, flat); sign-off `clocks` passed on the tile | `make timing-checks`, `b384168`; `runs/tile-route-5.rst` |
 | tile clock pins balanced | 20 ps | 3.4 ps at SS, routed (281.8 to 285.2 ps) | `runs/top-route-5.rst`, `f7c4c9f` |
-| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 574.8 ps at SS, 357.6 ps at FF; every register +1.5 / +0.2 ps; top registers -17.0 / -28.6 ps (miss) | `make timing-checks`, `f7c4c9f` |
+| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 572.8 ps at SS, 355.9 ps at FF; top registers +5.8 ps at SS, -17.8 ps at FF (miss) | `make timing-checks`, `b384168` |
 | border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, `deecc5d` |
 | border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, `deecc5d` |
 | read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
@@ -57,11 +59,11 @@ their reasons.
 | tile utilization | 62% | 62.5% placed | `runs/tile-route-3.rst`, `d00239c` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 15.4% tile, 34.5% top (miss), 18.7% block, final netlists (`make audit` on them) | `f7c4c9f` |
+| SLVT share of combinational cells | 25% | 15.4% tile, 10.5% top, 14.5% block, final netlists (`make audit` on them) | `b384168` |
 | off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
 | synthesized cells | 129,000 tile, 102,000 top | 40,098 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
 | static IR drop per rail, tile | 0.3% | 0.22% VDD, 0.26% VSS | `runs/tile-route-5.rst`, `deecc5d` |
-| static IR drop per rail, top | 1.7% | see the top's whole run (not printed when recorded) | `runs/top-route-4.rst` |
+| static IR drop per rail, top | 1.7% | 1.13% VDD, 14.3% VSS in the north port band (miss; sign-off `ir`, bumps of `flow/top/pdn.tcl`), on the grid that the kept top shares | `runs/top-route-6.rst`, `f7c4c9f` |
 | DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed | `runs/tile-route-5.rst`, `deecc5d` |
 | DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed | `runs/top-route-4.rst`, `1171f08` |
 | equivalence to the RTL | proved | both levels' final netlists (`make equiv` on the final databases; sign-off `equiv` at both levels) | `1171f08` |
