@@ -256,6 +256,11 @@ moves the gap to VDD in the south band, and M7 run to the boundary reaches
 no VSS strap. The grid is unchanged in the kept layout, so its IR is
 expected as above; it was not run again.
 
+Own checks on the kept layout: ``make equiv`` passes at both levels,
+``make scan-shift`` shifts 100 of 100 chains, ``make floorplan-check`` and
+``make placement-check`` pass, and ``make timing-checks`` gives the flat and
+clock figures above.
+
 Not done
 --------
 
