@@ -147,16 +147,28 @@ test-view-readback: | $(BUILD)/.exists
 	@echo "test-view-readback: PASS"
 
 # SIGN-OFF
-# Every level is built to its GDS, and the sign-off command runs whole at each,
-# the tile first because the top reads the tile's run. The project's own checks
-# follow. This runs outside CI, for about two hours.
-SIGNOFF_JOBS := 8
+# Every level is built to its GDS, and the sign-off command runs whole at each.
+# The tile's run starts as soon as the tile's views are written, beside the
+# top's layout stages, so that run with make -j2: the top's run follows its
+# GDS, and its levels check, near the end, reads the tile's run, which ends
+# first. The project's own checks follow. Jobs and threads are pinned so that
+# the two runs and the top's layout fit 15 cores; about three hours in all.
+SIGNOFF_TILE_JOBS := 6
+SIGNOFF_TOP_JOBS := 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-tile signoff-top
 
-signoff: synth audit tile-final tile-views tile-image top-final top-final-picture handoff
+signoff-tile: synth audit tile-final tile-views tile-image
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(TILE).log
+
+signoff-top: synth audit top-final top-final-picture handoff
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(TOP).log
+
+signoff:
 	@status=0; \
-	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -j2 -k signoff-tile signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
