@@ -40,9 +40,14 @@ TILE_ECO_HOLD_FLOOR := -5
 # up: sign-off's 60 ps at TT times 1.13, less 2 ps (flow/tile/eco.tcl).
 TILE_CLOCK_SLEW_SS := 66
 
+# Scan inputs with less hold slack than this (ps) in the ECO stage's reading
+# get a unit buffer (flow/tile/eco.tcl): sign-off read 2.2 ps less than the
+# stage on the one scan path that it failed.
+TILE_SI_HOLD_MARGIN := 4
+
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
-	TILE_ROWS=$(TILE_ROWS) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	TILE_ROWS=$(TILE_ROWS) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
 	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco_setup:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb

@@ -127,6 +127,44 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $resized clock buffers sized up or split for slew"
 
+# SCAN INPUT HOLD
+# Moving flops between clock leaves can take a scan path inside the tile
+# below hold: after the slew rounds sign-off read -1.2 ps at FF from
+# g_entry[1].data[226] to g_entry[0].data[226]/SI, where this session read
+# +1.0 ps. Every SI pin below SI_HOLD_MARGIN in this session's reading gets a
+# unit buffer. Every other cell is locked while the buffers are legalized,
+# so that only the new buffers move and only the padded nets are routed
+# again; the same step with free legalization (ab7c6ea) moved cells across the
+# tile, and its detailed route rewired them.
+set padded {}
+foreach pin [get_pins -quiet */SI] {
+  if {[get_property $pin slack_min] < $::env(SI_HOLD_MARGIN)} {
+    lappend padded $pin
+  }
+}
+if {[llength $padded] > 0} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach pin $padded {
+    puts [format "eco: %s at %.2f ps of hold gets a unit buffer" [get_full_name $pin] [get_property $pin slack_min]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_scan -net_name hold_scan
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -verbose 0
+  extracted_figures $layout/eco.spef
+}
+puts "eco: [llength $padded] scan inputs padded for hold"
+
 write_db $layout/eco.odb
 
 # REPORTS
