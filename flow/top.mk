@@ -192,7 +192,7 @@ $(TOP_LAYOUT)/eco.odb: $(TOP_SCRIPTS)/eco.tcl $(TOP_ECO_TCL) $(TOP_ECO_DESIGN_TC
 
 # FINAL LAYOUT AND GDS
 # KLayout streams the final DEF with the platform's technology (layer map, and
-# pins on datatype 251), and merges the cells' GDS and the tile's once it exists.
+# pins on datatype 251), and merges the cells' GDS and the tile's.
 KLAYOUT ?= klayout
 TOP_GDS := $(BUILD)/$(TOP)/final.gds
 PLATFORM_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -207,11 +207,11 @@ $(TOP_LAYOUT)/eco_shift.odb: $(TOP_SCRIPTS)/eco_shift.tcl $(TOP_ECO_TCL) $(TOP_E
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_SCRIPTS)/final.tcl $(TOP_LAYOUT)/eco_shift.odb
 	$(call top_stage,final)
 
-$(TOP_GDS): $(TOP_SCRIPTS)/merge_gds.py $(TOP_LAYOUT)/final.def $(PLATFORM_GDS) $(wildcard $(TILE_GDS))
+$(TOP_GDS): $(TOP_SCRIPTS)/merge_gds.py $(TOP_LAYOUT)/final.def $(PLATFORM_GDS) $(TILE_GDS)
 	$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/merge_gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		-rd def=$(TOP_LAYOUT)/final.def -rd lefs="$(TOP_GDS_LEFS)" \
-		-rd gds="$(PLATFORM_GDS) $(abspath $(wildcard $(TILE_GDS)))" \
-		-rd open_cells="$(if $(wildcard $(TILE_GDS)),,$(TILE))" -rd top=$(TOP) -rd out=$@ \
+		-rd gds="$(PLATFORM_GDS) $(abspath $(TILE_GDS))" \
+		-rd open_cells="" -rd top=$(TOP) -rd out=$@ \
 		> $(TOP_LAYOUT)/gds.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/gds.log; exit 1; }
 	@grep '^merge_gds' $(TOP_LAYOUT)/gds.log
 
