@@ -219,3 +219,13 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 8 regions (0.10 reserve)
      - 0 router violations
      - 468.180 x 517.860 um
+   * - `top-route-8 <top-route-8.rst>`_ (the tile's scan-input hold step legalized in place, whole sign-off runs)
+     - ``6e008c4``
+     - ``birzai_rde``
+     - final DEF and GDS; whole sign-off run at each level, top ``lvs`` and ``drc`` again by ``--only`` on the GDS with the tile drawn
+     - -11.7 (sign-off, ``core0_rd_addr[16]``)
+     - -77.3
+     - met at FF in both modes (sign-off)
+     - 8 regions (0.10 reserve)
+     - 0 router violations
+     - 468.180 x 517.860 um

@@ -1,6 +1,6 @@
 ![Whole die of birzai_rde, cells shaded by kind, supply mesh hidden](runs/top-die.png)
 
-*The whole top die from the final database of the kept top of `runs/top-route-7.rst` (`add2aa0`), drawn by `make top-die-picture`.*
+*The whole top die from the final database of the kept top of `runs/top-route-8.rst` (flow of `6e008c4`), drawn by `make top-die-picture`.*
 
 # Birzai-RDE
 
@@ -16,60 +16,57 @@ buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
 **Status: neither level is signed off at this commit.** Both levels are
-built to GDS by `make`, each with ECO stages on its routed database. The
-tile's last whole sign-off run (`runs/tile-route-5.rst`, commit `deecc5d`)
-ended in SIGNOFF PASS, but the tile has changed since: its least core input
-delay is -60 ps, so that it pads its own short branches, and its ECO stage
-sizes or splits clock leaves over the slew limit. On the tile of `add2aa0`
-sign-off's `electrical`, `corners` and `parasitics` pass by `--only`, and
-`slack` misses hold at FF by 1.2 ps on one scan path (`runs/top-route-7.rst`);
-a unit buffer on tight scan inputs met it but is taken out again, since the
-top placed on the views it gave stopped at global route.
-The kept top (`runs/top-route-7.rst`) has a supply mesh fitted to the die,
-so each port band holds both nets: sign-off's `ir` fell from 15.0% to 0.62%
-on VSS. The top no longer pads hold on the core inputs (1,295 buffers to 0),
-and its registers' clock branch is a chain of wire stages that holds them
-within 15 ps of the core links' reference R at SS and FF (+14.5 and
-+8.3 ps). Open on the top: setup at SS at `core_rd_addr[16]`, -15.2 ps in
-sign-off and -5.8 ps flat, and `disp_token` -27.3 ps in the flat check,
-both from the registers standing late at SS and the port buffer's share;
+built to GDS by `make`, each with ECO stages on its routed database, and the
+sign-off command was run whole at each level on the kept layouts of
+`runs/top-route-8.rst` (flow of `6e008c4`). The tile passed every check but
+`record`, whose figures the new layout had moved (cell area -3.8%, wire
++3.2%); they are now recorded, and a second whole run of the tile had
+not ended at landing. The tile's scan-input hold step, now legalized
+with every other cell locked, cleared its last hold miss (+3.7 ps at FF).
+The top's whole run passed 22 checks, `clocks` with all its items (its port-skew row is removed), `ir`, `power`, `routing`, `sdc`, `constrained` and `exceptions` among them; `lvs` and `drc` failed there on a
+GDS merged with the tile left open, a fault of the make rule (now fixed),
+and both passed by `--only` on the top merged with the tile drawn.
+Open on the top: setup at SS at `core_rd_addr[16]`, -11.7 ps in sign-off
+(was -15.2 ps) and -7.0 ps flat, where the port buffer and its wire take
+more of the cycle than the tile's budget leaves (three attempts, listed);
+two more flat misses (crossbar into tiles -4.3 ps, `disp_token[6]` -0.9 ps);
 and sign-off's placement check, which stops inside the tool on the port
 bands' row gap (`tests/cases/placement`; the own `make placement-check`
-stands in), so the top can reach SIGNOFF OPEN at best until the tool is
-mended.
+stands in; retried with `signoff` 1.6d, the same stop), so the top can reach
+SIGNOFF OPEN at best until the tool is mended.
 Open items stand in `signoff/pending` with their figures. The RTL is frozen
 (`doc/plan.rst`, RTL freeze); the changes since then are listed there with
 their reasons.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup met; hold -1.2 ps at FF on one scan path (miss, `--only`) | `runs/top-route-7.rst`, `add2aa0` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -15.2 ps setup at `core1_rd_addr[16]` (12 endpoints, miss); hold met at FF in both modes (`--only`) | `runs/top-route-7.rst`, `add2aa0` (read with the tile views of `ab7c6ea`) |
-| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -27.3 ps at `disp_token[62]`, -5.8 ps at `core_rd_addr[16]` (misses), every other interface met; hold met at FF in both modes (+4.2 ps func, +0.6 ps shift) | `make timing-checks`, top `add2aa0`, tile `ab7c6ea` |
-| insertion delay | 650 ps | 598.6 ps at SS, 371.9 ps at FF (own check `clock-skew`) | `make timing-checks`, top `add2aa0`, tile `ab7c6ea` |
-| skew across the block | 120 ps | 71.7 ps at SS, 54.6 ps at FF | `make timing-checks`, top `add2aa0`, tile `ab7c6ea` |
-| skew in a tile | 60 ps | 46.9 ps at SS, 32.4 ps at FF (own check, flat) | `make timing-checks`, top `add2aa0`, tile `ab7c6ea` |
-| tile clock pins balanced | 20 ps | 3.4 ps at SS, routed (281.8 to 285.2 ps) | `runs/top-route-5.rst`, `f7c4c9f` |
-| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 539.8 ps at SS, 329.5 ps at FF; top registers +14.5 ps at SS, +8.3 ps at FF | `make timing-checks`, top `add2aa0`, tile `ab7c6ea` |
-| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, `deecc5d` |
-| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, `deecc5d` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +9.3 ps at SS, hold +3.7 ps at FF, both modes (whole run) | `runs/top-route-8.rst`, `6e008c4` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -11.7 ps setup at `core0_rd_addr[16]` (12 endpoints, -77.3 ps in all, miss); hold met at FF in both modes (whole run) | `runs/top-route-8.rst`, `6e008c4` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -7.0 ps at `core3_rd_addr[16]`, -4.3 ps crossbar into tiles, -0.9 ps at `disp_token[6]` (misses, TNS -51.5 ps), every other interface met; hold met (+4.2 ps at FF, +17.5 ps at SS, both modes) | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
+| insertion delay | 650 ps | 599.4 ps at SS, 368.4 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
+| skew across the block | 120 ps | 67.8 ps at SS, 46.6 ps at FF | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
+| skew in a tile | 60 ps | 47.0 ps at SS, 32.5 ps at FF (own check, flat); 49.9 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
+| tile clock pins balanced | 20 ps | 2.7 ps at SS after the tree stage (290.5 to 293.2 ps) | tree stage log, `runs/top-route-8.rst`, `6e008c4` |
+| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 544.3 ps at SS, 334.3 ps at FF; top registers +7.7 ps at SS, +0.1 ps at FF | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
+| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-8.rst` |
+| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-8.rst` |
 | read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
 | mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (sign-off `--only bench,coverage,mutants`); top 6 and 10 now caught | `doc/verification.rst`, `cf06cd7` |
 | mutants caught (all, control), tile | 85%, 70% | 30 of 30, 20 of 20; tile 2 now caught | `doc/verification.rst`, `cf06cd7` |
 | coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/tile-route-5.rst`, `deecc5d`; `runs/top-route-5.rst`, `f7c4c9f` |
-| scan chain length | 1,200 flops | 867 (tile), 634 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, top `add2aa0`, tile `ab7c6ea` |
+| scan chain length | 1,200 flops | 867 (tile), 634 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-8.rst`, `6e008c4` |
 | tile utilization | 62% | 62.5% placed | `runs/tile-route-3.rst`, `d00239c` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 16.7% tile, 11.2% top, 15.7% block, final netlists (`make audit` on them; tile of `ab7c6ea`, four buffers more) | `add2aa0` |
+| SLVT share of combinational cells | 25% | 16.7% tile, 7.2% top, 14.9% block, final netlists (`make audit` on them) | `runs/top-route-8.rst`, `6e008c4` |
 | off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
 | synthesized cells | 129,000 tile, 102,000 top | 40,098 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
-| static IR drop per rail, tile | 0.3% | sign-off `ir` passed (`--only`) on the tile of `ab7c6ea`, four scan buffers more than the kept one | `runs/top-route-7.rst` |
-| static IR drop per rail, top | 1.7% | 0.31% VDD, 0.62% VSS on the new mesh (sign-off `ir`, bumps of `flow/top/pdn.tcl`, first layout of the round; the kept one shares its grid) | `runs/top-route-7.rst`, `5baf507` |
-| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed on `deecc5d`, not run on the tile of `add2aa0` | `runs/tile-route-5.rst` |
-| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed on `1171f08`, not run on the kept top of `add2aa0` | `runs/top-route-4.rst` |
-| equivalence to the RTL | proved | both levels' final netlists (`make equiv` on the final databases) | top `add2aa0`, tile `ab7c6ea`; sign-off `equiv` last at `1171f08` |
-| power, tile, workload | none set | 46.62 mW | `runs/signoff.csv`, `deecc5d` |
+| static IR drop per rail, tile | 0.3% | 0.195% (1.37 mV), sign-off `ir` (whole run) | `runs/top-route-8.rst`, `6e008c4` |
+| static IR drop per rail, top | 1.7% | 0.32% VDD, 0.63% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-8.rst`, `6e008c4` |
+| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-8.rst`, `6e008c4` |
+| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed by `--only` on the GDS with the tile drawn | `runs/top-route-8.rst`, `6e008c4` |
+| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-8.rst`, `6e008c4` |
+| power, tile, workload | none set | 46.71 mW (sign-off `power`, whole run) | `runs/top-route-8.rst`, `6e008c4` |
 
 `OUTSTANDING` is 4, not the planned 6: two cores often read one bank in
 the wavefront and a bank returns one word per cycle, so only 4 or fewer
