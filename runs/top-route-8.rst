@@ -231,12 +231,18 @@ Top (the top's GDS of this run was merged with the tile left open, below):
   ``core_rd_addr[16]`` inputs (-77.3 ps in all); hold +7.9 ps at FF.
 - ``levels`` failed because the tile's run had not yet judged this GDS: the
   tile's run in the same build folder had ended on ``record`` and was then
-  started again.
+  started again (its outcome below).
 - ``record`` has no row for the top in ``runs/signoff.csv`` yet; a whole run
   with ``--record`` writes it.
 - ``ir``: 0.32% on VDD (2.21 mV), 0.63% on VSS (4.38 mV). ``power``:
   26.94 mW.
 
+
+The tile's second whole run, with the renewed figures and without the two
+hold rows (``-j 4``), ended in ``SIGNOFF PASS rde_tile: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults``. The top's
+``levels`` check, run by ``--only`` (own ``--out``) once that run had ended,
+passed (1 of 1 items).
 
 Own checks on the kept databases
 --------------------------------
@@ -305,9 +311,8 @@ Not done
   ``disp_token[6]`` -0.9 ps, new on this layout, listed in the pending row
   with the core inputs. Sign-off, which times the tiles by their views,
   passes both.
-- The top's ``levels`` and ``record``: the tile's second whole run was still
-  running when this record was written; the top's row in
-  ``runs/signoff.csv`` needs a whole run with ``--record``.
+- The top's ``record``: its row in ``runs/signoff.csv`` needs a whole run
+  with ``--record``.
 - The placement ``tool:`` row stands: retried with ``signoff`` 1.6d on this
   top, the same stop inside check_placement.
 - The top's outcome moves by tens of picoseconds with small changes in the

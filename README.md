@@ -15,13 +15,13 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-**Status: neither level is signed off at this commit.** Both levels are
+**Status: the tile is signed off (SIGNOFF PASS, whole run); the top is not.** Both levels are
 built to GDS by `make`, each with ECO stages on its routed database, and the
 sign-off command was run whole at each level on the kept layouts of
 `runs/top-route-8.rst` (flow of `6e008c4`). The tile passed every check but
 `record`, whose figures the new layout had moved (cell area -3.8%, wire
-+3.2%); they are now recorded, and a second whole run of the tile had
-not ended at landing. The tile's scan-input hold step, now legalized
++3.2%); they are now recorded, and the tile's second whole run ended in SIGNOFF
+PASS, on which the top's `levels` check passes. The tile's scan-input hold step, now legalized
 with every other cell locked, cleared its last hold miss (+3.7 ps at FF).
 The top's whole run passed 22 checks, `clocks` with all its items (its port-skew row is removed), `ir`, `power`, `routing`, `sdc`, `constrained` and `exceptions` among them; `lvs` and `drc` failed there on a
 GDS merged with the tile left open, a fault of the make rule (now fixed),
