@@ -96,7 +96,8 @@ $(BUILD)/$(TOP)/synth/synth.v: $(BUILD)/$(TOP)/synth/files.f $(TOP_RTL) $(TOP_SD
 		--level $(TOP)=$@ | tee $(@D)/audit.txt
 
 # AUDIT
-audit: $(CELLS_DIR)/stamp
+# The netlists are prerequisites, so that a parallel make audits them only once written.
+audit: $(CELLS_DIR)/stamp $(AUDIT_TILE_NETLIST) $(AUDIT_TOP_NETLIST)
 	$(PYTHON) scripts/cells/audit.py --cells $(CELLS_DIR) --macro 'fakeram_*' --block $(TILE) \
 		--level $(TILE)=$(AUDIT_TILE_NETLIST) --level $(TOP)=$(AUDIT_TOP_NETLIST)
 
