@@ -462,7 +462,10 @@ always @(posedge clk) begin
 end
 
 // ERROR AND STATUS
-assign requests_drained = !write_head_valid;
+// A done token is checked only once the row's context release has left, so
+// that the dispatcher cannot hand this port its next row, and a new release,
+// while the release still waits for a reorder entry.
+assign requests_drained = !write_head_valid && !release_pending;
 
 always @(posedge clk) begin
     if (reset) begin

@@ -79,7 +79,7 @@ module rde_dispatcher (
     reg [5:0]  port_busy;      // row handed out, done not yet seen
     reg [4:0]  rows_out;       // handed out and not displayed
     reg [5:0]  progress_ok;
-    reg [7:0]  progress_threshold;
+    reg [1:0]  progress_need;   // min(2, width)
 
     // DECISION
     // The decision is registered and acted on one cycle later, so that the
@@ -192,13 +192,23 @@ module rde_dispatcher (
 
     // COLUMN PROGRESS
     // A port reports a column when its word 14 write is granted, which can
-    // be after the row's done token. Pulses still owed by earlier rows of a
-    // port (at most OUTSTANDING) are counted off before the current row's.
+    // be after the row's done token. Each port counts the completed columns
+    // of its current row and compares them with min(2, WIDTH) of the width
+    // as it stands, so a width written while the row is out takes effect at
+    // once. At a hand-out, the columns that the previous row still owes
+    // under the current width join the pulses owed by earlier rows (at most
+    // 15 are kept), and owed pulses are counted off before the new row's.
+    // After a reset or a flush the count stands full, because no earlier
+    // row of the port owes a column.
+    reg [7:0] width_seen;       // local copy for the owed counts
+
     always @(posedge clk_core) begin
         if (!run) begin
-            progress_threshold <= 8'd0;
+            progress_need <= 2'd0;
+            width_seen    <= 8'd0;
         end else begin
-            progress_threshold <= (width > 8'd2) ? width - 8'd2 : 8'd0;
+            progress_need <= (width > 8'd2) ? 2'd2 : width[1:0];
+            width_seen    <= width;
         end
     end
 
@@ -207,26 +217,36 @@ module rde_dispatcher (
     generate
         for (k = 0; k < 6; k = k + 1) begin : port
             reg  [3:0] owed;
-            reg  [7:0] remaining;
+            reg  [7:0] completed;
+            reg  [3:0] left;    // columns still owed by the current row, at most 15
+            reg  [7:0] completed_next;
             wire       handout    = dispatch & row_port[k];
             wire       pulse      = progress_seen[k];
-            wire [3:0] remaining_capped = (|remaining[7:4]) ? 4'd15 : remaining[3:0];
-            wire [4:0] owed_sum   = {1'b0, owed} + {1'b0, remaining_capped};
+            wire [7:0] left_next  = (width_seen > completed_next) ? width_seen - completed_next : 8'd0;
+            wire [4:0] owed_sum   = {1'b0, owed} + {1'b0, left};
             wire [4:0] owed_taken = (pulse && (owed_sum != 5'd0)) ? owed_sum - 5'd1 : owed_sum;
 
-            always @(posedge clk_core) begin
+            always @* begin
                 if (!run || flush) begin
-                    owed      <= 4'd0;
-                    remaining <= 8'd0;
+                    completed_next = 8'd255;
                 end else if (handout) begin
-                    owed      <= owed_taken[4] ? 4'd15 : owed_taken[3:0];
-                    remaining <= width;
-                end else if (pulse) begin
-                    if (owed != 4'd0) begin
-                        owed <= owed - 4'd1;
-                    end else if (remaining != 8'd0) begin
-                        remaining <= remaining - 8'd1;
-                    end
+                    completed_next = 8'd0;
+                end else if (pulse && (owed == 4'd0) && (completed != 8'd255)) begin
+                    completed_next = completed + 8'd1;
+                end else begin
+                    completed_next = completed;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                completed <= completed_next;
+                left      <= (|left_next[7:4]) ? 4'd15 : left_next[3:0];
+                if (!run || flush) begin
+                    owed <= 4'd0;
+                end else if (handout) begin
+                    owed <= owed_taken[4] ? 4'd15 : owed_taken[3:0];
+                end else if (pulse && (owed != 4'd0)) begin
+                    owed <= owed - 4'd1;
                 end
             end
 
@@ -234,7 +254,7 @@ module rde_dispatcher (
                 if (!run) begin
                     progress_ok[k] <= 1'b0;
                 end else begin
-                    progress_ok[k] <= (remaining <= progress_threshold);
+                    progress_ok[k] <= (completed >= {6'd0, progress_need});
                 end
             end
         end

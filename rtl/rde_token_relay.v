@@ -10,7 +10,7 @@ module rde_token_relay (
     input  wire        core_done_valid,
     output reg         core_done_ready,
     input  wire [63:0] core_done_token,
-    input  wire        requests_drained,    // nothing accepted before the done is unchecked
+    input  wire        requests_drained,    // no request accepted before the done, and no release, waits
     output reg         tok_done_valid,
     output reg  [63:0] tok_done_token,
     output reg         active_valid,
