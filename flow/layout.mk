@@ -45,9 +45,14 @@ TILE_CLOCK_SLEW_SS := 66
 # stage on the one scan path that it failed.
 TILE_SI_HOLD_MARGIN := 4
 
+# Data inputs whose hold path starts at a port get a unit buffer below this
+# (ps): sign-off read 6.8 ps less than the stage at core_rd_addr[24], because
+# it counts the port delays from another register (flow/tile/eco.tcl).
+TILE_PORT_HOLD_MARGIN := 10
+
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
-	TILE_ROWS=$(TILE_ROWS) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	TILE_ROWS=$(TILE_ROWS) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TILE_PORT_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
 	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco_setup:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb

@@ -127,7 +127,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $resized clock buffers sized up or split for slew"
 
-# SCAN INPUT HOLD
+# DATA INPUT HOLD
 # Moving flops between clock leaves can take a scan path inside the tile
 # below hold: after the slew rounds sign-off read -1.2 ps at FF from
 # g_entry[1].data[226] to g_entry[0].data[226]/SI, where this session read
@@ -141,6 +141,26 @@ foreach pin [get_pins -quiet */SI] {
   if {[get_property $pin slack_min] < $::env(SI_HOLD_MARGIN)} {
     lappend padded $pin
   }
+}
+
+# Data inputs whose hold path starts at a port count from the register that
+# the constraints take as the clock's mean, and sign-off chose another one:
+# on the tile of this RTL it read core_rd_addr[24] to prd_req[21] 6.8 ps
+# below this session. Such pins get the wider PORT_HOLD_MARGIN, and only
+# where setup keeps 30 ps after the buffer.
+foreach pin [get_pins -quiet */D] {
+  if {[get_property $pin slack_min] >= $::env(PORT_HOLD_MARGIN)} {
+    continue
+  }
+  set start [get_property [find_timing_paths -to $pin -path_delay min] startpoint]
+  if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
+    continue
+  }
+  if {[get_property $pin slack_max] < 30.0} {
+    puts [format "eco: %s at %.2f ps of hold keeps no room for a buffer" [get_full_name $pin] [get_property $pin slack_min]]
+    continue
+  }
+  lappend padded $pin
 }
 if {[llength $padded] > 0} {
   set locked {}
@@ -163,7 +183,7 @@ if {[llength $padded] > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -verbose 0
   extracted_figures $layout/eco.spef
 }
-puts "eco: [llength $padded] scan inputs padded for hold"
+puts "eco: [llength $padded] data inputs padded for hold"
 
 write_db $layout/eco.odb
 
