@@ -51,7 +51,7 @@ set_output_delay {*}$core_clock -min -15 $crossbar_outputs
 # CROSSBAR GRANTS (inner edge, from the arbiters' registers in the middle of the spine)
 set grant_inputs [get_ports {pwr_grant bret_grant}]
 set_input_delay {*}$core_clock -max 260 $grant_inputs
-set_input_delay {*}$core_clock -min 5 $grant_inputs
+set_input_delay {*}$core_clock -min 40 $grant_inputs
 
 # TOKENS, CONTROL AND RESET (inner edge, from the west end of the spine)
 set top_inputs [get_ports {rst_core_n tok_start_valid tok_start_token[*] ctl_width[*] ctl_flush ctl_flush_row[*] ctl_clear_error}]

@@ -34,6 +34,6 @@ set_output_delay {*}$shift_clock -max 4000 [all_outputs]
 # The same registers drive and take the ports while shifting, so the least
 # delays are those of the functional mode.
 set_input_delay {*}$shift_clock -min 5 [all_inputs -no_clocks]
-set_input_delay {*}$shift_clock -min 40 [get_ports {pret_valid pret_tag[*] pret_data[*] pack[*] bwr_valid bwr_port[*] bwr_req[*] bwr_data[*] brd_valid[*] brd_req[*]}]
+set_input_delay {*}$shift_clock -min 40 [get_ports {pret_valid pret_tag[*] pret_data[*] pack[*] bwr_valid bwr_port[*] bwr_req[*] bwr_data[*] brd_valid[*] brd_req[*] pwr_grant bret_grant}]
 set_input_delay {*}$shift_clock -min -60 [get_ports {core_wr_valid core_wr_header[*] core_wr_data[*] core_rd_valid core_rd_addr[*] core_ret_ready core_start_ready core_done_valid core_done_token[*]}]
 set_output_delay {*}$shift_clock -min -15 [all_outputs]

@@ -202,7 +202,8 @@ Crossbar grants
 The arbiters stand in the middle of the spine and register their grants. A
 tile announces what its link output register will hold next
 (``pwr_next_*``, ``bret_next_*``, crossbar links like the rest), and
-``pwr_grant`` and ``bret_grant`` come back from the arbiters' registers.
+``pwr_grant`` and ``bret_grant`` come back from the arbiters' registers
+through an OR of the six banks' grant bits for that port.
 
 - An arbiter register's clock to output takes about 70 ps.
 - The wire to the farthest tile's inner edge is at most about 225 um, 118 ps
@@ -210,7 +211,12 @@ tile announces what its link output register will hold next
 - The skew between the spine's registers and the tile's is 50 ps.
 
 That makes 238 ps, and we set 260 ps. The tile keeps 584 ps for the grant's
-fan-out to the enables of its link output registers.
+fan-out to the enables of its link output registers. The OR of the six
+grant bits, four gates and about 95 ps at SS, is not in this sum, so the
+top's grant paths close only where the tile leaves part of its 584 ps
+unused. The grants' least delay is 40 ps (below), which keeps the tile's
+hold buffers on the grant paths, and with them the grant's setup time at the
+tile pin, short.
 
 Tokens, control and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,8 +288,13 @@ The values rest on these figures at FF, with the 5% early derate:
      - the spine's own share: its links are padded to reach a tile pin no
        earlier than this at FF (see below); from the other tile's output and
        the mux alone they would come 17 ps after the mean
-   * - grants, tokens, control, reset, ``tile_id``, ``scan_en``,
-       ``test_mode``, ``scan_in``
+   * - grants (``pwr_grant``, ``bret_grant``)
+     - 40 ps
+     - an arbiter register, the OR of six grant bits and the wire; the top's
+       hold repair pads a grant that would come earlier at FF, as it does
+       for the crossbar links
+   * - tokens, control, reset, ``tile_id``, ``scan_en``, ``test_mode``,
+       ``scan_in``
      - 5 ps
      - a register of the spine and a wire with no logic: 25 ps less 20 ps
    * - core link inputs (``core_*``)
