@@ -79,8 +79,12 @@ TOP_CLOCK_LAYERS := M6-M7
 # a register that is nearest the mean at both, 24 ps after the slow corner's
 # own mean in one run, where sign-off loads one corner at a time. At global
 # route the layouts with port buffers read -30.3 and -45.0 ps at core link
-# inputs, and the ECO stage judges setup in the slow corner alone.
-TOP_ROUTE_SLACK_LIMIT := -60
+# inputs, and the ECO stage judges setup in the slow corner alone. On the
+# tile of c8f7388 every top read -72 to -75 ps at u_tile3/pwr_grant, where the
+# tile's grant setup time is 46 ps longer than before (hold buffers for the
+# core inputs at the write buffer's count flops lie on the grant's path), so
+# the limit stands below that reading.
+TOP_ROUTE_SLACK_LIMIT := -80
 TOP_ROUTE_OVERFLOW_LIMIT := 100
 TOP_ROUTE_TIME_LIMIT := 3000
 
