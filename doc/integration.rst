@@ -354,10 +354,11 @@ resets synchronously, so both clocks must run while a reset is low.
 
 - At power-up both resets are asserted with the clocks running. They may be
   released in either order. The testbench releases ``rst_fabric_n`` first.
-- ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles. The core
-  side is in reset from the 4th edge at which the pin is sampled low until
-  the 4th at which it is sampled high, and the fabric side from the 3rd to
-  the 3rd on ``clk_fabric``.
+- ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles, and
+  ``rst_fabric_n`` for at least 3 ``clk_fabric`` cycles. The core side is in
+  reset from the 4th edge at which the pin is sampled low until the 4th at
+  which it is sampled high, and the fabric side from the 3rd to the 3rd on
+  ``clk_fabric``.
 - A core reset alone empties the engine. Every row handed out and every row
   start not yet handed out is lost, ``CTRL`` and ``WIDTH`` return to their
   defaults, and numbering restarts at row 0. The cores must drop their rows
@@ -365,6 +366,11 @@ resets synchronously, so both clocks must run while a reset is low.
   ``STATUS.CORE_WAS_RESET`` and writes ``WIDTH`` and ``CTRL`` again.
 - A fabric reset alone resets the AHB slave only, and the engine runs on
   with its configuration.
+- When the fabric side leaves reset, ``STATUS.CORE_WAS_RESET`` is set only
+  if the core side is still in reset, so a core reset that falls within a
+  fabric reset is not reported. After power-up, or whenever the two resets
+  may have overlapped, software writes ``WIDTH`` and ``CTRL`` without
+  waiting for the bit.
 - Inside the block each reset reaches the first stage of its synchronizer
   within one cycle of its clock, a maximum delay with no hold check, so the
   chip may change it at any point of the cycle.

@@ -38,6 +38,9 @@ Clocks and resets
      - in
      - fabric-domain reset, active low, asynchronous to both clocks
 
+The two clocks may have any phase. Other periods in mode ``func`` are not
+specified.
+
 Either reset may be asserted and released at any time and in either order.
 The logic behind them resets synchronously, so both clocks must run while
 their resets are low. What a reset of one domain alone does is given under
@@ -261,7 +264,8 @@ a sequential transfer like a non-sequential one. Nor does it read the byte
 address ``ahb_haddr[1:0]`` or the write data above bit 7
 (``ahb_hwdata[31:8]``), because no register has a writable field there. An
 ERROR response takes two cycles, as AHB-Lite defines it: ``ahb_hresp`` high
-with ``ahb_hreadyout`` low, then both high.
+with ``ahb_hreadyout`` low, then both high. In every cycle in which the slave
+has no data phase it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +312,15 @@ table does not name read 0 and are ignored when written.
 them crosses to the core side by a request and acknowledge handshake, and
 ``ahb_hreadyout`` stays low until the acknowledge returns. Reads of ``CTRL``,
 ``WIDTH`` and ``STATUS`` take a snapshot of the core side through the same
-handshake. The fabric half of ``STATUS`` (bits 0 and 1) is read directly, at
-the end of the access. At the functional clocks an access that crosses has 4
-or 5 wait states in the testbench, and one that does not cross has none.
+handshake. The fabric half of ``STATUS`` (bits 0 and 1) is read directly,
+as it stands at the start of the access's last cycle.
+
+An access that crosses has 4 or 5 wait states at the functional clocks, or 5
+or 6 when its address phase is in the last cycle of another crossing access,
+because a new crossing starts only once the request and acknowledge of the
+one before are both low again. An access that ends with ERROR has its two
+ERROR cycles after these wait states. An access that does not cross has no
+wait states.
 
 - While the core side is in reset, a write to ``CTRL``, ``WIDTH`` or
   ``CMD`` ends with ERROR at once and changes nothing, and a read of
@@ -331,7 +341,11 @@ or 5 wait states in the testbench, and one that does not cross has none.
   reset, and is cleared by a write to ``STATUS`` with bit 1 set. When both
   happen in one cycle the bit is set. A clear while the core side is still
   in reset takes effect, and only the next entry into reset sets the bit
-  again. ``rst_fabric_n`` clears it.
+  again. ``rst_fabric_n`` clears it. At the first edge after the fabric side
+  leaves reset the bit is set if the fabric side sees the core side in
+  reset, and stays clear otherwise, so a core reset that falls within a
+  fabric reset is not reported. A read of ``STATUS`` taken at that edge
+  still returns the bit clear.
 - ``IDLE`` is set when no row is handed out and not yet displayed, no row
   start waits in the engine while ``ENABLE`` is set, the reorder buffer is
   empty, and no core port or bank holds an active row, an offered start
@@ -463,6 +477,11 @@ these hold:
   completed when the write of its word 14 has been granted in the bank, and
   only writes of the row above count.
 
+The comparison takes ``WIDTH`` as it stands. A column can complete after
+its row's done token, so at a hand-out the columns that the port's previous
+row still owes under the current width are counted off before those of the
+new row.
+
 A first row (the first after a core reset or a flush) is handed out as if it
 did not depend on the row above, with ``first`` set and ``depends`` clear.
 
@@ -475,11 +494,22 @@ after the done token of the last one.
 When the last condition to hold is the row start's transfer,
 ``core{k}_start_valid`` is high at the 4th edge after it. When it is the
 transfer of the done token of the core's previous row, it is high at the 7th
-edge after that transfer. When it is the second column of the row above, ``core{k}_start_valid``
-is high about 15 edges after the transfer of that column's word-14 write,
-if the write meets no other in its bank. A row is handed out within 40 cycles
-of its conditions holding at the pins, where a column of the row above
-counts from the transfer of its word-14 write.
+edge after that transfer, later by the cycles in which writes accepted before
+the done token still wait in the port's landing buffer, or in which the
+previous row's context release still waits for a reorder entry (see
+`Errors`_). When it is the second column of the row above,
+``core{k}_start_valid`` is high about 15 edges after the transfer of that
+column's word-14 write, if the write meets no other in its bank.
+
+A row is handed out within 40 cycles of its conditions holding at the pins,
+with three of them counted as follows:
+
+- ``ENABLE`` counts as set from the end of the write that sets it.
+- The done token of the core's previous row counts from the cycle in which
+  its port checks it (`Errors`_).
+- A column of the row above counts from the transfer of its word-14 write,
+  or from the cycle in which that write becomes eligible in its bank, if
+  that is later.
 
 A write that sets ``ENABLE`` can let a row out before the write has ended.
 Once a write that clears ``ENABLE`` has ended, no ``core{k}_start_valid``
@@ -571,10 +601,18 @@ row's bank, so that every context set is written once and consumed once.
 The port sends the release ahead of every read of the row, and a done token
 that comes first does not cancel it. In the bank it waits behind the port's
 earlier reads to that bank and ahead of its later ones. The release counts
-as a read in flight against ``OUTSTANDING`` (see `Returns`_) from the start
-token until the bank has granted it and the word of every earlier read has
-been offered on ``core{k}_ret_data``, so while it waits the port accepts at
-most ``OUTSTANDING`` - 1 reads.
+as a read in flight against ``OUTSTANDING`` (see `Returns`_) from the cycle
+in which ``core{k}_start_valid`` rises until the bank has granted it and the
+word of every earlier read has been offered on ``core{k}_ret_data``, so while
+it waits the port accepts at most ``OUTSTANDING`` - 1 reads.
+
+The release needs a reorder entry of its own, so it leaves for its bank only
+once fewer than ``OUTSTANDING`` earlier reads and releases of the port are in
+flight. The port therefore never has more than ``OUTSTANDING`` reads and
+releases at the banks. When the row's done token is transferred while its
+release still waits for an entry, the port holds the done token until the
+release has taken one (`Errors`_), so the port's next row and the row's
+display token come later by that wait.
 
 Returns
 ~~~~~~~
@@ -603,7 +641,8 @@ a broken order or count, which can leave a request that is never granted.
 
 1. A core sends a border's words in the order 0, 15, 1, 16, 2, 17, 3, 18,
    then 4 to 14, on both links, and a context set's words in the order 0 to
-   7, on both links.
+   7, on both links. Requests of other columns and context words may come
+   between them.
 2. A core sends the first write of a column only after the data of every
    read of the same column has been returned to it. A write that overtakes a
    read of the same slot makes the slot hold the new row, and the read then
@@ -629,9 +668,10 @@ transfer of its start token until the port has checked its done token. A
 read is checked in the cycle of its transfer. A write is checked when it
 leaves the port's landing buffer of two entries, which can be later than
 its transfer while the port's earlier writes wait for their bank. A done
-token is checked once every write accepted before it has been checked, and
-``core{k}_done_ready`` stays low until then and for at least the cycle
-after each done token.
+token is checked once every write accepted before it has been checked and
+the row's context release, if it has one, has left for its bank.
+``core{k}_done_ready`` stays low until then and for at least the cycle after
+each done token.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +735,9 @@ is sampled low until the 4th rising edge at which it is sampled high again.
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles, so that the
 fabric side sees the reset. The fabric side is in reset from the 3rd rising
 edge of ``clk_fabric`` at which ``rst_fabric_n`` is sampled low until the
-3rd edge at which it is sampled high.
+3rd edge at which it is sampled high. ``rst_fabric_n`` must stay low for at
+least 3 ``clk_fabric`` cycles. The slave takes its first transfer at the
+edge after the one at which the fabric side leaves reset.
 
 While the core side is in reset, every core-domain ``ready`` and ``valid``
 output is low: ``core{k}_wr_ready``, ``core{k}_rd_ready``,
