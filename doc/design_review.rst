@@ -180,8 +180,10 @@ Model counterexamples
        the row above still waits, and the port loses the row to release.
      - medium
      - The release is held apart from the active row and issued ahead of
-       the row's reads.
-     - ``corners``; model ``rde_messages`` (``RELEASE_BEFORE_START``)
+       the row's reads, and the port checks the row's done token only once
+       the release has left.
+     - ``corners``, ``release_wait``; model ``rde_messages``
+       (``DONE_AFTER_RELEASE``)
    * - M3
      - A busy 256x64 pair held back only reads, so two context writes in a
        row selected it twice in one cycle.

@@ -123,9 +123,10 @@ depend sends a release, and the first row after reset reads nothing.
 Results
 -------
 
-Measured with ``make model`` on this machine (15 threads, shared with other
-jobs). Times are the checker's run and exclude the C compile, which takes
-about three minutes for the message model.
+Measured with ``make model RUMUR="rumur --threads 4"`` on this machine
+(shared with other jobs). Times are the checker's run and exclude the C
+compile, which takes about three minutes for the message model. Most of the
+time goes to the liveness check, which runs on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +139,15 @@ about three minutes for the message model.
      - result
    * - ``rde_messages``
      - 603 bits
-     - 6,339,060
-     - 34,274,382
-     - 83 to 90 s
+     - 8,762,796
+     - 49,914,705
+     - 178 to 181 s
      - no error, every cover hit
    * - ``rde_bank_pipeline``
      - 480 bits
      - 504,551
      - 8,058,656
-     - 72 to 78 s
+     - 91 s
      - no error, every cover hit
 
 ``make model`` fails on an error, a cover that is never hit, a missing
@@ -197,10 +198,13 @@ Decisions
 Writing the models needed these rules. They are rules of the design and the
 specification should carry them.
 
-- A port sends the context release of a row that does not depend on the row
-  above before it relays the row's start token to its core. Otherwise a core
-  that reads nothing can send its done token while the release still waits
-  for a reorder entry, and the port has lost the row whose set it must free.
+- A port passes a row's done token on only after the row's context release
+  has left. The start token goes to the core at once, and the read ready
+  stays low while the release waits. A done token that comes earlier is
+  taken and held, with the row still active and ``core{k}_done_ready`` low.
+  A core that reads nothing therefore cannot finish its row while the
+  release waits for a reorder entry, and the port is not handed its next
+  row, whose release would take the place of the waiting one.
 - A port clears the progress flag of every write it holds when it accepts
   the done token. Only word-14 writes of the active row pulse
   ``tok_progress``.
@@ -225,7 +229,8 @@ Counterexamples
 ---------------
 
 Each counterexample can be brought back by setting the named constant to
-``false``, and each has a testbench case.
+``false``, and each has a testbench case. The states to the error depend on
+how the checker's threads interleave and change from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +243,10 @@ Each counterexample can be brought back by setting the named constant to
      - ``rde_messages``
      - dependent row handed out before the row above completed two columns
      - 76,539
-   * - ``RELEASE_BEFORE_START``
+   * - ``DONE_AFTER_RELEASE``
      - ``rde_messages``
      - done token while the release for the row above still waits
-     - 11,916
+     - 5,117
    * - ``BUSY_STALLS_WRITES``
      - ``rde_bank_pipeline``
      - two accesses to one SRAM pair in a cycle
@@ -269,13 +274,19 @@ Release overtaken by the done token (two cores, 27 steps):
 
 1. After reset row 0 (a first row) goes to port 0 and row 1, which does not
    depend on row 0, to port 1. Port 1 must release row 0's context set.
-2. The start token reaches core 1 before the release has left. Core 1 reads
-   nothing and sends its eight writes.
-3. Core 1 sends its done token and the port clears its active row, with the
-   release for row 0 not yet sent.
+2. Both ports relay their start tokens at once. Core 1 reads nothing and
+   sends its eight writes. Bank 0 grants those of columns 0 and 1 once row 0
+   has completed these columns, which leaves the port room for the rest.
+3. Core 1 sends its done token, with the release for row 0 not yet sent.
+   Port 1 passes the token on at once and clears its active row, so the
+   dispatcher could hand port 1 its next row, whose release would take the
+   place of the waiting one.
 
-In the RTL the release waits like this when the port's reorder table is full
-with earlier releases that wait for incomplete context sets. The test is
+With ``DONE_AFTER_RELEASE`` set, port 1 holds the done token and core 1
+stays on row 1 until the release has left. In the RTL the release waits like
+this when the port's reorder table is full, either with earlier releases that
+wait for incomplete context sets or with reads whose words the core has not
+taken because it holds ``core{k}_ret_ready`` low. The test is
 ``tests/cases/release_before_start.json`` at ``OUTSTANDING`` 2, with a
 watchdog on the context slot of the row above.
 

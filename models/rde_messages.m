@@ -16,9 +16,9 @@ const
   -- the done token. Set false to see an early dispatch.
   FILTER_STALE_PROGRESS : true;
 
-  -- The start token waits until the release has left. Set false to see a
-  -- done token overtake the release.
-  RELEASE_BEFORE_START : true;
+  -- The port takes a done token only once the row's release has left. Set
+  -- false to see a done token overtake the release.
+  DONE_AFTER_RELEASE : true;
 
   -- A core reset in any state, with the SRAM contents kept.
   ALLOW_RESET : true;
@@ -408,11 +408,18 @@ begin
 end;
 
 -- DONE TOKENS
--- A core sends its done token as soon as its last write is accepted.
+-- A core sends its done token as soon as its last write is accepted. While
+-- the row's release waits, the port holds the token and the core stays busy
+-- with the row, and the release takes the token on when it leaves.
+function core_finished(k : index_t) : boolean;
+begin
+  return core[k].busy & core[k].written = WRITES & core[k].returned = read_total(core[k]);
+end;
+
 procedure send_done(k : index_t);
 var r : row_t;
 begin
-  if !core[k].busy | core[k].written != WRITES | core[k].returned != read_total(core[k]) then
+  if !core_finished(k) then
     return;
   endif;
   r := core[k].row;
@@ -420,6 +427,9 @@ begin
     error "done token for a row that is not active at the port";
   endif;
   if port[k].release_pending then
+    if DONE_AFTER_RELEASE then
+      return;
+    endif;
     error "done token while the release for the row above still waits";
   endif;
 
@@ -486,6 +496,9 @@ ruleset depends : boolean; reads : boolean do
     if port[k].active then
       error "start token for a port that has an active row";
     endif;
+    if port[k].release_pending then
+      error "release of the next row on top of one that still waits";
+    endif;
 
     port[k].active := true;
     port[k].row := r;
@@ -526,15 +539,14 @@ ruleset k : index_t do
     allocate(port[k], true, request.tag);
     push(bank[request.key.row % CORES].reads[k], request);
     port[k].release_pending := false;
+    send_done(k);
   endrule;
 endruleset;
 
 -- START RELAY
--- The start token reaches the core only after the release has left, so a
--- core that reads nothing cannot finish its row while the release waits.
 ruleset k : index_t do
   rule "port relays start token"
-    port[k].active & !core[k].busy & (!port[k].release_pending | !RELEASE_BEFORE_START)
+    port[k].active & !core[k].busy
   ==>
   begin
     core[k].busy := true;
@@ -549,10 +561,11 @@ ruleset k : index_t do
 endruleset;
 
 -- CORE READS
+-- The read ready stays low while the release waits.
 ruleset k : index_t do
   rule "core sends read"
     core[k].busy & core[k].issued < read_total(core[k])
-    & port[k].used < OUTSTANDING
+    & port[k].used < OUTSTANDING & !port[k].release_pending
   ==>
   var request : request_t;
   begin
@@ -789,6 +802,11 @@ cover "row numbers wrapped with a dependent row"
 cover "first row after a flush"
   exists k : index_t do
     port[k].active & port[k].first & port[k].row != 0
+  endexists;
+
+cover "done token held while the release waits"
+  exists k : index_t do
+    core_finished(k) & port[k].release_pending
   endexists;
 
 cover "reorder table holds a response behind an empty head"
