@@ -89,7 +89,9 @@
       "+test=registers",
       "+test=ret_ready",
       "+test=corners",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=release_wait",
+      "+test=width_change"
     ]
   },
   "spec": "doc/interface.rst",

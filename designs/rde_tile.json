@@ -77,7 +77,9 @@
       "+test=registers",
       "+test=ret_ready",
       "+test=corners",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=release_wait",
+      "+test=width_change"
     ],
     "instance": "dut.u_tile0"
   },

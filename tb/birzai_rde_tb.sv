@@ -82,6 +82,7 @@ module birzai_rde_tb;
   logic [5:0]              hold_return;
   logic [5:0]              hold_write;
   logic [5:0]              hold_read;
+  logic [5:0]              context_only;
   logic [5:0]              direct_valid;
   logic [31:0]             direct_header[6];
   logic [8:0]              read_limit[6];
@@ -393,6 +394,7 @@ module birzai_rde_tb;
       .hold_return          (hold_return[k]),
       .hold_write           (hold_write[k]),
       .hold_read            (hold_read[k]),
+      .context_only         (context_only[k]),
       .direct_valid         (direct_valid[k]),
       .direct_header        (direct_header[k]),
       .read_limit           (read_limit[k]),
@@ -1361,6 +1363,7 @@ module birzai_rde_tb;
     hold_return = 6'd0;
     hold_write = 6'd0;
     hold_read = 6'd0;
+    context_only = 6'd0;
     direct_valid = 6'd0;
     write_stop_on = 6'd0;
     picture = 0;
@@ -1412,6 +1415,8 @@ module birzai_rde_tb;
         test_column_counts();
       end
       "wrap": test_wrap();
+      "release_wait": test_release_wait();
+      "width_change": test_width_change();
       "xcheck": test_xcheck();
       "shared_banks": test_shared_banks();
       "release_credit": test_release_credit();

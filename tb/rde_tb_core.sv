@@ -16,6 +16,7 @@ module rde_tb_core
   input  logic         hold_return,       // ret_ready low while set
   input  logic         hold_write,        // no new write offered while set
   input  logic         hold_read,         // no read of the row's plan offered while set
+  input  logic         context_only,      // a dependent row taken while set reads no border
   input  logic         direct_valid,      // offer direct_header as an extra read at the next edge
   input  logic [31:0]  direct_header,
   input  logic [8:0]   read_limit,        // no border read of this column or above offered
@@ -69,6 +70,7 @@ module rde_tb_core
   int          row;
   int          width;
   logic        reading;
+  logic        border_reads;
   logic        depends;
   logic        first;
   logic        slow;
@@ -291,6 +293,7 @@ module rde_tb_core
         single = start_token[PAY_SINGLE];
         reversed = start_token[PAY_REVERSED];
         reading = (depends || start_token[PAY_BORDER_READS]) && !first;
+        border_reads = reading && !(context_only && depends);
         context_reads = depends ? CONTEXT_WORDS : 0;
         context_column = late_context ? width - 1 : ((width > 1) ? 1 : 0);
         if (start_token[PAY_CONTEXT_FIRST])
@@ -304,7 +307,7 @@ module rde_tb_core
         read_inject_count = is_read_inject(row_inject, depends, first) ? 1 : 0;
         write_inject_count = is_write_inject(row_inject) ? 1 : 0;
         read_position = 0;
-        read_total = read_inject_count + (reading ? context_reads + width * BORDER_WORDS : 0);
+        read_total = read_inject_count + (reading ? context_reads : 0) + (border_reads ? width * BORDER_WORDS : 0);
         write_position = 0;
         write_total = width * BORDER_WORDS + CONTEXT_WORDS + write_inject_count;
         for (int c = 0; c < 256; c++)
@@ -386,7 +389,7 @@ module rde_tb_core
         inflight_max <= 8'(pending_count);
 
       // RULE 2 ON THE WRITE LINK
-      if (wr_valid && active && reading && wr_header[1:0] == KIND_BORDER && int'(wr_header[13:2]) == row &&
+      if (wr_valid && active && border_reads && wr_header[1:0] == KIND_BORDER && int'(wr_header[13:2]) == row &&
           int'(wr_header[21:14]) < width && returned[wr_header[21:14]] != BORDER_WORDS)
         fail($sformatf("core %0d row %0d: write of column %0d sent before its reads returned", index, row,
                        wr_header[21:14]));
@@ -463,7 +466,7 @@ module rde_tb_core
                      !(write_stop_on && write_header(write_position) == write_stop)) begin
           border = write_border(write_position);
           column = (border >= 0) ? column_at(border / BORDER_WORDS) : 0;
-          if (!reading || border < 0 || border % BORDER_WORDS != 0 ||
+          if (!border_reads || border < 0 || border % BORDER_WORDS != 0 ||
               (returned[column] == BORDER_WORDS && (!probe || reads_finished()))) begin
             wr_valid <= 1'b1;
             wr_header <= write_header(write_position);
@@ -517,6 +520,7 @@ module rde_tb_core
     single = 1'b0;
     reversed = 1'b0;
     context_reads = 0;
+    border_reads = 1'b0;
     pending_head = 0;
     pending_count = 0;
     random_state = 32'd1;

@@ -276,3 +276,111 @@
     if (displayed != accepted)
       fail("display tokens lost after the held display");
   endtask
+
+  // RELEASE BEHIND HELD RETURNS
+  // Row 6 of a one-column picture depends and reads only the context set of row 5, after its column and the first
+  // seven context words and ahead of the last. Once four words have returned, core 0 holds ret_ready low, so the
+  // other four stay unreturned (one on ret_data), and the releases of core 0's next rows (12, 18 and 24) share the
+  // one free reorder entry, which only a return frees again. Rows 7 to 24 are independent and read nothing. A
+  // port passes a done token on only once its row's release has left, so port 0's next row may wait for as long
+  // as ret_ready is low, and the core raises it once row 24 reaches it or after 2,000 cycles. From row 12's start
+  // token its release holds the last read credit, so rd_ready must stay low until ret_ready rises.
+  task automatic test_release_wait();
+    int first;
+    int shown;
+    int handed;
+    int returned;
+    int held;
+    int waited;
+    int stalled;
+    int last;
+    int release_cycle;
+    int start_cycle;
+    set_width(1);
+    dispatch_check = 1'b1;
+    enable(1'b1);
+    first = next_number;
+    shown = displayed;
+    handed = dispatched;
+    if (first % CORES != 0)
+      fail($sformatf("release wait: row %0d is not on core 0", first));
+    picture++;
+    for (int r = 0; r < CORES; r++)
+      queue_row(1'b0, 1);
+    wait_displayed(shown + CORES, 20000);
+
+    // Row 6 on core 0
+    context_only[0] = 1'b1;
+    hold_read[0] = 1'b1;
+    write_stop[0] = header(KIND_CONTEXT, row_after(first, 6), 0, CONTEXT_WORDS - 1);
+    write_stop_on[0] = 1'b1;
+    returned = reads_returned[0];
+    queue_row(1'b1, 1);
+    for (int r = 7; r <= 24; r++)
+      queue_row(1'b0, 1);
+    for (waited = 0; !(g_core[0].u_core.active && g_core[0].u_core.row == row_after(first, 6) &&
+                       g_core[0].u_core.write_position == BORDER_WORDS + CONTEXT_WORDS - 1); waited++) begin
+      if (waited > 2000)
+        fail($sformatf("release wait: row %0d never wrote up to its last context word", row_after(first, 6)));
+      step();
+    end
+    hold_read[0] = 1'b0;
+    for (waited = 0; reads_returned[0] - returned < OUTSTANDING; waited++) begin
+      if (waited > 2000)
+        fail($sformatf("release wait: only %0d context words returned to core 0", reads_returned[0] - returned));
+      step();
+    end
+    hold_return[0] = 1'b1;
+
+    // Port 0's next row is late by the cycles in which its release waits for a reorder entry, so the hand-out
+    // bound is off until row 24 is out.
+    dispatch_check = 1'b0;
+    for (waited = 0; reads_returned[0] - returned + read_ring_count[0] < CONTEXT_WORDS; waited++) begin
+      if (waited > 200)
+        fail($sformatf("release wait: only %0d of 8 context reads accepted with ret_ready low",
+                       reads_returned[0] - returned + read_ring_count[0]));
+      step();
+    end
+    held = read_ring_count[0];
+    if (held < OUTSTANDING)
+      fail($sformatf("release wait: %0d context words not returned, expected %0d", held, OUTSTANDING));
+    write_stop_on[0] = 1'b0;
+
+    // Returns held
+    start_cycle = -1;
+    for (waited = 0; waited < 2000 && !(start_valid[0] && int'(start_token[0][11:0]) == row_after(first, 24));
+         waited++) begin
+      if (start_cycle < 0 && dispatched - handed > 12)
+        start_cycle = core_cycle;
+      if (start_cycle >= 0 && core_cycle > start_cycle + 1 && rd_ready[0])
+        fail($sformatf("release wait: core 0 read ready high with %0d words held and the release of row %0d out",
+                       held, row_after(first, 11)));
+      if (dispatched - handed <= 12 && waited > 1000)
+        fail($sformatf("release wait: row %0d never handed out", row_after(first, 12)));
+      step();
+    end
+    stalled = waited;
+    last = row_after(first, dispatched - handed - 1);
+    hold_return[0] = 1'b0;
+    release_cycle = core_cycle;
+    for (waited = 0; dispatched - handed < 25; waited++) begin
+      if (waited > 400)
+        fail($sformatf("release wait: row %0d not handed out %0d cycles after ret_ready rose", row_after(first, 24),
+                       waited));
+      step();
+    end
+    dispatch_check = 1'b1;
+    context_only[0] = 1'b0;
+    $display("release wait: ret_ready low %0d cycles with %0d words held and rows up to %0d out, row %0d out %0d %s",
+             stalled, held, last, row_after(first, 24), core_cycle - release_cycle, "cycles after it rose");
+
+    // Dependent rows after the wait
+    for (int r = 25; r < 37; r++)
+      queue_row(1'b1, 1);
+    wait_displayed(shown + 37, 20000);
+    wait_drained(20000);
+    check_next_row();
+    check_port_errors(6'd0);
+    if (open_reads_max[0] > OUTSTANDING + 1)
+      fail($sformatf("release wait: core 0 had %0d reads accepted and not returned", open_reads_max[0]));
+  endtask
