@@ -66,6 +66,19 @@ Runs
    * - ``wrap``
      - rows 4060 to 4099, dependent across 4079 to 0, and queued bank
        lookups on rows with high row-number bits
+   * - ``release_wait``
+     - core 0 holds ``ret_ready`` low with four context words of row 6 not
+       yet returned while it takes, writes and finishes rows 12, 18 and 24
+       that read nothing, so a release waits for a reorder entry while the
+       port's next row is due; every row must complete and be displayed,
+       and ``core0_rd_ready`` must stay low while the release holds the
+       last read credit (the hand-out bound is off while ``ret_ready`` is
+       held, because the held done token delays the port's next row)
+   * - ``width_change``
+     - ``WIDTH`` lowered from 4 to 1 while a dependent row is out and its
+       core holds its requests, then raised from 1 to 4 after a flush with
+       the next row start waiting; the scoreboard judges each hand-out
+       against ``min(2, WIDTH)`` of the width as it stands
 
 Every core model asserts rule 2 of :doc:`interface` on its own traffic, and
 the display sink asserts that an offered display token stays offered and
@@ -200,6 +213,30 @@ test alone at its first held cycle (``disp_token changed from
 24c0000100060000 to 4d41000100061001 while disp_ready was low``). In the
 whole ``ret_ready`` run the sink check already fails it at the random
 display stalls of the first part, at 4.1 us. The RTL passes both.
+
+Release wait and width changes
+------------------------------
+
+Both runs fail on the RTL of ``795fa84``, which lacked the two repairs of
+``c8f7388``. In ``release_wait`` the token relay's assertion fires when
+row 24's start token meets row 18's waiting release, and with assertions
+off the engine stops (``hang: no transfer for 4000 core cycles``). In
+``width_change`` the lowered width leaves row 7 waiting for row 6's done
+token (``row 7 not handed out 40 cycles after its conditions held``), and,
+in a copy with that part left out, the raised width lets row 13 out before
+row 12 has completed a column. On the repaired RTL row 7 is handed out 15
+cycles after row 6 completes its column, and row 13 15 cycles after row 12
+completes its second.
+
+- ``release_wait`` shows the reorder bound at the pins alone: rows 7 to 24
+  read nothing, so the test checks that no read is accepted while the
+  release holds the last credit, and not the count of releases in flight.
+- The scoreboard takes a new width when the AHB write ends, a few cycles
+  after the engine does. Both tests hold core 0's requests through the
+  write, so a column completed during a ``WIDTH`` write is not judged.
+- The raised-width case starts from the first row after a flush. After rows
+  of width 1 the slots of columns 1 to 3 never hold a completed row above,
+  so a dependent row at width 4 could not complete those columns.
 
 Surviving mutants
 -----------------
