@@ -89,9 +89,7 @@
       "+test=registers",
       "+test=ret_ready",
       "+test=corners",
-      "+test=wrap",
-      "+test=release_wait",
-      "+test=width_change"
+      "+test=wrap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,9 +77,7 @@
       "+test=registers",
       "+test=ret_ready",
       "+test=corners",
-      "+test=wrap",
-      "+test=release_wait",
-      "+test=width_change"
+      "+test=wrap"
     ],
     "instance": "dut.u_tile0"
   },

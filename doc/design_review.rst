@@ -182,7 +182,7 @@ Model counterexamples
      - The release is held apart from the active row and issued ahead of
        the row's reads, and the port checks the row's done token only once
        the release has left.
-     - ``corners``, ``release_wait``; model ``rde_messages``
+     - ``corners``, ``ret_ready``; model ``rde_messages``
        (``DONE_AFTER_RELEASE``)
    * - M3
      - A busy 256x64 pair held back only reads, so two context writes in a

@@ -33,7 +33,12 @@ Runs
        valid output high in reset; first-cycle accesses after it
    * - ``pictures``
      - pictures back to back with the last row slow and the next first row
-       fast, a picture one CTU wide, width changes with flush
+       fast, a picture one CTU wide, width changes with flush; then, after a
+       core reset with the engine idle, the width change: ``WIDTH`` lowered
+       from 4 to 1 while a dependent row is out and its core holds its
+       requests, and raised from 1 to 4 after a flush with the next row
+       start waiting, each hand-out judged against ``min(2, WIDTH)`` of the
+       width as it stands
    * - ``links``
      - side words in the specified order, a context read waiting on a
        context write, the 9-cycle read latency on every bank, one read at a
@@ -54,7 +59,15 @@ Runs
      - a core that holds ``ret_ready`` until its next write is accepted;
        ``OUTSTANDING`` + 1 reads accepted with ``ret_ready`` held low
        (review R18); ``disp_ready`` held low for 1, 2 and 17 cycles with
-       tokens waiting (below)
+       tokens waiting (below); then, after a core reset with the engine
+       idle, the release wait: core 0 holds ``ret_ready`` low with four
+       context words of row 6 not yet returned while it takes, writes and
+       finishes rows 12, 18 and 24 that read nothing, so a release waits for
+       a reorder entry while the port's next row is due; every row must
+       complete and be displayed, and ``core0_rd_ready`` must stay low while
+       the release holds the last read credit (the hand-out bound is off
+       while ``ret_ready`` is held, because the held done token delays the
+       port's next row)
    * - ``corners``
      - two independent rows after reset with the lower one faster, a first
        row after a flush; a release waiting for its context set with
@@ -66,19 +79,6 @@ Runs
    * - ``wrap``
      - rows 4060 to 4099, dependent across 4079 to 0, and queued bank
        lookups on rows with high row-number bits
-   * - ``release_wait``
-     - core 0 holds ``ret_ready`` low with four context words of row 6 not
-       yet returned while it takes, writes and finishes rows 12, 18 and 24
-       that read nothing, so a release waits for a reorder entry while the
-       port's next row is due; every row must complete and be displayed,
-       and ``core0_rd_ready`` must stay low while the release holds the
-       last read credit (the hand-out bound is off while ``ret_ready`` is
-       held, because the held done token delays the port's next row)
-   * - ``width_change``
-     - ``WIDTH`` lowered from 4 to 1 while a dependent row is out and its
-       core holds its requests, then raised from 1 to 4 after a flush with
-       the next row start waiting; the scoreboard judges each hand-out
-       against ``min(2, WIDTH)`` of the width as it stands
 
 Every core model asserts rule 2 of :doc:`interface` on its own traffic, and
 the display sink asserts that an offered display token stays offered and
@@ -217,18 +217,20 @@ display stalls of the first part, at 4.1 us. The RTL passes both.
 Release wait and width changes
 ------------------------------
 
-Both runs fail on the RTL of ``795fa84``, which lacked the two repairs of
-``c8f7388``. In ``release_wait`` the token relay's assertion fires when
+The release wait ends the ``ret_ready`` run and the width change the
+``pictures`` run, each after a core reset, because sign-off takes at most 12
+runs. Both tests (``+test=release_wait`` and ``+test=width_change`` alone)
+fail on the RTL of ``795fa84``, which lacked the two repairs of
+``c8f7388``. In the release wait the token relay's assertion fires when
 row 24's start token meets row 18's waiting release, and with assertions
-off the engine stops (``hang: no transfer for 4000 core cycles``). In
-``width_change`` the lowered width leaves row 7 waiting for row 6's done
-token (``row 7 not handed out 40 cycles after its conditions held``), and,
+off the engine stops (``hang: no transfer for 4000 core cycles``). In the
+width change the lowered width leaves row 7 waiting for row 6's done token (``row 7 not handed out 40 cycles after its conditions held``), and,
 in a copy with that part left out, the raised width lets row 13 out before
 row 12 has completed a column. On the repaired RTL row 7 is handed out 15
 cycles after row 6 completes its column, and row 13 15 cycles after row 12
 completes its second.
 
-- ``release_wait`` shows the reorder bound at the pins alone: rows 7 to 24
+- The release wait shows the reorder bound at the pins alone: rows 7 to 24
   read nothing, so the test checks that no read is accepted while the
   release holds the last credit, and not the count of releases in flight.
 - The scoreboard takes a new width when the AHB write ends, a few cycles

@@ -6,7 +6,7 @@ BENCH_RTL ?= $(wildcard rtl/*.v)
 BENCH_DIR ?= build/tb
 BENCH_PERIOD_NS ?= 0.869
 BENCH_RUNS := workload reset_core reset_fabric reset_async+seed=3 reset_async+seed=11 pictures links readahead registers \
-              ret_ready corners wrap release_wait width_change
+              ret_ready corners wrap
 
 # Sign-off brings its own models of kit cells. For runs from here the clock gate cell gets a behavioural
 # model in the build folder.

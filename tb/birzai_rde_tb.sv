@@ -1340,14 +1340,8 @@ module birzai_rde_tb;
   `include "tb/rde_tb_arbitration.svh"
   `include "tb/rde_tb_progress.svh"
 
-  // RUN
-  initial begin
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    width_now = MAX_WIDTH;
+  // SETTINGS
+  task automatic settings_default();
     gap_percent = 8'd0;
     display_stall = 8'd0;
     display_hold = 1'b0;
@@ -1366,14 +1360,39 @@ module birzai_rde_tb;
     context_only = 6'd0;
     direct_valid = 6'd0;
     write_stop_on = 6'd0;
-    picture = 0;
     for (int k = 0; k < CORES; k++) begin
       read_limit[k] = 9'h1FF;
       write_stop[k] = 32'd0;
       direct_header[k] = 32'd0;
       inject[k] = INJ_NONE;
-      inject_sequence[k] = 8'd0;
     end
+  endtask
+
+  // RESTART
+  // A further directed test in the same run starts from a core reset with the
+  // engine idle and the testbench's settings at their defaults.
+  task automatic restart_idle();
+    wait_drained(20000);
+    enter_core_reset(0.3);
+    wait_core(10);
+    leave_core_reset(0.7);
+    wait_core(4);
+    reg_write(REG_STATUS, 32'h2);
+    settings_default();
+  endtask
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    width_now = MAX_WIDTH;
+    settings_default();
+    picture = 0;
+    for (int k = 0; k < CORES; k++)
+      inject_sequence[k] = 8'd0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -1386,7 +1405,11 @@ module birzai_rde_tb;
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_async": test_reset_async();
-      "pictures": test_pictures();
+      "pictures": begin
+        test_pictures();
+        restart_idle();
+        test_width_change();
+      end
       "links": begin
         test_links();
         test_row_alone();
@@ -1405,6 +1428,8 @@ module birzai_rde_tb;
         test_ret_ready();
         test_return_bound();
         test_display_hold();
+        restart_idle();
+        test_release_wait();
       end
       "corners": begin
         test_corners();
