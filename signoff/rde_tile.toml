@@ -47,7 +47,7 @@ reason = "scan chains are stitched by location after the first global placement"
 [[timing.port]]
 name = ["pwr_grant", "bret_grant"]
 modes = ["func"]
-input_ns = [0.005, 0.26]
+input_ns = [0.04, 0.26]
 
 [[timing.port]]
 name = ["core_*"]
@@ -80,7 +80,7 @@ input_ns = [-0.060, 4.0]
 output_ns = [-0.015, 4.0]
 
 [[timing.port]]
-name = ["pret_*", "pack*", "bwr_*", "brd_*"]
+name = ["pret_*", "pack*", "bwr_*", "brd_*", "pwr_grant", "bret_grant"]
 modes = ["shift"]
 input_ns = [0.04, 4.0]
 output_ns = [-0.015, 4.0]
