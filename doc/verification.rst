@@ -465,11 +465,10 @@ output, by induction from reset:
   is counted from its acceptance and holds an entry from then on, and a release
   is counted from its start and holds an entry from its issue. So after reset
   ``reads_open`` is at least the number of busy entries plus
-  ``release_pending``. It is larger only when a second release starts while one
-  waits. A waiting release keeps the context set of the row above from being
-  consumed, so the row six below that row cannot write its own set and the
-  display stops there. At most three more rows of the core can start before
-  that, so the 4-bit count stays at 8 or less and never wraps.
+  ``release_pending``. It could be larger only if a second release started
+  while one waits, and the port checks a row's done token only once its
+  release has left, so its next row, and that row's release, cannot start
+  before. The 4-bit count therefore stays at 5 or less and never wraps.
 - In the cycle of the first point ``reads_open`` is therefore at least 5. The
   ready of that cycle was loaded at the last edge from ``reads_open_next < 4``
   with the same count, so it is low and no read is accepted. At most one entry
