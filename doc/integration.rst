@@ -10,8 +10,11 @@ feed it, time its ports and test it. What is seen at the ports and registers
 is in :doc:`interface`, and the constraints are derived in
 :doc:`constraints`.
 
-The tile is signed off (``runs/tile-route-5.rst``); the block is not yet.
-Every figure below names the run in ``runs/`` that it comes from. Figures
+Neither level is signed off. On the layouts of ``runs/top-route-9.rst``
+(flow of ``6a035c7``) the tile's whole sign-off run ends open on one clock
+pin's slew at TT, and the block misses setup at SS on the crossbar's links
+between tiles (``signoff/pending``). Every figure below names the run in
+``runs/`` that it comes from. Figures
 taken on an earlier outline of the top are marked as such, and a figure that
 no run has measured yet reads "to be measured on the release run".
 
@@ -114,10 +117,12 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``. Tiles have M1 and M2
 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, which are the
-tile's supply pins. The top gives the spine the same lower grid, joins the
-tiles' M6 pins through M7 straps, and lays M8 and M9 straps 1.6 um wide
-every 10 um (the two rails alternate, 5 um apart) over the whole die. The
-block's supply pins are its M9 straps.
+tile's supply pins. The top gives the spine M1 and M2 rails, M5 straps every
+2.16 um and M6 straps every 4.32 um, and joins the tiles' M6 pins through M7
+straps. Over the whole die it lays M8 straps 0.96 um wide in pairs (one per
+rail, 0.56 um apart) on a 6.04 um pitch, fitted so that each port band holds
+one pair, and M9 straps 1.6 um wide every 10 um, the two rails alternating
+5 um apart. The block's supply pins are its M9 straps.
 
 Bump model
 ~~~~~~~~~~
@@ -143,17 +148,15 @@ committed copy in ``signoff/birzai_rde.power.toml``.
        a bump
    * - bumps
      - 90 per rail, 900 feed points per rail in the committed copy
-       (468.180 x 509.220 um die)
+       (468.180 x 517.860 um die)
    * - M8 and M9 resistance
      - the platform's extraction rules, set in ``flow/top/pdn.tcl`` because
        the platform leaves both layers at zero
 
-On the 517.860 um die the grid still holds 90 bumps a rail, because the
-next row of each rail would reach past the die edge. The committed copy will
-be written again with ``make power-sources`` once the new outline is laid
-out, and CI compares it with the grid that the flow builds. The M8 and M9
-resistance is our own setting and the SRAM power is the specification's
-estimate, so the top's IR figure is an estimate.
+``make power-sources`` writes the committed copy, and CI compares it with
+the grid that the flow builds. The M8 and M9 resistance is our own setting
+and the SRAM power is the specification's estimate, so the top's IR figure
+is an estimate.
 
 IR drop
 ~~~~~~~
@@ -173,19 +176,20 @@ the chip's network ahead of the bumps is outside this budget.
      - measured
    * - tile (own grid, its M6 pins held at the supply)
      - 0.3%
-     - sign-off ``ir`` passed on the tile of ``ab7c6ea``, four scan
-       buffers more than the kept tile (``runs/top-route-7.rst``)
+     - 0.20% (1.40 mV), sign-off ``ir`` on the kept tile of
+       ``runs/top-route-9.rst``
    * - top (bumps to the tiles' M6 pins and the spine's cells)
      - 1.7%
-     - 0.31% VDD, 0.62% VSS, sign-off ``ir`` on the first layout of
-       ``runs/top-route-7.rst``, whose mesh the kept top shares
+     - 1.13% VDD (7.91 mV), 1.22% VSS (8.57 mV), sign-off ``ir`` on the
+       kept top of ``runs/top-route-9.rst``
    * - chip, package to bumps
      - outside the 2%
      - the chip's own budget
 
-The tile draws 48.98 mW with the workload run's activity
-(``runs/signoff.csv``). The block's total power is to be measured on the
-release run.
+With the workload run's activity at the product's 120 columns the tile
+draws 46.90 mW and the block 306.6 mW, each tile counted with its own run's
+figure (sign-off ``power``, ``runs/top-route-9.rst``). The SRAMs' share,
+29.1 mW a tile, is the specification's estimate.
 
 Port timing
 -----------
@@ -259,7 +263,11 @@ every output drives 10 fF, and sign-off holds every pin to a slew of
 to the chip and an output is driven by one buffer. The buffer cell and the
 load that it presents are to be measured on the release run.
 
-Slack left at each interface:
+Slack left at each interface, from the project's flat check (``make
+timing-checks``: the tiles' netlists and parasitics in the top, mode
+``func`` unless named) on the kept layouts of ``runs/top-route-9.rst``
+(flow of ``6a035c7``). Sign-off, which times the tiles by their views, read
+-119.6 ps at SS on the crossbar links (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -267,28 +275,26 @@ Slack left at each interface:
    * - interface
      - setup at SS
      - hold at FF
-     - source
-   * - core links
-     - -6.5 ps (``core0_done_valid`` to its tile pin)
-     - -9.8 ps (``core2_rd_addr[24]``), -0.2 ps at TT
-     - sign-off on the 509.220 um layout without port buffers
-       (``runs/top-route-3.rst``), to be measured on the release run
-   * - row starts
-     - to be measured on the release run
-     - to be measured on the release run
-     -
-   * - display tokens
-     - to be measured on the release run
-     - to be measured on the release run
-     -
-   * - registers
-     - to be measured on the release run
-     - to be measured on the release run
-     -
+   * - core link inputs (``core{k}_*`` into the tiles)
+     - -23.0 ps (miss)
+     - +56.4 ps
+   * - core link outputs
+     - +22.2 ps
+     - +57.2 ps
+   * - row starts, display tokens, registers and the other west-edge
+       inputs
+     - -10.6 ps (miss)
+     - +16.1 ps
+   * - the same, outputs
+     - -30.4 ps (miss)
+     - +20.9 ps
    * - resets and test, mode ``shift``
-     - met
-     - -34.9 ps at SS (``rst_fabric_n``), -35.3 ps at FF (``scan_in[51]``)
-     - as the core links, and listed in ``signoff/pending``
+     - +4,713.9 ps
+     - +8.9 ps
+   * - inside the block: crossbar links into tiles, grants and tokens
+       into tiles, the spine's registers
+     - -134.1 ps, -62.2 ps, -24.2 ps (misses)
+     - +40.4 ps, +47.3 ps, +7.1 ps
 
 Clocks
 ------
@@ -320,27 +326,27 @@ the spine and carry the same condition.
      - SS
      - FF
    * - R, the core links' clock reference
-     - 539.8 ps
-     - 329.5 ps
+     - 599.7 ps
+     - 373.3 ps
    * - tolerance on R for the cores' link registers
      - 15 ps
      - 15 ps
    * - every register of the block, mean less R
-     - -0.6 ps
-     - -0.8 ps
+     - +1.3 ps
+     - -1.0 ps
    * - the spine's registers, mean less R
-     - +14.5 ps
-     - +8.3 ps
+     - -2.8 ps
+     - -7.1 ps
    * - latest flop or SRAM clock pin (insertion delay)
-     - 598.6 ps
-     - 371.9 ps
+     - 636.0 ps
+     - 400.5 ps
    * - skew across the block, in a tile
-     - 71.7 ps, 46.9 ps
-     - 54.6 ps, 32.4 ps
+     - 55.5 ps, 31.2 ps
+     - 48.4 ps, 24.1 ps
 
 The figures come from ``make clock-skew`` on the final databases of the
-kept top of ``runs/top-route-7.rst`` (``add2aa0``, with the tile of
-``ab7c6ea``), which reads the arrivals of the flat timing sessions.
+kept layouts of ``runs/top-route-9.rst`` (flow of ``6a035c7``), which reads
+the arrivals of the flat timing sessions.
 
 The specification limits insertion delay to 650 ps and skew to 120 ps
 across the block and 60 ps in a tile.
@@ -476,10 +482,10 @@ Of the kit's 848 cells 462 are removed (a cell may meet several reasons) and
 holds the allowed list, the list that the tools must not use, and a table
 with the reason for each cell. ``scripts/cells/audit.py`` counts off-list
 instances and the SLVT share of combinational cells at each level. The
-synthesized netlists have no off-list cell, and SLVT stands at 12.6% of the
-tile's combinational cells and 1.0% of the top's, against 25%
-(``runs/synthesis.rst``). The audit of the release netlists is to be
-measured on the release run.
+final netlists of the kept layouts of ``runs/top-route-9.rst`` have no
+off-list cell, and SLVT stands at 11.7% of the tile's combinational cells,
+2.2% of the top's and 10.1% of the block's, against 25% (``make audit`` on
+them).
 
 SRAM models
 -----------

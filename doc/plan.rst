@@ -480,6 +480,20 @@ Changes since the freeze, each with its reason:
        ``u_tile3/u_core_port.read_failed``, because the whole read check
        sat between the core pins and the first register
      - tile only, and the read latency is unchanged
+   * - a core port checks a row's done token only once the row's context
+       release has left (``rtl/rde_core_port.v``)
+     - the directed test ``release_wait``: a release that waited for a
+       reorder entry was overwritten by the next row's, and the engine
+       stopped
+     - tile only; start tokens are offered as before
+   * - the dispatcher counts each row's completed columns against
+       ``min(2, WIDTH)`` of the width as it stands, with the width copied
+       into the dispatcher and the owed columns registered
+       (``rtl/rde_dispatcher.v``)
+     - the directed test ``width_change``: a ``WIDTH`` write while a row was
+       out held a dependent row back until the done token, or let it out
+       before any column
+     - top only
 
 Core link inputs
 ~~~~~~~~~~~~~~~~

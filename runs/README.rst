@@ -229,3 +229,23 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 8 regions (0.10 reserve)
      - 0 router violations
      - 468.180 x 517.860 um
+   * - `top-route-9 <top-route-9.rst>`_ (both levels rebuilt on the repaired RTL of ``c8f7388``, whole sign-off runs)
+     - ``6a035c7``
+     - ``rde_tile``
+     - final DEF and GDS; whole sign-off run (second, on ``ac2015f``)
+     - +7.9 (sign-off)
+     - 0
+     - +5.0 ps at FF in both modes (sign-off)
+     - not reported
+     - 0 router violations
+     - 149.364 x 169.560 um, 10,366 um2 of cells
+   * - `top-route-9 <top-route-9.rst>`_
+     - ``6a035c7``
+     - ``birzai_rde``
+     - final DEF and GDS; whole sign-off run
+     - -119.6 (sign-off, ``u_tile2/pret_data[151]``)
+     - -3,412
+     - +1.5 ps (sign-off)
+     - 7 regions at the final global route
+     - 0 router violations
+     - 468.180 x 517.860 um

@@ -1,6 +1,6 @@
 ![Whole die of birzai_rde, cells shaded by kind, supply mesh hidden](runs/top-die.png)
 
-*The whole top die from the final database of the kept top of `runs/top-route-8.rst` (flow of `6e008c4`), drawn by `make top-die-picture`.*
+*The whole top die from the final database of the kept top of `runs/top-route-9.rst` (flow of `6a035c7`), drawn by `make top-die-picture`.*
 
 # Birzai-RDE
 
@@ -15,58 +15,58 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-**Status: the tile is signed off (SIGNOFF PASS, whole run); the top is not.** Both levels are
-built to GDS by `make`, each with ECO stages on its routed database, and the
-sign-off command was run whole at each level on the kept layouts of
-`runs/top-route-8.rst` (flow of `6e008c4`). The tile passed every check but
-`record`, whose figures the new layout had moved (cell area -3.8%, wire
-+3.2%); they are now recorded, and the tile's second whole run ended in SIGNOFF
-PASS, on which the top's `levels` check passes. The tile's scan-input hold step, now legalized
-with every other cell locked, cleared its last hold miss (+3.7 ps at FF).
-The top's whole run passed 22 checks, `clocks` with all its items (its port-skew row is removed), `ir`, `power`, `routing`, `sdc`, `constrained` and `exceptions` among them; `lvs` and `drc` failed there on a
-GDS merged with the tile left open, a fault of the make rule (now fixed),
-and both passed by `--only` on the top merged with the tile drawn.
-Open on the top: setup at SS at `core_rd_addr[16]`, -11.7 ps in sign-off
-(was -15.2 ps) and -7.0 ps flat, where the port buffer and its wire take
-more of the cycle than the tile's budget leaves (three attempts, listed);
-two more flat misses (crossbar into tiles -4.3 ps, `disp_token[6]` -0.9 ps);
-and sign-off's placement check, which stops inside the tool on the port
-bands' row gap (`tests/cases/placement`; the own `make placement-check`
-stands in; retried with `signoff` 1.6d, the same stop), so the top can reach
-SIGNOFF OPEN at best until the tool is mended.
-Open items stand in `signoff/pending` with their figures. The RTL is frozen
-(`doc/plan.rst`, RTL freeze); the changes since then are listed there with
-their reasons.
+**Status: neither level is signed off.** The RTL of `c8f7388` repairs two
+faults (a context release lost when the port's next row arrived first, which
+stopped the engine, and a dispatcher column count that ignored a `WIDTH`
+write while a row was out). Both levels were built again from it to GDS by
+`make`, each with ECO stages on its routed database, and the sign-off command
+was run whole at each level on the layouts of `runs/top-route-9.rst` (flow of
+`6a035c7`). The tile's second whole run ended in SIGNOFF OPEN with 27 checks
+passed: one clock pin stands at 60.027 ps of slew at TT against 60 ps
+(pending). The top's whole run passed 25 checks, `clocks`, `drc`, `lvs`, `ir`,
+`power`, `routing`, `sdc` and `mutants` among them; it failed `design` on a
+bench of 14 runs (now 12, passed by `--only`) and `levels` on the tile's
+first run (open by `--only` on the second). Open on the top: setup at SS,
+-119.6 ps on the crossbar's links between tiles far apart (266 endpoints) and
+-134.1 ps in the own flat check, where the top's buffered wire takes far more
+than the spine's budget and the rebuilt tile's grant setup time grew 46 ps
+(the kept top before the repairs read -11.7 ps); and sign-off's placement
+check, which stops inside the tool on the port bands' row gap
+(`tests/cases/placement`; the own `make placement-check` stands in; retried
+with `signoff` 1.6d, the same stop), so the top can reach SIGNOFF OPEN at best
+until the tool is mended. Open items stand in `signoff/pending` with their
+figures. The RTL is frozen (`doc/plan.rst`, RTL freeze); the changes since
+then are listed there with their reasons.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +9.3 ps at SS, hold +3.7 ps at FF, both modes (whole run) | `runs/top-route-8.rst`, `6e008c4` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -11.7 ps setup at `core0_rd_addr[16]` (12 endpoints, -77.3 ps in all, miss); hold met at FF in both modes (whole run) | `runs/top-route-8.rst`, `6e008c4` |
-| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -7.0 ps at `core3_rd_addr[16]`, -4.3 ps crossbar into tiles, -0.9 ps at `disp_token[6]` (misses, TNS -51.5 ps), every other interface met; hold met (+4.2 ps at FF, +17.5 ps at SS, both modes) | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
-| insertion delay | 650 ps | 599.4 ps at SS, 368.4 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
-| skew across the block | 120 ps | 67.8 ps at SS, 46.6 ps at FF | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
-| skew in a tile | 60 ps | 47.0 ps at SS, 32.5 ps at FF (own check, flat); 49.9 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
-| tile clock pins balanced | 20 ps | 2.7 ps at SS after the tree stage (290.5 to 293.2 ps) | tree stage log, `runs/top-route-8.rst`, `6e008c4` |
-| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 544.3 ps at SS, 334.3 ps at FF; top registers +7.7 ps at SS, +0.1 ps at FF | `make timing-checks`, `runs/top-route-8.rst`, `6e008c4` |
-| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-8.rst` |
-| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-8.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +7.9 ps at SS, hold +5.0 ps at FF, both modes (whole run, SIGNOFF OPEN on one clock pin's slew) | `runs/top-route-9.rst`, `6a035c7` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -119.6 ps setup at `u_tile2/pret_data[151]` (266 endpoints, -3,412 ps in all, miss); hold +1.5 ps (whole run) | `runs/top-route-9.rst`, `6a035c7` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -134.1 ps on the crossbar links into tiles (TNS -11,877 ps), grants -62.2 ps, west outputs -30.4 ps, top registers -24.2 ps, core inputs -23.0 ps, west inputs -10.6 ps (misses); core outputs and links out of tiles met; hold met (+5.0 ps at FF, +22.0 ps at SS, both modes) | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
+| insertion delay | 650 ps | 636.0 ps at SS, 400.5 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
+| skew across the block | 120 ps | 55.5 ps at SS, 48.4 ps at FF | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
+| skew in a tile | 60 ps | 31.2 ps at SS, 24.1 ps at FF (own check, flat); 31.3 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
+| tile clock pins balanced | 20 ps | 2.8 ps at SS after the tree stage (292.9 to 295.7 ps) | tree stage log, `runs/top-route-9.rst`, `6a035c7` |
+| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 599.7 ps at SS, 373.3 ps at FF; top registers -2.8 ps at SS, -7.1 ps at FF | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
+| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-9.rst` |
+| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-9.rst` |
 | read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
-| mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (sign-off `--only bench,coverage,mutants`); top 6 and 10 now caught | `doc/verification.rst`, `cf06cd7` |
-| mutants caught (all, control), tile | 85%, 70% | 30 of 30, 20 of 20; tile 2 now caught | `doc/verification.rst`, `cf06cd7` |
-| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/tile-route-5.rst`, `deecc5d`; `runs/top-route-5.rst`, `f7c4c9f` |
-| scan chain length | 1,200 flops | 867 (tile), 634 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-8.rst`, `6e008c4` |
-| tile utilization | 62% | 62.5% placed | `runs/tile-route-3.rst`, `d00239c` |
+| mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (whole run, and the same by `--only` with the 12-run bench); top 94 survives, argued equivalent in `doc/verification.rst` | `runs/top-route-9.rst`, `cbce96c` |
+| mutants caught (all, control), tile | 85%, 70% | 30 of 30, 20 of 20 (whole run) | `runs/top-route-9.rst`, `ac2015f` |
+| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/top-route-9.rst` |
+| scan chain length | 1,200 flops | 867 (tile), 643 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-9.rst`, `6a035c7` |
+| tile utilization | 62% | 62.5% placed | `runs/top-route-9.rst`, `6a035c7` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 16.7% tile, 7.2% top, 14.9% block, final netlists (`make audit` on them) | `runs/top-route-8.rst`, `6e008c4` |
-| off-list cells | 0 | 0 at both levels | `runs/synthesis.rst`, `abd476a` |
-| synthesized cells | 129,000 tile, 102,000 top | 40,098 tile, 19,393 top | `runs/signoff.csv`, `runs/top-route-4.rst` |
-| static IR drop per rail, tile | 0.3% | 0.195% (1.37 mV), sign-off `ir` (whole run) | `runs/top-route-8.rst`, `6e008c4` |
-| static IR drop per rail, top | 1.7% | 0.32% VDD, 0.63% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-8.rst`, `6e008c4` |
-| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-8.rst`, `6e008c4` |
-| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed by `--only` on the GDS with the tile drawn | `runs/top-route-8.rst`, `6e008c4` |
-| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-8.rst`, `6e008c4` |
-| power, tile, workload | none set | 46.71 mW (sign-off `power`, whole run) | `runs/top-route-8.rst`, `6e008c4` |
+| SLVT share of combinational cells | 25% | 11.7% tile, 2.2% top, 10.1% block, final netlists (`make audit` on them) | `runs/top-route-9.rst`, `6a035c7` |
+| off-list cells | 0 | 0 at both levels, final netlists | `runs/top-route-9.rst`, `6a035c7` |
+| synthesized cells | 129,000 tile, 102,000 top | 40,145 tile, 19,496 top | `runs/signoff.csv`, `runs/top-route-9.rst`, `6a035c7` |
+| static IR drop per rail, tile | 0.3% | 0.20% (1.40 mV), sign-off `ir` (whole run) | `runs/top-route-9.rst`, `6a035c7` |
+| static IR drop per rail, top | 1.7% | 1.13% VDD, 1.22% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-9.rst`, `6a035c7` |
+| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-9.rst`, `6a035c7` |
+| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-9.rst`, `6a035c7` |
+| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-9.rst`, `6a035c7` |
+| power, workload | none set | tile 46.90 mW; block 306.6 mW (sign-off `power`, whole runs) | `runs/top-route-9.rst`, `6a035c7` |
 
 `OUTSTANDING` is 4, not the planned 6: two cores often read one bank in
 the wavefront and a bank returns one word per cycle, so only 4 or fewer
