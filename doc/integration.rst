@@ -401,16 +401,16 @@ each tile).
      - part
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0, 1
      - ``clk_core``
      - top
-     - 633
-     - inverted
-   * - 1, 2
-     - ``clk_core``
-     - top
-     - 634
+     - 642
      - true
+   * - 2
+     - ``clk_core``
+     - top
+     - 643
+     - inverted
    * - 3
      - ``clk_fabric``
      - top
@@ -428,13 +428,12 @@ each tile).
      - inverted
 
 Each flop drives the next from its inverting output, so a chain of odd
-length inverts. The table is the scan stages' count (1,956 flops in the top
-and 13,868 in each tile, 85,164 in all), and ``make scan-shift`` shifted
-every one of the 100 chains with these lengths and polarities on the placed
-layouts behind ``runs/top-route-3.rst``. The chains are stitched by location
+length inverts. The table is the scan stages' count (1,982 flops in the top
+and 13,868 in each tile, 85,190 in all), and ``make scan-shift`` shifted
+every one of the 100 chains with these lengths and polarities on the final
+databases of ``runs/top-route-9.rst``. The chains are stitched by location
 after the first placement, so the order of flops in a chain changes with
-the layout, and the lengths hold as long as the flop count does. The
-lengths and polarities are to be measured again on the release run.
+the layout, and the lengths hold as long as the flop count does.
 
 Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode``
 held at 1 (``constraints/*.shift.sdc``). Every port has 4 ns of input and
