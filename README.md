@@ -103,7 +103,9 @@ The layout stages of each level are, in order: floorplan, grid, scan,
 placement, clock tree, (the top's shift-mode hold), global and detailed
 route, ECO (setup in a session with the slow corner alone, then hold with
 both corners), fill and GDS. Each writes its database under `build/`, and
-make starts again from the stage whose inputs changed.
+make starts again from the stage whose inputs changed. The ECO stages are
+scripts of the flow that run on every layout; no ECO script or metal patch
+of an earlier layout is kept outside it.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off, and items not met yet stand in
