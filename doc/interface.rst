@@ -316,11 +316,13 @@ handshake. The fabric half of ``STATUS`` (bits 0 and 1) is read directly,
 as it stands at the start of the access's last cycle.
 
 An access that crosses has 4 or 5 wait states at the functional clocks, or 5
-or 6 when its address phase is in the last cycle of another crossing access,
-because a new crossing starts only once the request and acknowledge of the
-one before are both low again. An access that ends with ERROR has its two
-ERROR cycles after these wait states. An access that does not cross has no
-wait states.
+or 6 when its address phase is in the last cycle of another crossing access
+that ends with OKAY, because a new crossing starts only once the request and
+acknowledge of the one before are both low again. After an access that ends
+with ERROR the figure stays 4 or 5: the ERROR's second cycle gives the
+request and acknowledge time to return low. An access that ends with ERROR
+has its two ERROR cycles after these wait states. An access that does not
+cross has no wait states.
 
 - While the core side is in reset, a write to ``CTRL``, ``WIDTH`` or
   ``CMD`` ends with ERROR at once and changes nothing, and a read of
