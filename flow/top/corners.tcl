@@ -102,3 +102,72 @@ proc report_clock_arrivals {file} {
   close $out
 }
 
+
+# TEST PIN TREES
+# The nets of the scan_en and test_mode trees, through their buffers and
+# inverters.
+proc test_tree_nets {} {
+  set tree {}
+  set nets [get_nets -of_objects [get_ports {scan_en test_mode}]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [[get_cells -of_objects $pin] liberty_cell]
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+      }
+    }
+  }
+  return $tree
+}
+
+# Nets over their slew limit that no timed path needs: their pins' setup
+# slack exceeds 100 ps, as on the tie-offs of tile_id and of the tokens'
+# unused bits, which reach across the spine from their tie cells.
+proc slow_nets_off_paths {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] == 0} {
+      set found [get_ports -quiet $pin]
+    }
+    if {[llength $found] == 0} {
+      error "no pin $pin of the slew report"
+    }
+    set slack [get_property $found slack_max]
+    if {$slack ne "INF" && $slack < 100.0} {
+      continue
+    }
+    set net [get_nets -of_objects $found]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Repairs the slews of the test pins' trees and of the slow nets off the
+# timed paths with every other net held (a hook in the tools folder). Left
+# free, a repair of the whole design put two BUFx2 on a clock gate's enable
+# in the reorder buffer, which then missed setup by 79.3 ps at sign-off, and
+# in the shift stage it sized a crossbar link's BUFx12f down to BUFx2 behind
+# a new buffer, 74 ps on the link, unseen since the shift mode's clock
+# leaves 2.4 ns of setup slack there.
+proc repair_test_trees {stage} {
+  set free [concat [test_tree_nets] [slow_nets_off_paths]]
+  set held {}
+  foreach net [get_nets *] {
+    if {$net ni $free} {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  puts "$stage: [llength $free] nets of the test pins' trees and off the timed paths free, [llength $held] held"
+  source $::env(TOP_ECO_DESIGN_TCL)
+  unset_dont_touch $held
+}

@@ -23,40 +23,12 @@ report_extracted "setup repair" $reports/eco_setup.spef
 # Case analysis holds scan_en and test_mode, so no repair sees their trees,
 # while sign-off judges their slews all the same (47 scan enable pins at
 # 367 ps against 320 ps here). Their trees are repaired here with the pins
-# free, and every other net is held, since a repair of the whole design put
-# two BUFx2 on a clock gate's enable in the reorder buffer, which then
-# missed setup by 79.3 ps at sign-off and 105.7 ps in the flat check.
-proc test_tree_nets {} {
-  set tree {}
-  set nets [get_nets -of_objects [get_ports {scan_en test_mode}]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend tree $net
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [[get_cells -of_objects $pin] liberty_cell]
-      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-        lappend nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
-      }
-    }
-  }
-  return $tree
-}
+# free and every other net held (repair_test_trees, corners.tcl).
 unset_case_analysis [get_ports {scan_en test_mode}]
 set slews [sta::max_slew_violation_count]
 puts "eco: $slews pins over their slew limit with the test pins free"
 if {$slews > 0} {
-  set tree [test_tree_nets]
-  set held {}
-  foreach net [get_nets *] {
-    if {$net ni $tree} {
-      lappend held $net
-    }
-  }
-  set_dont_touch $held
-  puts "eco: [llength $tree] nets of the test pins' trees free, [llength $held] held"
-  source $::env(TOP_ECO_DESIGN_TCL)
-  unset_dont_touch $held
+  repair_test_trees eco
   puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
 }
 read_sdc $::env(TOP_SDC)

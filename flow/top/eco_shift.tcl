@@ -11,43 +11,60 @@ open_stage eco $::env(TOP_SHIFT_SDC)
 set reports $::env(LAYOUT_DIR)/eco_reports
 file mkdir $reports
 
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::reports/eco_shift.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::reports/eco_shift.spef
+  }
+}
+
+# FUNCTIONAL SETUP BEFORE
+# This stage times the shift mode alone, where the functional paths have
+# nanoseconds of slack, so the functional figure is read before and after.
+read_sdc $::env(TOP_SDC)
+read_extracted
+set func_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set func_tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+read_sdc $::env(TOP_SHIFT_SDC)
+
 # TEST PIN SLEW
 # Case analysis holds scan_en and test_mode in both modes, so no repair sees
 # their trees, while sign-off judges their slews all the same. After the ECO
 # stages had buffered other nets, one routed top had 37 pins of the test_mode
 # tree at up to 428 ps at SS (limit 320 ps). Their trees are repaired here
 # with the pins free, and the constraints are read again after it.
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $reports/eco_shift.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $reports/eco_shift.spef
-}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set slews [sta::max_slew_violation_count]
 puts "eco_shift: $slews pins over their slew limit with the test pins free"
 if {$slews > 0} {
-  source $::env(TOP_ECO_DESIGN_TCL)
+  repair_test_trees eco_shift
   puts "eco_shift: [sta::max_slew_violation_count] pins over their slew limit after repair"
 }
 read_sdc $::env(TOP_SHIFT_SDC)
 
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $reports/eco_shift.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $reports/eco_shift.spef
-}
+read_extracted
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco_shift: routed database at hold %.1f ps in shift" $hold]
 if {$hold < $::env(ECO_HOLD_FLOOR)} {
   source $::env(TOP_ECO_TCL)
 }
-write_db $::env(LAYOUT_DIR)/eco_shift.odb
-report_vt_causes "shift ECO"
-
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $reports/eco_shift.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $reports/eco_shift.spef
-}
+read_extracted
 puts [format "eco_shift: hold WNS %.1f ps in shift" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay min -corner ff -group_path_count 5 -format end -digits 1
+
+# FUNCTIONAL SETUP AFTER
+# The stage fails where it cost the functional mode more than 1 ps.
+read_sdc $::env(TOP_SDC)
+set func_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set func_tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "eco_shift: functional setup WNS %.1f ps, TNS %.1f ps (%.1f ps, %.1f ps before this stage)" \
+  $func_after $func_tns_after $func_before $func_tns_before]
+if {$func_after < $func_before - 1.0} {
+  report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+  error [format "eco_shift: the shift repairs took functional setup from %.1f ps to %.1f ps" $func_before $func_after]
+}
+
+read_sdc $::env(TOP_SHIFT_SDC)
+write_db $::env(LAYOUT_DIR)/eco_shift.odb
+report_vt_causes "shift ECO"
