@@ -38,6 +38,18 @@ TOP_TILE_HALO := 2
 TOP_PORT_BAND := 4.32
 
 # PLACEMENT
+# Setup repair at placement and at the tree stage works to this margin (ps),
+# and on the global routes to the second. On the layouts of
+# runs/top-route-9.rst, repaired to 0 ps, the crossbar links between far tiles
+# read -16.7 ps after placement and -59.5 ps routed, after the setup ECO; the
+# design as a whole -47.0 ps after the repair rounds on the global routes and
+# -74.3 ps on the last global route of the whole design. On one tile of this
+# flow the last global route read -88.5 ps (74 regions over) with no margins
+# and -47.4 ps (15 regions) with these; margins of 40 and 25 ps read -61.9 ps
+# (96 regions) on a tile from the step before, the repairs' buffers crowding
+# the spine (runs/top-route-10.rst).
+TOP_PLACE_SETUP_MARGIN := 20
+TOP_ROUTE_SETUP_MARGIN := 10
 TOP_MUX_BAND := 60
 # Distance (um) between the north and the south bands, across the middle lane.
 TOP_MUX_GAP := 20
@@ -79,12 +91,8 @@ TOP_CLOCK_LAYERS := M6-M7
 # a register that is nearest the mean at both, 24 ps after the slow corner's
 # own mean in one run, where sign-off loads one corner at a time. At global
 # route the layouts with port buffers read -30.3 and -45.0 ps at core link
-# inputs, and the ECO stage judges setup in the slow corner alone. On the
-# tile of c8f7388 every top read -72 to -75 ps at u_tile3/pwr_grant, where the
-# tile's grant setup time is 46 ps longer than before (hold buffers for the
-# core inputs at the write buffer's count flops lie on the grant's path), so
-# the limit stands below that reading.
-TOP_ROUTE_SLACK_LIMIT := -80
+# inputs, and the ECO stage judges setup in the slow corner alone.
+TOP_ROUTE_SLACK_LIMIT := -60
 TOP_ROUTE_OVERFLOW_LIMIT := 100
 TOP_ROUTE_TIME_LIMIT := 3000
 
@@ -119,7 +127,7 @@ TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
 	CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
 	HOLD_MARGIN=$(TOP_HOLD_MARGIN) REGISTER_OFFSET=$(TOP_REGISTER_OFFSET) REGISTER_TOLERANCE=$(TOP_REGISTER_TOLERANCE) GATE_TOLERANCE=$(TOP_GATE_TOLERANCE) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) TILE_TREE_FAST_TCL=$(TILE_TREE_FAST_TCL) CHAIN_SPAN=$(TOP_CHAIN_SPAN) \
-	ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR)
+	PLACE_SETUP_MARGIN=$(TOP_PLACE_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR)
 
 # $(call top_stage,NAME)
 define top_stage

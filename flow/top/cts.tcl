@@ -220,7 +220,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # SETUP AND HOLD REPAIR
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -23,4 +23,9 @@ if {$setup < 0.0} {
 write_db $::env(LAYOUT_DIR)/eco_setup.odb
 report_vt_causes "setup ECO"
 puts [format "eco_setup: setup WNS %.1f ps, TNS %.1f ps at SS" $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+# The final stage compares its own reading with this one.
+file mkdir $::env(LAYOUT_DIR)/eco_reports
+set handle [open $::env(LAYOUT_DIR)/eco_reports/functional_setup.txt w]
+puts $handle [format "%.3f" $setup]
+close $handle
 report_checks -path_delay max -corner ss -group_path_count 10 -format end -digits 1

@@ -19,14 +19,7 @@ proc read_extracted {} {
   }
 }
 
-# FUNCTIONAL SETUP BEFORE
-# This stage times the shift mode alone, where the functional paths have
-# nanoseconds of slack, so the functional figure is read before and after.
-read_sdc $::env(TOP_SDC)
 read_extracted
-set func_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set func_tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-read_sdc $::env(TOP_SHIFT_SDC)
 
 # TEST PIN SLEW
 # Case analysis holds scan_en and test_mode in both modes, so no repair sees
@@ -53,18 +46,5 @@ read_extracted
 puts [format "eco_shift: hold WNS %.1f ps in shift" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay min -corner ff -group_path_count 5 -format end -digits 1
 
-# FUNCTIONAL SETUP AFTER
-# The stage fails where it cost the functional mode more than 1 ps.
-read_sdc $::env(TOP_SDC)
-set func_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set func_tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "eco_shift: functional setup WNS %.1f ps, TNS %.1f ps (%.1f ps, %.1f ps before this stage)" \
-  $func_after $func_tns_after $func_before $func_tns_before]
-if {$func_after < $func_before - 1.0} {
-  report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
-  error [format "eco_shift: the shift repairs took functional setup from %.1f ps to %.1f ps" $func_before $func_after]
-}
-
-read_sdc $::env(TOP_SHIFT_SDC)
 write_db $::env(LAYOUT_DIR)/eco_shift.odb
 report_vt_causes "shift ECO"

@@ -367,10 +367,12 @@ foreach inst $side_buffers {
 # SETUP REPAIR
 # Sizing and buffering of the die crossings, legalized again. SLVT logic cells
 # are free only for a second round, on what the first leaves short, and SLVT
-# buffers, inverters and delay cells stay barred.
+# buffers, inverters and delay cells stay barred. Both rounds work to a margin
+# (PLACE_SETUP_MARGIN), since the crossbar links between far tiles lose more
+# than the placement estimate shows once routed (flow/top.mk).
 estimate_parasitics -placement
 report_vt_causes "placement before setup repair"
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 report_vt_causes "placement after the first setup round"
 unset_dont_use $slvt_cells
 set handle [open $::env(CELLS_DIR)/dont_use_cells.txt]
@@ -378,7 +380,7 @@ set_dont_use [get_lib_cells -quiet [split [string trim [read $handle]] "\n"]]
 close $handle
 set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}]
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement
 report_vt_causes "placement"

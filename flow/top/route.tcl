@@ -100,10 +100,11 @@ report_register_branch "route"
 
 # REPAIR ON GLOBAL ROUTES
 # Two rounds: the first round's reroute of the repaired nets lengthens some of
-# the critical ones again.
+# the critical ones again. Both work to a margin (ROUTE_SETUP_MARGIN) for
+# what the last global route of the whole design takes back (flow/top.mk).
 foreach round {1 2} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
   repair_hold $::env(HOLD_MARGIN)
   detailed_placement
   file delete $reports/congestion.rpt
