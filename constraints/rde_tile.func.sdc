@@ -49,8 +49,10 @@ set_output_delay {*}$core_clock -max 704 $crossbar_outputs
 set_output_delay {*}$core_clock -min -15 $crossbar_outputs
 
 # CROSSBAR GRANTS (inner edge, from the arbiters' registers in the middle of the spine)
+# The budget holds the OR of the six banks' grant bits on the top's side
+# (doc/constraints.rst, Crossbar grants).
 set grant_inputs [get_ports {pwr_grant bret_grant}]
-set_input_delay {*}$core_clock -max 260 $grant_inputs
+set_input_delay {*}$core_clock -max 340 $grant_inputs
 set_input_delay {*}$core_clock -min 40 $grant_inputs
 
 # TOKENS, CONTROL AND RESET (inner edge, from the west end of the spine)

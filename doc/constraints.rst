@@ -210,13 +210,13 @@ through an OR of the six banks' grant bits for that port.
   with the derate.
 - The skew between the spine's registers and the tile's is 50 ps.
 
-That makes 238 ps, and we set 260 ps. The tile keeps 584 ps for the grant's
-fan-out to the enables of its link output registers. The OR of the six
-grant bits, four gates and about 95 ps at SS, is not in this sum, so the
-top's grant paths close only where the tile leaves part of its 584 ps
-unused. The grants' least delay is 40 ps (below), which keeps the tile's
-hold buffers on the grant paths, and with them the grant's setup time at the
-tile pin, short.
+- The OR of the six banks' grant bits takes four gates, about 95 ps at SS.
+
+That makes 333 ps, and we set 340 ps. The tile keeps 504 ps for the grant's
+fan-out to the enables of its link output registers and to the write
+buffer's count. The grants' least delay is 40 ps (below), which keeps the
+tile's hold buffers off the grant paths, and with them the grant's setup
+time at the tile pin, short.
 
 Tokens, control and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,6 +326,13 @@ and left it 6.1 ps short. The tile now takes that share, 25 ps (two hold
 buffers less margin), as a least input delay of -60 ps, and pads only the
 branches that miss hold, where setup has room. A trial at -100 ps left the
 tile's tree stage 73 ps short of hold (``runs/tile-route-2.rst``).
+
+The tile's tree stage pads these branches itself, a unit buffer a round on
+the loads of each core input's buffer that miss hold where setup has room
+(``flow/tile/cts.tcl``). The repair of the endpoints alone put its buffers
+at the registers' D pins, on paths that other inputs share: the write
+buffer's count flops took six of them, 137 ps at SS, which every
+``pwr_grant`` path to them then crossed.
 
 The core link outputs keep the tile's -15 ps, because the tile's clock pin
 is never ahead of the top's mean, where the top's own least output delay of 0

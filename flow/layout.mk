@@ -33,12 +33,27 @@ $(TILE_LAYOUT)/final.odb: flow/tile/final.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/eco
 TILE_ROWS := 620
 
 # The ECO stages repair setup at SS below 0, and hold below this floor (ps)
-# with both corners loaded (flow/tile/eco_setup.tcl, eco.tcl).
-TILE_ECO_HOLD_FLOOR := -5
+# with both corners loaded (flow/tile/eco_setup.tcl, eco.tcl). With both
+# loaded, the outputs' least delays count from another register than at FF
+# alone: on one tile of this flow the crossbar outputs read -11.8 ps there,
+# the repair padded them and sign-off then read 29 of them up to 23.8 ps
+# short of setup at SS, where at FF alone the worst hold was -10.2 ps at scan
+# inputs, which the stage's own padding takes.
+TILE_ECO_HOLD_FLOOR := -15
 
 # Clock pin slew at SS (ps) above which the ECO stage sizes the net's driver
-# up: sign-off's 60 ps at TT times 1.13, less 2 ps (flow/tile/eco.tcl).
-TILE_CLOCK_SLEW_SS := 66
+# up (flow/tile/eco.tcl): sign-off's 60 ps at TT times 1.09, the SS to TT
+# ratio of the worst leaf in the stage's extraction, less 2% by which
+# sign-off's extraction read that leaf's pins above the stage's, less 2 ps.
+# At 66 ps a pin at 64.3 ps at SS was left, and sign-off read it at 60.027 ps
+# at TT.
+TILE_CLOCK_SLEW_SS := 62
+
+# Core inputs' branches are padded for hold in the tree stage
+# (flow/tile/cts.tcl) up to this hold slack (ps) at FF, on placement
+# estimates, where setup keeps more than CORE_PAD_KEEP (ps) at SS.
+TILE_CORE_PAD_MARGIN := 10
+TILE_CORE_PAD_KEEP := 30
 
 # Scan inputs with less hold slack than this (ps) in the ECO stage's reading
 # get a unit buffer (flow/tile/eco.tcl): sign-off read 2.2 ps less than the
@@ -49,10 +64,12 @@ TILE_SI_HOLD_MARGIN := 4
 # (ps): sign-off read 6.8 ps less than the stage at core_rd_addr[24], because
 # it counts the port delays from another register (flow/tile/eco.tcl).
 TILE_PORT_HOLD_MARGIN := 10
+# Other data inputs below this (ps) get one too.
+TILE_REG_HOLD_MARGIN := 2
 
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
-	TILE_ROWS=$(TILE_ROWS) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TILE_PORT_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	TILE_ROWS=$(TILE_ROWS) CORE_PAD_MARGIN=$(TILE_CORE_PAD_MARGIN) CORE_PAD_KEEP=$(TILE_CORE_PAD_KEEP) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TILE_PORT_HOLD_MARGIN) REG_HOLD_MARGIN=$(TILE_REG_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
 	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco_setup:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb

@@ -47,7 +47,7 @@ reason = "scan chains are stitched by location after the first global placement"
 [[timing.port]]
 name = ["pwr_grant", "bret_grant"]
 modes = ["func"]
-input_ns = [0.04, 0.26]
+input_ns = [0.04, 0.34]
 
 [[timing.port]]
 name = ["core_*"]

@@ -136,8 +136,76 @@ repair_design -slew_margin 30 -cap_margin 10 {*}$repair_design_args
 read_sdc constraints/rde_tile.func.sdc
 repair_timing -setup -setup_margin 10
 
+# CORE INPUT PADDING ON THE BRANCHES
 # The core links' least input delay lies before the mean arrival, so their
-# registers need padding at FF.
+# short paths need padding at FF. Padded at the endpoints, it also lay on
+# paths that other inputs share: the write buffer's count flops took six
+# hold buffers (137 ps at SS) that every pwr_grant path to them then
+# crossed. The padding goes on each core input's own branch instead: the
+# loads of the port buffer's net that are short of hold go behind a unit
+# buffer, one more a round, while their setup keeps room for it. The repair
+# of the endpoints after it pads only what is left.
+proc pad_core_branches {margin keep rounds} {
+  set tips {}
+  foreach port [get_ports -filter "direction == input" core_*] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [get_cells -of_objects [lindex $loads 0]]
+    lappend tips [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  }
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups {}
+    foreach net $tips {
+      set short {}
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slack_min] < $margin && [get_property $pin slack_max] > $keep} {
+          lappend short $pin
+        }
+      }
+      if {[llength $short] > 0} {
+        lappend groups $short
+      }
+    }
+    if {[llength $groups] == 0} {
+      break
+    }
+    set tips {}
+    foreach short $groups {
+      # The buffer stands at its loads' centre, so that the chain ends beside
+      # the loads and the port buffer drives the long wire. It leaves the
+      # port registers' region that it takes from its driver: held there,
+      # 3,050 of 3,664 such buffers stood in the band at the outer edge, and
+      # the last of a chain drove the wire to a write buffer flop (61 ps).
+      set x 0
+      set y 0
+      foreach pin $short {
+        lassign [[$::block findITerm [get_full_name $pin]] getAvgXY] ok pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $short -buffer_name core_pad -net_name core_pad
+      set net [get_nets -of_objects [lindex $short 0]]
+      set buffer [[[$::block findNet [get_full_name $net]] getFirstOutput] getInst]
+      if {[$buffer getRegion] ne "NULL"} {
+        [$buffer getRegion] removeInst $buffer
+      }
+      $buffer setLocation [expr {round($x / [llength $short])}] [expr {round($y / [llength $short])}]
+      lappend tips $net
+    }
+    incr inserted [llength $groups]
+    estimate_parasitics -placement
+    puts [format "cts: branch padding round %d, %d buffers, hold %.1f ps" $round [llength $groups] \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
+  puts "cts: $inserted unit buffers on the core inputs' branches"
+}
+# A unit buffer takes about 10 ps at FF, and the deepest branch needs about
+# 110 ps: after 10 rounds 317 branches were still short, and the tiles of
+# runs/top-route-10.rst end after 12.
+pad_core_branches $::env(CORE_PAD_MARGIN) $::env(CORE_PAD_KEEP) 16
 repair_hold_unit_drive
 detailed_placement
 check_placement -verbose
