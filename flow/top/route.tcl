@@ -117,10 +117,10 @@ foreach round {1 2} {
 # The repairs' incremental routes leave the nets around them as they were; a
 # last route of the whole design, with the full search for overflow, gives the
 # detailed route its guides where the repairs left more regions over the
-# reserve than the detailed route takes. Routed again where they had not,
-# the crossbar links lost what the repairs had won: the top of the tile
-# before this round's last read -38.7 ps after the second repair and
-# -73.1 ps after the whole route (runs/top-route-10.rst).
+# reserve than the detailed route takes. Where they left fewer, a whole
+# route took back what the repairs had won on the crossbar links: one top
+# read -38.7 ps after the second repair and -73.1 ps after the whole route
+# (runs/top-route-10.rst).
 set repaired_overflow [report_entries $reports/congestion.rpt]
 puts [format "route: %d overflow regions, worst setup slack %.1f ps after the repairs" \
   $repaired_overflow [sta::worst_slack -max]]
