@@ -21,6 +21,7 @@ export TOP_STAGE_TCL := tools/hooks/top_stage.tcl
 export TOP_WIRES_TCL := tools/hooks/top_wires.tcl
 # The ECO stages' repair of each routed level.
 export TILE_ECO_SETUP_TCL := tools/hooks/tile_eco_setup.tcl
+export TILE_ECO_CORE_TCL := tools/hooks/tile_eco_core.tcl
 export TILE_ECO_TCL := tools/hooks/routed.tcl
 export TOP_ECO_SETUP_TCL := tools/hooks/top_eco_setup.tcl
 export TOP_ECO_TCL := tools/hooks/top_eco.tcl
