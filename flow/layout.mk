@@ -25,7 +25,7 @@ $(TILE_LAYOUT)/scan.odb: flow/tile/scan.tcl $(TILE_LAYOUT)/pdn.odb $(TILE_FUNC_S
 $(TILE_LAYOUT)/place.odb: flow/tile/place.tcl $(TILE_LAYOUT)/scan.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/cts.odb: flow/tile/cts.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/place.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/route.odb: flow/tile/route.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/cts.odb $(TILE_FUNC_SDC)
-$(TILE_LAYOUT)/eco_setup.odb: flow/tile/eco_setup.tcl $(TILE_ECO_SETUP_TCL) $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
+$(TILE_LAYOUT)/eco_setup.odb: flow/tile/eco_setup.tcl $(TILE_ECO_SETUP_TCL) $(TILE_ECO_CORE_TCL) $(TILE_CORNERS) $(TILE_LAYOUT)/route.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/eco.odb: flow/tile/eco.tcl $(TILE_ECO_TCL) $(TILE_CORNERS) $(TILE_LAYOUT)/eco_setup.odb $(TILE_FUNC_SDC)
 $(TILE_LAYOUT)/final.odb: flow/tile/final.tcl $(TILE_CORNERS) $(TILE_LAYOUT)/eco.odb $(TILE_FUNC_SDC)
 
@@ -55,6 +55,11 @@ TILE_CLOCK_SLEW_SS := 62
 TILE_CORE_PAD_MARGIN := 10
 TILE_CORE_PAD_KEEP := 30
 
+# The setup ECO repairs the core inputs once more with this much (ps) added
+# to their budget (flow/tile/eco_setup.tcl): the flat check of the top of
+# runs/top-route-10.rst read them 30.8 ps below the tile alone.
+TILE_CORE_INPUT_MARGIN := 35
+
 # Scan inputs with less hold slack than this (ps) in the ECO stage's reading
 # get a unit buffer (flow/tile/eco.tcl): sign-off read 2.2 ps less than the
 # stage on the one scan path that it failed.
@@ -69,7 +74,7 @@ TILE_REG_HOLD_MARGIN := 2
 
 $(TILE_LAYOUT)/%.odb:
 	@mkdir -p $(TILE_LAYOUT)/logs
-	TILE_ROWS=$(TILE_ROWS) CORE_PAD_MARGIN=$(TILE_CORE_PAD_MARGIN) CORE_PAD_KEEP=$(TILE_CORE_PAD_KEEP) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TILE_PORT_HOLD_MARGIN) REG_HOLD_MARGIN=$(TILE_REG_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
+	TILE_ROWS=$(TILE_ROWS) CORE_PAD_MARGIN=$(TILE_CORE_PAD_MARGIN) CORE_PAD_KEEP=$(TILE_CORE_PAD_KEEP) CORE_INPUT_MARGIN=$(TILE_CORE_INPUT_MARGIN) ECO_HOLD_FLOOR=$(TILE_ECO_HOLD_FLOOR) CLOCK_SLEW_SS=$(TILE_CLOCK_SLEW_SS) SI_HOLD_MARGIN=$(TILE_SI_HOLD_MARGIN) PORT_HOLD_MARGIN=$(TILE_PORT_HOLD_MARGIN) REG_HOLD_MARGIN=$(TILE_REG_HOLD_MARGIN) $(PNR) flow/tile/$*.tcl > $(TILE_LAYOUT)/logs/$*.log 2>&1 || { tail -n 30 $(TILE_LAYOUT)/logs/$*.log; exit 1; }
 	@grep -h '^place:\|^scan: [0-9]\|^outline\|^cts:\|^route:\|^eco_setup:\|^eco:\|^final:' $(TILE_LAYOUT)/logs/$*.log || true
 
 $(TILE_LAYOUT)/placed.def: $(TILE_LAYOUT)/place.odb

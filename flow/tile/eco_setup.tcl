@@ -133,6 +133,30 @@ puts [format "eco_setup: routed database at setup %.1f ps at SS" $setup]
 if {$setup < 0.0} {
   source $::env(TILE_ECO_SETUP_TCL)
 }
+
+# CORE INPUTS FOR THE TOP
+# The top reaches a core pin through its port buffer and a wire in the port
+# band, with the flat derates on both sides of the tile's edge, and these
+# cost more than the 35 ps by which the tile's 385 ps exceeds the top's
+# 350 ps (doc/constraints.rst, Core links): on the top of
+# runs/top-route-10.rst the flat check read core4_start_ready at -15.4 ps,
+# where the tile alone had +15.4 ps. The core inputs' setup is repaired once
+# more with their budget CORE_INPUT_MARGIN larger, and the constraints are
+# then read again.
+set handle [open constraints/rde_tile.func.sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp {set_input_delay \{\*\}\$core_clock -max (\d+) \$core_inputs} $sdc_text -> core_budget]} {
+  error "eco_setup: no core input budget in constraints/rde_tile.func.sdc"
+}
+set core_inputs [get_ports {core_wr_valid core_wr_header[*] core_wr_data[*] core_rd_valid core_rd_addr[*] core_ret_ready core_start_ready core_done_valid core_done_token[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max [expr {$core_budget + $::env(CORE_INPUT_MARGIN)}] $core_inputs
+set tightened [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco_setup: %.1f ps at SS with the core inputs' budget at %d ps" $tightened [expr {$core_budget + $::env(CORE_INPUT_MARGIN)}]]
+if {$tightened < 0.0} {
+  source $::env(TILE_ECO_CORE_TCL)
+}
+read_sdc constraints/rde_tile.func.sdc
 write_db $layout/eco_setup.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout/eco_setup.spef
