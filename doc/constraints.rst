@@ -157,7 +157,12 @@ check of the routed top of ``5baf507`` missed setup by 4.9 ps at
 to 45 ps there, not 35. A tile built for 400 ps (``a07dd11``) left the
 top's global route with 114 overflow regions in the spine's mux bands and
 -56.8 ps of setup, where the route stage stops, so the tile stays at 385 ps
-and the miss stands (``runs/top-route-7.rst``). The core outputs keep 350 ps, because they had 65 ps of
+(``runs/top-route-7.rst``). On the tile of ``runs/top-route-10.rst`` the
+costs came to 66 ps (the flat check read ``core4_start_ready`` at -15.4 ps
+where the tile alone had +15.4 ps), so the tile's setup ECO repairs the core
+input paths once more against 420 ps, with the synthesis and placement
+still at 385 ps; the flat check then read the core inputs at +1.1 ps. The
+core outputs keep 350 ps, because they had 65 ps of
 slack at the top's ports with no buffer. The read check and the done
 token's register were changed under the RTL freeze so that the tile keeps
 that delay with margin (:doc:`plan`, Core link inputs).

@@ -21,15 +21,15 @@ birzai_rde,wire_length_um,3.03302e+06
 rde_tile,bench_border_read_cycles,40
 rde_tile,bench_border_write_cycles,40
 rde_tile,bench_outstanding,4
-rde_tile,cell_area_um2,10365.9
+rde_tile,cell_area_um2,10063.5
 rde_tile,core_area_um2,25003.5
 rde_tile,die_area_um2,25326.2
 rde_tile,excepted_endpoints,0
 rde_tile,exceptions,2
-rde_tile,hold_slack_ns,0.005019
+rde_tile,hold_slack_ns,0.001035
 rde_tile,period_ns,0.869
-rde_tile,power_mw,46.8967
-rde_tile,setup_slack_ns,0.007934
-rde_tile,synth_cells,40145
+rde_tile,power_mw,46.5541
+rde_tile,setup_slack_ns,0.00827
+rde_tile,synth_cells,40000
 rde_tile,timed_endpoints,59056
-rde_tile,wire_length_um,664392
+rde_tile,wire_length_um,630575
