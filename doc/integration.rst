@@ -10,10 +10,11 @@ feed it, time its ports and test it. What is seen at the ports and registers
 is in :doc:`interface`, and the constraints are derived in
 :doc:`constraints`.
 
-Neither level is signed off. On the layouts of ``runs/top-route-9.rst``
-(flow of ``6a035c7``) the tile's whole sign-off run ends open on one clock
-pin's slew at TT, and the block misses setup at SS on the crossbar's links
-between tiles (``signoff/pending``). Every figure below names the run in
+Neither level is signed off. On the layouts of ``runs/top-route-10.rst``
+setup and hold are met at both levels in sign-off's whole runs; the tile's
+run failed only on two stale pending rows, and the top's only on ``levels``,
+which read the tile's run, with sign-off's placement check open on a fault
+of the tool (``signoff/pending``). Every figure below names the run in
 ``runs/`` that it comes from. Figures
 taken on an earlier outline of the top are marked as such, and a figure that
 no run has measured yet reads "to be measured on the release run".
@@ -176,19 +177,19 @@ the chip's network ahead of the bumps is outside this budget.
      - measured
    * - tile (own grid, its M6 pins held at the supply)
      - 0.3%
-     - 0.20% (1.40 mV), sign-off ``ir`` on the kept tile of
-       ``runs/top-route-9.rst``
+     - 0.233% (1.63 mV), sign-off ``ir`` on the kept tile of
+       ``runs/top-route-10.rst``
    * - top (bumps to the tiles' M6 pins and the spine's cells)
      - 1.7%
-     - 1.13% VDD (7.91 mV), 1.22% VSS (8.57 mV), sign-off ``ir`` on the
-       kept top of ``runs/top-route-9.rst``
+     - 1.12% VDD (7.86 mV), 1.29% VSS (9.00 mV), sign-off ``ir`` on the
+       kept top of ``runs/top-route-10.rst``
    * - chip, package to bumps
      - outside the 2%
      - the chip's own budget
 
 With the workload run's activity at the product's 120 columns the tile
-draws 46.90 mW and the block 306.6 mW, each tile counted with its own run's
-figure (sign-off ``power``, ``runs/top-route-9.rst``). The SRAMs' share,
+draws 46.55 mW and the block 307.7 mW, each tile counted with its own run's
+figure (sign-off ``power``, ``runs/top-route-10.rst``). The SRAMs' share,
 29.1 mW a tile, is the specification's estimate.
 
 Port timing
@@ -265,9 +266,10 @@ load that it presents are to be measured on the release run.
 
 Slack left at each interface, from the project's flat check (``make
 timing-checks``: the tiles' netlists and parasitics in the top, mode
-``func`` unless named) on the kept layouts of ``runs/top-route-9.rst``
-(flow of ``6a035c7``). Sign-off, which times the tiles by their views, read
--119.6 ps at SS on the crossbar links (``signoff/pending``).
+``func`` unless named) on the kept layouts of ``runs/top-route-10.rst``.
+Sign-off, which times the tiles by their views, read every interface met in
+the same layouts: setup +8.8 ps at SS at the core inputs, +29.0 ps on the
+crossbar links into tiles, hold +7.8 ps at FF (``make interface-slack``).
 
 .. list-table::
    :header-rows: 1
@@ -276,25 +278,25 @@ timing-checks``: the tiles' netlists and parasitics in the top, mode
      - setup at SS
      - hold at FF
    * - core link inputs (``core{k}_*`` into the tiles)
-     - -23.0 ps (miss)
-     - +56.4 ps
+     - +1.1 ps
+     - +54.5 ps
    * - core link outputs
-     - +22.2 ps
-     - +57.2 ps
+     - +14.2 ps
+     - +43.1 ps
    * - row starts, display tokens, registers and the other west-edge
        inputs
-     - -10.6 ps (miss)
-     - +16.1 ps
+     - +22.7 ps
+     - +14.5 ps
    * - the same, outputs
-     - -30.4 ps (miss)
-     - +20.9 ps
+     - +16.3 ps
+     - +26.4 ps
    * - resets and test, mode ``shift``
-     - +4,713.9 ps
-     - +8.9 ps
+     - +4,698.2 ps
+     - +8.4 ps
    * - inside the block: crossbar links into tiles, grants and tokens
        into tiles, the spine's registers
-     - -134.1 ps, -62.2 ps, -24.2 ps (misses)
-     - +40.4 ps, +47.3 ps, +7.1 ps
+     - +4.5 ps, +15.3 ps, +22.2 ps
+     - +45.1 ps, +74.5 ps, +7.9 ps
 
 Clocks
 ------
@@ -326,27 +328,27 @@ the spine and carry the same condition.
      - SS
      - FF
    * - R, the core links' clock reference
-     - 599.7 ps
-     - 373.3 ps
+     - 574.8 ps
+     - 348.0 ps
    * - tolerance on R for the cores' link registers
      - 15 ps
      - 15 ps
    * - every register of the block, mean less R
-     - +1.3 ps
-     - -1.0 ps
+     - +0.6 ps
+     - -0.4 ps
    * - the spine's registers, mean less R
-     - -2.8 ps
-     - -7.1 ps
+     - -1.9 ps
+     - +3.6 ps
    * - latest flop or SRAM clock pin (insertion delay)
-     - 636.0 ps
-     - 400.5 ps
+     - 616.9 ps
+     - 389.3 ps
    * - skew across the block, in a tile
-     - 55.5 ps, 31.2 ps
-     - 48.4 ps, 24.1 ps
+     - 63.7 ps, 55.1 ps
+     - 61.4 ps, 40.3 ps
 
 The figures come from ``make clock-skew`` on the final databases of the
-kept layouts of ``runs/top-route-9.rst`` (flow of ``6a035c7``), which reads
-the arrivals of the flat timing sessions.
+kept layouts of ``runs/top-route-10.rst``, which reads the arrivals of the
+flat timing sessions.
 
 The specification limits insertion delay to 650 ps and skew to 120 ps
 across the block and 60 ps in a tile.
@@ -431,7 +433,7 @@ Each flop drives the next from its inverting output, so a chain of odd
 length inverts. The table is the scan stages' count (1,982 flops in the top
 and 13,868 in each tile, 85,190 in all), and ``make scan-shift`` shifted
 every one of the 100 chains with these lengths and polarities on the final
-databases of ``runs/top-route-9.rst``. The chains are stitched by location
+databases of ``runs/top-route-10.rst``. The chains are stitched by location
 after the first placement, so the order of flops in a chain changes with
 the layout, and the lengths hold as long as the flop count does.
 
@@ -481,9 +483,9 @@ Of the kit's 848 cells 462 are removed (a cell may meet several reasons) and
 holds the allowed list, the list that the tools must not use, and a table
 with the reason for each cell. ``scripts/cells/audit.py`` counts off-list
 instances and the SLVT share of combinational cells at each level. The
-final netlists of the kept layouts of ``runs/top-route-9.rst`` have no
-off-list cell, and SLVT stands at 11.7% of the tile's combinational cells,
-2.2% of the top's and 10.1% of the block's, against 25% (``make audit`` on
+final netlists of the kept layouts of ``runs/top-route-10.rst`` have no
+off-list cell, and SLVT stands at 13.5% of the tile's combinational cells,
+8.0% of the top's and 12.5% of the block's, against 25% (``make audit`` on
 them).
 
 SRAM models

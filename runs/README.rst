@@ -249,3 +249,23 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 7 regions at the final global route
      - 0 router violations
      - 468.180 x 517.860 um
+   * - `top-route-10 <top-route-10.rst>`_ (the causes of top-route-9 mended: shift ECO held off the functional nets, grants at 340 ps with the core inputs padded on their branches, repair margins, clock slew before setup repair; whole sign-off runs)
+     - ``58ac677``
+     - ``rde_tile``
+     - final DEF and GDS; whole sign-off run
+     - +8.3 (sign-off)
+     - 0
+     - +1.0 ps at FF in both modes (sign-off)
+     - not reported
+     - 0 router violations
+     - 149.364 x 169.560 um, 10,064 um2 of cells
+   * - `top-route-10 <top-route-10.rst>`_
+     - ``58ac677``
+     - ``birzai_rde``
+     - final DEF and GDS; whole sign-off run
+     - +8.8 (sign-off, ``u_tile4/core_rd_addr[19]``)
+     - 0
+     - +7.8 ps at FF (sign-off)
+     - 6 regions after the repair rounds on global routes
+     - 0 router violations
+     - 468.180 x 517.860 um

@@ -1,6 +1,6 @@
 ![Whole die of birzai_rde, cells shaded by kind, supply mesh hidden](runs/top-die.png)
 
-*The whole top die from the final database of the kept top of `runs/top-route-9.rst` (flow of `6a035c7`), drawn by `make top-die-picture`.*
+*The whole top die from the final database of the kept top of `runs/top-route-10.rst` (flow of `58ac677`), drawn by `make top-die-picture`.*
 
 # Birzai-RDE
 
@@ -15,58 +15,58 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-**Status: neither level is signed off.** The RTL of `c8f7388` repairs two
-faults (a context release lost when the port's next row arrived first, which
-stopped the engine, and a dispatcher column count that ignored a `WIDTH`
-write while a row was out). Both levels were built again from it to GDS by
-`make`, each with ECO stages on its routed database, and the sign-off command
-was run whole at each level on the layouts of `runs/top-route-9.rst` (flow of
-`6a035c7`). The tile's second whole run ended in SIGNOFF OPEN with 27 checks
-passed: one clock pin stands at 60.027 ps of slew at TT against 60 ps
-(pending). The top's whole run passed 25 checks, `clocks`, `drc`, `lvs`, `ir`,
-`power`, `routing`, `sdc` and `mutants` among them; it failed `design` on a
-bench of 14 runs (now 12, passed by `--only`) and `levels` on the tile's
-first run (open by `--only` on the second). Open on the top: setup at SS,
--119.6 ps on the crossbar's links between tiles far apart (266 endpoints) and
--134.1 ps in the own flat check, where the top's buffered wire takes far more
-than the spine's budget and the rebuilt tile's grant setup time grew 46 ps
-(the kept top before the repairs read -11.7 ps); and sign-off's placement
-check, which stops inside the tool on the port bands' row gap
-(`tests/cases/placement`; the own `make placement-check` stands in; retried
-with `signoff` 1.6d, the same stop), so the top can reach SIGNOFF OPEN at best
-until the tool is mended. Open items stand in `signoff/pending` with their
-figures. The RTL is frozen (`doc/plan.rst`, RTL freeze); the changes since
-then are listed there with their reasons.
+**Status: setup and hold are met at both levels; neither level is signed
+off yet.** The RTL of `c8f7388` repairs two faults (a context release lost
+when the port's next row arrived first, which stopped the engine, and a
+dispatcher column count that ignored a `WIDTH` write while a row was out).
+Both levels were built again from it to GDS by `make` with the flow of
+`runs/top-route-10.rst` (`58ac677`), each with ECO stages on its routed
+database, and the sign-off command was run whole at each level. The tile's
+whole run passed every check but `clocks`, which failed only on two pending
+rows of a clock pin that is now within its limit; with the rows out,
+`--only clocks` passed. The top's whole run passed 27 checks, `slack`
+(setup +8.8 ps at SS, hold +7.8 ps at FF), `clocks`, `drc`, `lvs`, `ir`,
+`power` and `routing` among them, and failed only `levels`, which read the
+tile's run. The own flat check passes at +1.1 ps (core inputs). The top
+signed off was laid out on the tile before its core input repair (the
+record says how); `make` on this tree lays out the top on the kept tile,
+which was built once to its final stage and not signed off. Sign-off's
+placement check still stops inside the tool on the port bands' row gap
+(`tests/cases/placement`; the own `make placement-check` stands in;
+retried with `signoff` 1.6d on this top, the same stop), so the top can
+reach SIGNOFF OPEN at best until the tool is mended. Open items stand in
+`signoff/pending` with their figures. The RTL is frozen (`doc/plan.rst`,
+RTL freeze); the changes since then are listed there with their reasons.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +7.9 ps at SS, hold +5.0 ps at FF, both modes (whole run, SIGNOFF OPEN on one clock pin's slew) | `runs/top-route-9.rst`, `6a035c7` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | -119.6 ps setup at `u_tile2/pret_data[151]` (266 endpoints, -3,412 ps in all, miss); hold +1.5 ps (whole run) | `runs/top-route-9.rst`, `6a035c7` |
-| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup -134.1 ps on the crossbar links into tiles (TNS -11,877 ps), grants -62.2 ps, west outputs -30.4 ps, top registers -24.2 ps, core inputs -23.0 ps, west inputs -10.6 ps (misses); core outputs and links out of tiles met; hold met (+5.0 ps at FF, +22.0 ps at SS, both modes) | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
-| insertion delay | 650 ps | 636.0 ps at SS, 400.5 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
-| skew across the block | 120 ps | 55.5 ps at SS, 48.4 ps at FF | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
-| skew in a tile | 60 ps | 31.2 ps at SS, 24.1 ps at FF (own check, flat); 31.3 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
-| tile clock pins balanced | 20 ps | 2.8 ps at SS after the tree stage (292.9 to 295.7 ps) | tree stage log, `runs/top-route-9.rst`, `6a035c7` |
-| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 599.7 ps at SS, 373.3 ps at FF; top registers -2.8 ps at SS, -7.1 ps at FF | `make timing-checks`, `runs/top-route-9.rst`, `6a035c7` |
-| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-9.rst` |
-| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-9.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +8.3 ps at SS, hold +1.0 ps at FF, both modes (whole run; its only failure was two pending rows of a clock pin now within its limit) | `runs/top-route-10.rst`, `58ac677` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | setup +8.8 ps at SS at `u_tile4/core_rd_addr[19]`, no endpoint misses; hold +7.8 ps at FF (whole run) | `runs/top-route-10.rst`, `58ac677` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup +1.1 ps at the core inputs; crossbar into tiles +4.5 ps, inside the tiles +3.9 ps, core outputs +14.2 ps, grants and tokens +15.3 ps, west outputs +16.3 ps, top registers +22.2 ps, west inputs +22.7 ps; hold met (+2.7 ps at FF, +23.0 ps at SS, both modes) | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
+| insertion delay | 650 ps | 616.9 ps at SS, 389.3 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
+| skew across the block | 120 ps | 63.7 ps at SS, 61.4 ps at FF | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
+| skew in a tile | 60 ps | 55.1 ps at SS, 40.3 ps at FF (own check, flat); 53.8 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
+| tile clock pins balanced | 20 ps | 2.7 ps at SS after the tree stage (291.1 to 293.7 ps) | tree stage log, `runs/top-route-10.rst`, `58ac677` |
+| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 574.8 ps at SS, 348.0 ps at FF; top registers -1.9 ps at SS, +3.6 ps at FF | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
+| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-10.rst` |
+| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-10.rst` |
 | read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
-| mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (whole run, and the same by `--only` with the 12-run bench); top 94 survives, argued equivalent in `doc/verification.rst` | `runs/top-route-9.rst`, `cbce96c` |
-| mutants caught (all, control), tile | 85%, 70% | 30 of 30, 20 of 20 (whole run) | `runs/top-route-9.rst`, `ac2015f` |
-| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels | `runs/top-route-9.rst` |
-| scan chain length | 1,200 flops | 867 (tile), 643 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-9.rst`, `6a035c7` |
-| tile utilization | 62% | 62.5% placed | `runs/top-route-9.rst`, `6a035c7` |
+| mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (whole run); top 94 survives, argued equivalent in `doc/verification.rst` | `runs/top-route-10.rst`, `58ac677` |
+| mutants caught (all, control), tile | 85%, 70% | 30 of 30, 20 of 20 (whole run) | `runs/top-route-10.rst`, `58ac677` |
+| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels (tile 100% lines, 99.7% branches) | `runs/top-route-10.rst` |
+| scan chain length | 1,200 flops | 867 (tile), 643 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-10.rst`, `58ac677` |
+| tile utilization | 62% | 62.5% placed | `runs/top-route-10.rst`, `58ac677` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 11.7% tile, 2.2% top, 10.1% block, final netlists (`make audit` on them) | `runs/top-route-9.rst`, `6a035c7` |
-| off-list cells | 0 | 0 at both levels, final netlists | `runs/top-route-9.rst`, `6a035c7` |
-| synthesized cells | 129,000 tile, 102,000 top | 40,145 tile, 19,496 top | `runs/signoff.csv`, `runs/top-route-9.rst`, `6a035c7` |
-| static IR drop per rail, tile | 0.3% | 0.20% (1.40 mV), sign-off `ir` (whole run) | `runs/top-route-9.rst`, `6a035c7` |
-| static IR drop per rail, top | 1.7% | 1.13% VDD, 1.22% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-9.rst`, `6a035c7` |
-| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-9.rst`, `6a035c7` |
-| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-9.rst`, `6a035c7` |
-| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-9.rst`, `6a035c7` |
-| power, workload | none set | tile 46.90 mW; block 306.6 mW (sign-off `power`, whole runs) | `runs/top-route-9.rst`, `6a035c7` |
+| SLVT share of combinational cells | 25% | 13.5% tile, 8.0% top, 12.5% block, final netlists (`make audit` on them) | `runs/top-route-10.rst`, `58ac677` |
+| off-list cells | 0 | 0 at both levels, final netlists | `runs/top-route-10.rst`, `58ac677` |
+| synthesized cells | 129,000 tile, 102,000 top | 40,000 tile, 19,496 top | `runs/signoff.csv`, `runs/top-route-10.rst`, `58ac677` |
+| static IR drop per rail, tile | 0.3% | 0.233% (1.63 mV), sign-off `ir` (whole run) | `runs/top-route-10.rst`, `58ac677` |
+| static IR drop per rail, top | 1.7% | 1.12% VDD, 1.29% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-10.rst`, `58ac677` |
+| DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-10.rst`, `58ac677` |
+| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-10.rst`, `58ac677` |
+| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-10.rst`, `58ac677` |
+| power, workload | none set | tile 46.55 mW; block 307.7 mW (sign-off `power`, whole runs) | `runs/top-route-10.rst`, `58ac677` |
 
 `OUTSTANDING` is 4, not the planned 6: two cores often read one bank in
 the wavefront and a bank returns one word per cycle, so only 4 or fewer
