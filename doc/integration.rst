@@ -10,11 +10,12 @@ feed it, time its ports and test it. What is seen at the ports and registers
 is in :doc:`interface`, and the constraints are derived in
 :doc:`constraints`.
 
-Neither level is signed off. On the layouts of ``runs/top-route-10.rst``
-setup and hold are met at both levels in sign-off's whole runs; the tile's
-run failed only on two stale pending rows, and the top's only on ``levels``,
-which read the tile's run, with sign-off's placement check open on a fault
-of the tool (``signoff/pending``). Every figure below names the run in
+The tile is signed off and the block is not. On the layouts of
+``runs/top-route-10.rst`` the tile's second whole sign-off run ends in
+SIGNOFF PASS, and the top's whole run meets setup and hold and fails only
+``levels``, which read the tile's first run (``--only levels`` passes on
+the second), with sign-off's placement check open on a fault of the tool
+(``signoff/pending``). Every figure below names the run in
 ``runs/`` that it comes from. Figures
 taken on an earlier outline of the top are marked as such, and a figure that
 no run has measured yet reads "to be measured on the release run".

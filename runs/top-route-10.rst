@@ -214,7 +214,11 @@ Every check passed; ``clocks`` failed only on the two pending rows of the
 clock pin that stood at 60.027 ps on the tile before, since no pin is over
 the limit now. The rows are out of ``signoff/pending`` (``f967336``).
 With the rows out, ``--only clocks`` (own ``--out``, ``-j 3``, beside the
-top's run) passed 10 of 10: clock slew 27.4 ps at TT against 60 ps.
+top's run) passed 10 of 10: clock slew 27.4 ps at TT against 60 ps. The
+tile's second whole run (``-j 8``, tree of ``72d1df7``, after the top's)
+ended ``SIGNOFF PASS rde_tile: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, ``record`` among the passed checks (the figures
+of the first run).
 Setup +8.3 ps at SS and hold +1.0 ps at FF in both modes; IR drop 0.233%
 (1.63 mV); power 46.55 mW; clock latency 307 ps, skew 53.8 ps, port skew
 18.3 ps; cell area 10,064 um2, wire 630,575 um; synthesized cells 40,000.
@@ -297,8 +301,8 @@ The top's whole run (``-j 12``, ``--record``, commit ``f967336``, alone):
   ``u_dispatcher.display_seen`` (scan input). The kept top before the RTL
   repairs read -11.7 ps.
 - ``levels`` read the tile's whole run above, which failed only on the two
-  stale pending rows. A second whole run of the tile, with the rows
-  out, was started after this run.
+  stale pending rows. On the tile's second whole run (SIGNOFF PASS)
+  ``--only levels`` (own ``--out``) passed 1 of 1.
 - ``ir``: 1.12% on VDD (7.86 mV, in ``u_tile2``), 1.29% on VSS (9.00 mV),
   against 1.7%. ``power``: 307.7 mW for the block on the workload.
 - ``clocks``: port skew 11.6 ps at SS against 43.5 ps; clock slew 29.8 ps

@@ -15,19 +15,19 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-**Status: setup and hold are met at both levels; neither level is signed
-off yet.** The RTL of `c8f7388` repairs two faults (a context release lost
+**Status: the tile is signed off (SIGNOFF PASS); the top is not, with one
+check open on a fault of the sign-off tool.** The RTL of `c8f7388` repairs two faults (a context release lost
 when the port's next row arrived first, which stopped the engine, and a
 dispatcher column count that ignored a `WIDTH` write while a row was out).
 Both levels were built again from it to GDS by `make` with the flow of
 `runs/top-route-10.rst` (`58ac677`), each with ECO stages on its routed
 database, and the sign-off command was run whole at each level. The tile's
-whole run passed every check but `clocks`, which failed only on two pending
-rows of a clock pin that is now within its limit; with the rows out,
-`--only clocks` passed. The top's whole run passed 27 checks, `slack`
-(setup +8.8 ps at SS, hold +7.8 ps at FF), `clocks`, `drc`, `lvs`, `ir`,
-`power` and `routing` among them, and failed only `levels`, which read the
-tile's run. The own flat check passes at +1.1 ps (core inputs). The top
+first whole run failed only on two pending rows of a clock pin that is now
+within its limit; with the rows out its second whole run ended SIGNOFF
+PASS. The top's whole run passed 27 checks, `slack` (setup +8.8 ps at SS,
+hold +7.8 ps at FF), `clocks`, `drc`, `lvs`, `ir`, `power` and `routing`
+among them, and failed only `levels`, which had read the tile's first run;
+on the second, `--only levels` passes. The own flat check passes at +1.1 ps (core inputs). The top
 signed off was laid out on the tile before its core input repair (the
 record says how); `make` on this tree lays out the top on the kept tile,
 which was built once to its final stage and not signed off. Sign-off's
@@ -40,7 +40,7 @@ RTL freeze); the changes since then are listed there with their reasons.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +8.3 ps at SS, hold +1.0 ps at FF, both modes (whole run; its only failure was two pending rows of a clock pin now within its limit) | `runs/top-route-10.rst`, `58ac677` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +8.3 ps at SS, hold +1.0 ps at FF, both modes (whole runs; the second SIGNOFF PASS) | `runs/top-route-10.rst`, `58ac677` |
 | core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | setup +8.8 ps at SS at `u_tile4/core_rd_addr[19]`, no endpoint misses; hold +7.8 ps at FF (whole run) | `runs/top-route-10.rst`, `58ac677` |
 | core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup +1.1 ps at the core inputs; crossbar into tiles +4.5 ps, inside the tiles +3.9 ps, core outputs +14.2 ps, grants and tokens +15.3 ps, west outputs +16.3 ps, top registers +22.2 ps, west inputs +22.7 ps; hold met (+2.7 ps at FF, +23.0 ps at SS, both modes) | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
 | insertion delay | 650 ps | 616.9 ps at SS, 389.3 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
