@@ -127,7 +127,7 @@ TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) \
 	CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_SKEW_LIMIT=$(TOP_CLOCK_SKEW_LIMIT) \
 	CLOCK_BUFFER_DISTANCE=$(TOP_CLOCK_BUFFER_DISTANCE) \
 	HOLD_MARGIN=$(TOP_HOLD_MARGIN) REGISTER_OFFSET=$(TOP_REGISTER_OFFSET) REGISTER_TOLERANCE=$(TOP_REGISTER_TOLERANCE) GATE_TOLERANCE=$(TOP_GATE_TOLERANCE) TILE_TREE_LIB_SLOW=$(TILE_TREE_LIB_SLOW) TILE_TREE_LIB_FAST=$(TILE_TREE_LIB_FAST) TILE_TREE_TCL=$(TILE_TREE_TCL) TILE_TREE_FAST_TCL=$(TILE_TREE_FAST_TCL) CHAIN_SPAN=$(TOP_CHAIN_SPAN) \
-	PLACE_SETUP_MARGIN=$(TOP_PLACE_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR)
+	PLACE_SETUP_MARGIN=$(TOP_PLACE_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) ROUTE_SLACK_LIMIT=$(TOP_ROUTE_SLACK_LIMIT) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) PORT_BUFFER_MARGIN=$(TOP_PORT_BUFFER_MARGIN) PORT_HOLD_TOLERANCE=$(TOP_PORT_HOLD_TOLERANCE)
 
 # $(call top_stage,NAME)
 define top_stage
@@ -193,6 +193,15 @@ $(TOP_LAYOUT)/route.odb: $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/shift.odb
 # The last misses of the routed database are repaired on extracted wires:
 # setup at SS alone, then hold with both corners loaded below this floor (ps).
 TOP_ECO_HOLD_FLOOR := 0
+# A core port's buffer is sized up in the setup ECO where its output pin has
+# less setup slack than this (ps) at SS (flow/top/eco_setup.tcl). The flow's
+# reading of the port paths came within 0.05 ps of sign-off's on the top of
+# runs/top-route-11.rst; the margin covers the routes that the sizing changes.
+TOP_PORT_BUFFER_MARGIN := 5
+# The shift ECO pads the inputs timed against the core clock with their least
+# input delay this much (ps) earlier: the top registers' tolerance against R
+# (doc/constraints.rst, Core links), for a flat reading that counts from R.
+TOP_PORT_HOLD_TOLERANCE := 15
 
 top-eco: $(TOP_LAYOUT)/eco.odb
 

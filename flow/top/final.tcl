@@ -6,14 +6,15 @@ open_stage eco_shift
 
 # FUNCTIONAL SETUP AFTER THE ECO STAGES
 # The stages after the setup ECO time hold with both corners loaded, or the
-# shift mode alone, where the functional paths keep nanoseconds of slack.
-# This stage reads functional setup at SS again, as the setup ECO did, and
-# fails where the stages between cost more than 1 ps: the shift stage's test
-# pins' repair, free on the whole design, once took a crossbar link from
-# -59.5 ps to -133.6 ps unseen.
+# shift mode alone, where the functional paths keep nanoseconds of slack, and
+# the test pins' repair resizes cells that functional paths pass through.
+# This stage reads functional setup at SS again as the setup ECO did, with
+# the constraints read after the extracted wires (the port budgets' reference
+# register), and fails where the stages between cost more than 1 ps.
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::env(LAYOUT_DIR)/final_check.spef
 read_spef -corner ss $::env(LAYOUT_DIR)/final_check.spef
+read_sdc $::env(TOP_SDC)
 set handle [open $::env(LAYOUT_DIR)/eco_reports/functional_setup.txt]
 set before [string trim [read $handle]]
 close $handle
