@@ -112,6 +112,19 @@ command's ``at_mean_arrival``), so each level's own mean must stand at R.
   global routes. The own clock check (``make clock-skew``) checks that their
   mean lies within 15 ps of R at SS and at FF.
 
+The mean is taken when the constraints are read, so every session of the
+flow that judges the ports on extracted wires reads the constraints again
+after the SPEF, as sign-off reads them; read before it, the top's setup ECO
+took a register 10 ps away from sign-off's as its reference. Since the top's
+sign-off counts from the top registers' mean and the flat check from R, a
+path from a core-clock input to a top register reads worse in the flat
+check by the registers' offset from R. The top's shift ECO therefore pads
+those paths for hold with the inputs' least delay 15 ps early, the
+tolerance above (``TOP_PORT_HOLD_TOLERANCE``); on the top of
+``runs/top-route-11.rst``, whose registers stood +10.0 ps from R at FF, the
+flat check read the reset input at -3.3 ps before that and the west inputs
+at +8.6 ps after it.
+
 The tolerance of 15 ps is about half the spread of the tiles' own
 core-port registers at SS (36 ps on the routed tile), so a core's link
 flops are held as close to R as the tile's registers are. A core whose link
@@ -161,7 +174,13 @@ top's global route with 114 overflow regions in the spine's mux bands and
 costs came to 66 ps (the flat check read ``core4_start_ready`` at -15.4 ps
 where the tile alone had +15.4 ps), so the tile's setup ECO repairs the core
 input paths once more against 420 ps, with the synthesis and placement
-still at 385 ps; the flat check then read the core inputs at +1.1 ps. The
+still at 385 ps; the flat check then read the core inputs at +1.1 ps.
+The port buffers themselves stay as placed, so no repair sizes them; the
+top's setup ECO gives each core port buffer whose output has less than
+5 ps of setup slack at SS a larger LVT buffer on free sites beside it
+(``TOP_PORT_BUFFER_MARGIN``). On the top of ``runs/top-route-11.rst`` it
+sized 21 of them, and a ``BUFx4f`` in place of a ``BUFx2`` took
+``core5_rd_addr[19]`` from -6.9 ps to +8.3 ps in the stage's reading. The
 core outputs keep 350 ps, because they had 65 ps of
 slack at the top's ports with no buffer. The read check and the done
 token's register were changed under the RTL freeze so that the tile keeps

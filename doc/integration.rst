@@ -10,12 +10,11 @@ feed it, time its ports and test it. What is seen at the ports and registers
 is in :doc:`interface`, and the constraints are derived in
 :doc:`constraints`.
 
-The tile is signed off and the block is not. On the layouts of
-``runs/top-route-10.rst`` the tile's second whole sign-off run ends in
-SIGNOFF PASS, and the top's whole run meets setup and hold and fails only
-``levels``, which read the tile's first run (``--only levels`` passes on
-the second), with sign-off's placement check open on a fault of the tool
-(``signoff/pending``). Every figure below names the run in
+The tile is signed off and the block is not. The tile of
+``runs/top-route-10.rst`` ends its whole sign-off run in SIGNOFF PASS, and
+the top that ``make`` lays out on it (``runs/top-route-11.rst``) ends its
+whole run in SIGNOFF OPEN: every check passes but sign-off's placement
+check, which stays open on a fault of the tool (``signoff/pending``). Every figure below names the run in
 ``runs/`` that it comes from. Figures
 taken on an earlier outline of the top are marked as such, and a figure that
 no run has measured yet reads "to be measured on the release run".
@@ -182,15 +181,16 @@ the chip's network ahead of the bumps is outside this budget.
        ``runs/top-route-10.rst``
    * - top (bumps to the tiles' M6 pins and the spine's cells)
      - 1.7%
-     - 1.12% VDD (7.86 mV), 1.29% VSS (9.00 mV), sign-off ``ir`` on the
-       kept top of ``runs/top-route-10.rst``
+     - 1.12% VDD (7.86 mV), 1.31% VSS (9.17 mV), sign-off ``ir`` on the
+       kept top of ``runs/top-route-11.rst``
    * - chip, package to bumps
      - outside the 2%
      - the chip's own budget
 
 With the workload run's activity at the product's 120 columns the tile
-draws 46.55 mW and the block 307.7 mW, each tile counted with its own run's
-figure (sign-off ``power``, ``runs/top-route-10.rst``). The SRAMs' share,
+draws 46.55 mW and the block 307.0 mW, each tile counted with its own run's
+figure (sign-off ``power``, ``runs/top-route-10.rst`` and
+``runs/top-route-11.rst``). The SRAMs' share,
 29.1 mW a tile, is the specification's estimate.
 
 Port timing
@@ -267,10 +267,11 @@ load that it presents are to be measured on the release run.
 
 Slack left at each interface, from the project's flat check (``make
 timing-checks``: the tiles' netlists and parasitics in the top, mode
-``func`` unless named) on the kept layouts of ``runs/top-route-10.rst``.
+``func`` unless named) on the kept layouts of ``runs/top-route-11.rst``.
 Sign-off, which times the tiles by their views, read every interface met in
-the same layouts: setup +8.8 ps at SS at the core inputs, +29.0 ps on the
-crossbar links into tiles, hold +7.8 ps at FF (``make interface-slack``).
+the same layouts: setup +5.0 ps at SS at the core inputs, +15.7 ps on the
+crossbar links into tiles, hold +7.7 ps at FF at the spine's registers
+(``make interface-slack``).
 
 .. list-table::
    :header-rows: 1
@@ -279,25 +280,25 @@ crossbar links into tiles, hold +7.8 ps at FF (``make interface-slack``).
      - setup at SS
      - hold at FF
    * - core link inputs (``core{k}_*`` into the tiles)
-     - +1.1 ps
-     - +54.5 ps
+     - +10.2 ps
+     - +53.0 ps
    * - core link outputs
-     - +14.2 ps
-     - +43.1 ps
+     - +24.3 ps
+     - +49.7 ps
    * - row starts, display tokens, registers and the other west-edge
        inputs
-     - +22.7 ps
-     - +14.5 ps
+     - +9.0 ps
+     - +10.6 ps
    * - the same, outputs
-     - +16.3 ps
-     - +26.4 ps
+     - +20.8 ps
+     - +22.0 ps
    * - resets and test, mode ``shift``
-     - +4,698.2 ps
-     - +8.4 ps
+     - +4,738.2 ps
+     - +8.6 ps
    * - inside the block: crossbar links into tiles, grants and tokens
        into tiles, the spine's registers
-     - +4.5 ps, +15.3 ps, +22.2 ps
-     - +45.1 ps, +74.5 ps, +7.9 ps
+     - +1.5 ps, +11.4 ps, +4.2 ps
+     - +45.5 ps, +91.7 ps, +7.8 ps
 
 Clocks
 ------
@@ -329,26 +330,26 @@ the spine and carry the same condition.
      - SS
      - FF
    * - R, the core links' clock reference
-     - 574.8 ps
-     - 348.0 ps
+     - 584.0 ps
+     - 356.8 ps
    * - tolerance on R for the cores' link registers
      - 15 ps
      - 15 ps
    * - every register of the block, mean less R
-     - +0.6 ps
-     - -0.4 ps
+     - +0.8 ps
+     - -0.2 ps
    * - the spine's registers, mean less R
-     - -1.9 ps
-     - +3.6 ps
+     - +7.0 ps
+     - +10.0 ps
    * - latest flop or SRAM clock pin (insertion delay)
-     - 616.9 ps
-     - 389.3 ps
+     - 644.0 ps
+     - 406.4 ps
    * - skew across the block, in a tile
-     - 63.7 ps, 55.1 ps
-     - 61.4 ps, 40.3 ps
+     - 83.5 ps, 55.1 ps
+     - 69.4 ps, 40.3 ps
 
 The figures come from ``make clock-skew`` on the final databases of the
-kept layouts of ``runs/top-route-10.rst``, which reads the arrivals of the
+kept layouts of ``runs/top-route-11.rst``, which reads the arrivals of the
 flat timing sessions.
 
 The specification limits insertion delay to 650 ps and skew to 120 ps
@@ -434,7 +435,8 @@ Each flop drives the next from its inverting output, so a chain of odd
 length inverts. The table is the scan stages' count (1,982 flops in the top
 and 13,868 in each tile, 85,190 in all), and ``make scan-shift`` shifted
 every one of the 100 chains with these lengths and polarities on the final
-databases of ``runs/top-route-10.rst``. The chains are stitched by location
+database of the top of ``runs/top-route-11.rst``, and the tile's 16 on that
+of the tile of ``runs/top-route-10.rst``. The chains are stitched by location
 after the first placement, so the order of flops in a chain changes with
 the layout, and the lengths hold as long as the flop count does.
 
@@ -484,10 +486,10 @@ Of the kit's 848 cells 462 are removed (a cell may meet several reasons) and
 holds the allowed list, the list that the tools must not use, and a table
 with the reason for each cell. ``scripts/cells/audit.py`` counts off-list
 instances and the SLVT share of combinational cells at each level. The
-final netlists of the kept layouts of ``runs/top-route-10.rst`` have no
-off-list cell, and SLVT stands at 13.5% of the tile's combinational cells,
-8.0% of the top's and 12.5% of the block's, against 25% (``make audit`` on
-them).
+final netlists of the kept tile of ``runs/top-route-10.rst`` and the kept
+top of ``runs/top-route-11.rst`` have no off-list cell, and SLVT stands at
+13.5% of the tile's combinational cells, 6.9% of the top's and 12.3% of the
+block's, against 25% (``make audit`` on them).
 
 SRAM models
 -----------

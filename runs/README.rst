@@ -269,3 +269,13 @@ clocks, and those through an SRAM rest on its typical-only view.
      - 6 regions after the repair rounds on global routes
      - 0 router violations
      - 468.180 x 517.860 um
+   * - `top-route-11 <top-route-11.rst>`_ (the top that make lays out on the tile of top-route-10: constraints read after the extracted wires in the ECO stages, core port buffers sized, core-clock input hold padded against R; whole sign-off run)
+     - ``5421100``
+     - ``birzai_rde``
+     - final DEF and GDS; whole sign-off run (SIGNOFF OPEN, placement tool row)
+     - +5.0 (sign-off, core inputs of ``u_tile5``)
+     - 0
+     - +7.7 ps at FF (sign-off)
+     - 53 regions after the repair rounds on global routes
+     - 0 router violations
+     - 468.180 x 517.860 um, 7,839 um2 of cells

@@ -4,20 +4,20 @@ birzai_rde,bench_border_write_cycles,40
 birzai_rde,bench_outstanding,4
 birzai_rde,border_read_cycles_x_outstanding,160
 birzai_rde,border_write_cycles_x_outstanding,160
-birzai_rde,cell_area_um2,8071.98
+birzai_rde,cell_area_um2,7839.14
 birzai_rde,core_area_um2,242452
 birzai_rde,die_area_um2,242452
 birzai_rde,excepted_endpoints,924
 birzai_rde,exceptions,16
-birzai_rde,hold_slack_ns,0.007843
+birzai_rde,hold_slack_ns,0.007713
 birzai_rde,max_delays_ns,13.369
 birzai_rde,outstanding,4
 birzai_rde,period_ns,0.869
-birzai_rde,power_mw,307.684
-birzai_rde,setup_slack_ns,0.008837
+birzai_rde,power_mw,306.983
+birzai_rde,setup_slack_ns,0.00505
 birzai_rde,synth_cells,19496
 birzai_rde,timed_endpoints,26455
-birzai_rde,wire_length_um,3.03513e+06
+birzai_rde,wire_length_um,3.0295e+06
 rde_tile,bench_border_read_cycles,40
 rde_tile,bench_border_write_cycles,40
 rde_tile,bench_outstanding,4

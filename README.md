@@ -1,6 +1,6 @@
 ![Whole die of birzai_rde, cells shaded by kind, supply mesh hidden](runs/top-die.png)
 
-*The whole top die from the final database of the kept top of `runs/top-route-10.rst` (flow of `58ac677`), drawn by `make top-die-picture`.*
+*The whole top die from the final database of the kept top of `runs/top-route-11.rst` (flow of `5421100`), drawn by `make top-die-picture`.*
 
 # Birzai-RDE
 
@@ -15,23 +15,18 @@ their completion tokens in row order for display. Six hardened tiles
 buffer and the AHB-Lite registers. The target is ASAP7 on a restricted cell
 list at 1.15 GHz.
 
-**Status: the tile is signed off (SIGNOFF PASS); the top is not, with one
-check open on a fault of the sign-off tool.** The RTL of `c8f7388` repairs two faults (a context release lost
-when the port's next row arrived first, which stopped the engine, and a
-dispatcher column count that ignored a `WIDTH` write while a row was out).
-Both levels were built again from it to GDS by `make` with the flow of
-`runs/top-route-10.rst` (`58ac677`), each with ECO stages on its routed
-database, and the sign-off command was run whole at each level. The tile's
-first whole run failed only on two pending rows of a clock pin that is now
-within its limit; with the rows out its second whole run ended SIGNOFF
-PASS. The top's whole run passed 27 checks, `slack` (setup +8.8 ps at SS,
-hold +7.8 ps at FF), `clocks`, `drc`, `lvs`, `ir`, `power` and `routing`
-among them, and failed only `levels`, which had read the tile's first run;
-on the second, `--only levels` passes. The own flat check passes at +1.1 ps (core inputs). The top
-signed off was laid out on the tile before its core input repair (the
-record says how); `make` on this tree lays out the top on the kept tile,
-which was built once to its final stage and not signed off. Sign-off's
-placement check still stops inside the tool on the port bands' row gap
+**Status: the tile is signed off (SIGNOFF PASS); the top ends its whole
+run in SIGNOFF OPEN, with every check passed but one that stays open on a
+fault of the sign-off tool.** Both levels are built from the RTL of
+`c8f7388` by `make` with the flow of `5421100` to their GDS, each with ECO
+stages on its routed database, and the top is laid out on the tile's own
+views. The tile's whole run ended SIGNOFF PASS (29 passed,
+`runs/top-route-10.rst`, run again on this flow's build with the same
+figures, `runs/top-route-11.rst`). The top's whole run (`--record`) passed
+28 checks, `slack` (setup +5.0 ps at SS, hold +7.7 ps at FF), `clocks`,
+`drc`, `lvs`, `ir`, `power`, `routing` and `levels` among them; the own flat
+check passes at +1.5 ps (crossbar into tiles). Sign-off's placement check
+stops inside the tool on the port bands' row gap
 (`tests/cases/placement`; the own `make placement-check` stands in;
 retried with `signoff` 1.6d on this top, the same stop), so the top can
 reach SIGNOFF OPEN at best until the tool is mended. Open items stand in
@@ -41,32 +36,32 @@ RTL freeze); the changes since then are listed there with their reasons.
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, routed tile (sign-off `slack`) | 869 ps | setup +8.3 ps at SS, hold +1.0 ps at FF, both modes (whole runs; the second SIGNOFF PASS) | `runs/top-route-10.rst`, `58ac677` |
-| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | setup +8.8 ps at SS at `u_tile4/core_rd_addr[19]`, no endpoint misses; hold +7.8 ps at FF (whole run) | `runs/top-route-10.rst`, `58ac677` |
-| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup +1.1 ps at the core inputs; crossbar into tiles +4.5 ps, inside the tiles +3.9 ps, core outputs +14.2 ps, grants and tokens +15.3 ps, west outputs +16.3 ps, top registers +22.2 ps, west inputs +22.7 ps; hold met (+2.7 ps at FF, +23.0 ps at SS, both modes) | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
-| insertion delay | 650 ps | 616.9 ps at SS, 389.3 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
-| skew across the block | 120 ps | 63.7 ps at SS, 61.4 ps at FF | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
-| skew in a tile | 60 ps | 55.1 ps at SS, 40.3 ps at FF (own check, flat); 53.8 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
-| tile clock pins balanced | 20 ps | 2.7 ps at SS after the tree stage (291.1 to 293.7 ps) | tree stage log, `runs/top-route-10.rst`, `58ac677` |
-| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 574.8 ps at SS, 348.0 ps at FF; top registers -1.9 ps at SS, +3.6 ps at FF | `make timing-checks`, `runs/top-route-10.rst`, `58ac677` |
-| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-10.rst` |
-| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-10.rst` |
+| core clock at SS, routed top (sign-off `slack`, tiles by their views) | 869 ps | setup +5.0 ps at SS at the core inputs of `u_tile5`, no endpoint misses; hold +7.7 ps at FF (whole run) | `runs/top-route-11.rst`, `5421100` |
+| core clock at SS, routed top, flat (own check, tiles' netlists and SPEF) | 869 ps | setup +1.5 ps on the crossbar into tiles; inside the tiles +3.9 ps, top registers +4.2 ps, west inputs +9.0 ps, core inputs +10.2 ps, grants and tokens into tiles +11.4 ps, west outputs +20.8 ps, core outputs +24.3 ps; hold met (+2.7 ps at FF, +23.0 ps at SS, both modes) | `make timing-checks`, `runs/top-route-11.rst`, `5421100` |
+| insertion delay | 650 ps | 644.0 ps at SS, 406.4 ps at FF (own check `clock-skew`) | `make timing-checks`, `runs/top-route-11.rst`, `5421100` |
+| skew across the block | 120 ps | 83.5 ps at SS, 69.4 ps at FF | `make timing-checks`, `runs/top-route-11.rst`, `5421100` |
+| skew in a tile | 60 ps | 55.1 ps at SS, 40.3 ps at FF (own check, flat); 53.8 ps in the tile's sign-off | `make timing-checks`, `runs/top-route-11.rst`, `5421100`; tile `runs/top-route-10.rst` |
+| tile clock pins balanced | 20 ps | 2.7 ps at SS after the tree stage (290.8 to 293.4 ps) | tree stage log, `runs/top-route-11.rst`, `5421100` |
+| core links' clock reference R, top registers' mean against it (`doc/constraints.rst`) | 15 ps | R 584.0 ps at SS, 356.8 ps at FF; top registers +7.0 ps at SS, +10.0 ps at FF | `make timing-checks`, `runs/top-route-11.rst`, `5421100` |
+| border read cycles x outstanding | 180 | 40 x 4 = 160 (workload at the product's 120 columns) | sign-off `bench`, whole runs of `runs/top-route-10.rst` (tile) and `runs/top-route-11.rst` (top) |
+| border write cycles x outstanding | 180 | 40 x 4 = 160 | sign-off `bench`, whole runs of `runs/top-route-10.rst` (tile) and `runs/top-route-11.rst` (top) |
 | read latency without contention | 9 cycles | 8 | bench `links`, `aa34884` |
-| mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (whole run); top 94 survives, argued equivalent in `doc/verification.rst` | `runs/top-route-10.rst`, `58ac677` |
+| mutants caught (all, control), top | 85%, 70% | 30 of 30, 19 of 20 (whole run); top 94 survives, argued equivalent in `doc/verification.rst` | `runs/top-route-11.rst`, `5421100` |
 | mutants caught (all, control), tile | 85%, 70% | 30 of 30, 20 of 20 (whole run) | `runs/top-route-10.rst`, `58ac677` |
-| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels (tile 100% lines, 99.7% branches) | `runs/top-route-10.rst` |
-| scan chain length | 1,200 flops | 867 (tile), 643 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-10.rst`, `58ac677` |
+| coverage (lines, branches) | 90% | sign-off `coverage` passed at both levels (tile 100% lines, 99.7% branches) | `runs/top-route-10.rst`, `runs/top-route-11.rst` |
+| scan chain length | 1,200 flops | 867 (tile), 643 (top); all 100 chains of the final top netlist and all 16 of the tile's shift | `make scan-shift` on the final databases, `runs/top-route-11.rst`, `5421100` |
 | tile utilization | 62% | 62.5% placed | `runs/top-route-10.rst`, `58ac677` |
 | tile outline, die outline | 25,400 um2, 243,100 um2 | 149.364 x 169.560 um (25,326 um2); 468.180 x 517.860 um (242,452 um2, 4.32 um port bands) | `runs/tile-route-3.rst`, `runs/top-route-4.rst` |
 | channels between tiles | 12 um | 10.044 um | `runs/top-route-4.rst`, `1171f08` |
-| SLVT share of combinational cells | 25% | 13.5% tile, 8.0% top, 12.5% block, final netlists (`make audit` on them) | `runs/top-route-10.rst`, `58ac677` |
-| off-list cells | 0 | 0 at both levels, final netlists | `runs/top-route-10.rst`, `58ac677` |
-| synthesized cells | 129,000 tile, 102,000 top | 40,000 tile, 19,496 top | `runs/signoff.csv`, `runs/top-route-10.rst`, `58ac677` |
+| SLVT share of combinational cells | 25% | 13.5% tile, 6.9% top, 12.3% block, final netlists (`make audit` on them) | `runs/top-route-11.rst`, `5421100` |
+| off-list cells | 0 | 0 at both levels, final netlists | `runs/top-route-11.rst`, `5421100` |
+| synthesized cells | 129,000 tile, 102,000 top | 40,000 tile, 19,496 top | `runs/signoff.csv`, `runs/top-route-11.rst`, `5421100` |
 | static IR drop per rail, tile | 0.3% | 0.233% (1.63 mV), sign-off `ir` (whole run) | `runs/top-route-10.rst`, `58ac677` |
-| static IR drop per rail, top | 1.7% | 1.12% VDD, 1.29% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-10.rst`, `58ac677` |
+| static IR drop per rail, top | 1.7% | 1.12% VDD, 1.31% VSS (sign-off `ir`, whole run, bumps of `flow/top/pdn.tcl`) | `runs/top-route-11.rst`, `5421100` |
 | DRC, LVS, tile | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-10.rst`, `58ac677` |
-| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-10.rst`, `58ac677` |
-| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-10.rst`, `58ac677` |
-| power, workload | none set | tile 46.55 mW; block 307.7 mW (sign-off `power`, whole runs) | `runs/top-route-10.rst`, `58ac677` |
+| DRC, LVS, top | clean | router 0; sign-off `drc` and `lvs` passed (whole run) | `runs/top-route-11.rst`, `5421100` |
+| equivalence to the RTL | proved | both levels' final netlists (`make equiv`); sign-off `equiv` passed at both levels (whole runs) | `runs/top-route-10.rst` (tile), `runs/top-route-11.rst`, `5421100` |
+| power, workload | none set | tile 46.55 mW; block 307.0 mW (sign-off `power`, whole runs) | `runs/top-route-10.rst` (tile), `runs/top-route-11.rst`, `5421100` |
 
 `OUTSTANDING` is 4, not the planned 6: two cores often read one bank in
 the wavefront and a bank returns one word per cycle, so only 4 or fewer
