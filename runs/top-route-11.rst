@@ -250,12 +250,17 @@ Not done
   the tool (the ``tool:`` row, retried on this top: 999 >= 633); ``make
   placement-check`` stands in (14,904 region members, 0 outside). The top
   can reach SIGNOFF OPEN at best until the tool is mended.
-- No second whole run of the top was made after the ``--record`` run, so
-  ``record`` has not been seen to pass on this top; the figures that it
-  compares are those that this run wrote.
+- No second whole run of the top was made after the ``--record`` run. A
+  run of ``--only size,slack,record`` (own ``--out``, ``-j 4``) on this top
+  passed ``record`` 5 of 5 (synthesized cells, period, setup, hold); the
+  cell area, wire length and power were not compared again.
 - The top was not built again from a clean checkout and signed off whole
-  in one ``make signoff``; the layout was rebuilt from a clean clone of
-  ``5421100`` in a folder of its own and compared with this one (below).
+  in one ``make signoff``. Both levels were rebuilt by ``make -j2
+  handoff`` from a clean clone of ``5421100`` in a folder of their own:
+  the tile's and the top's final DEF are byte for byte those signed off
+  here (sha256 ``3cf19ca1...`` and ``1d98f2b1...``), and the top's GDS
+  differs only in its structures' date stamps (1,680 bytes in groups of
+  six, at the start of each structure).
 - Two core port buffers (``output4488``, ``output4491``, at +4.0 and
   +4.8 ps in the stage's reading) have no free sites for a larger size and
   keep ``BUFx2``.
