@@ -473,7 +473,10 @@ these hold:
 - ``CTRL.ENABLE`` is set.
 - Core ``r mod 6`` has sent the done token of its previous row, or has had
   no row since reset.
-- Fewer than 16 rows are handed out and not yet displayed.
+- Fewer than 16 rows are handed out and not yet displayed. For this count
+  a row is handed out from the 2nd edge before the first edge at which its
+  ``core{k}_start_valid`` is high, and a display token counts from the
+  edge after its transfer.
 - The row does not depend on the row above, or the row above has completed
   ``min(2, WIDTH)`` columns, or has sent its done token. A column counts as
   completed when the write of its word 14 has been granted in the bank, and
@@ -494,14 +497,15 @@ every 3 cycles. ``core{k}_start_valid`` stays high until
 after the done token of the last one.
 
 When the last condition to hold is the row start's transfer,
-``core{k}_start_valid`` is high at the 4th edge after it. When it is the
-transfer of the done token of the core's previous row, it is high at the 7th
-edge after that transfer, later by the cycles in which writes accepted before
-the done token still wait in the port's landing buffer, or in which the
-previous row's context release still waits for a reorder entry (see
-`Errors`_). When it is the second column of the row above,
-``core{k}_start_valid`` is high about 15 edges after the transfer of that
-column's word-14 write, if the write meets no other in its bank.
+``core{k}_start_valid`` is high at the 4th edge after it. When it is a
+display token's transfer, ``core{k}_start_valid`` is high at the 5th edge
+after it. When it is the transfer of the done token of the core's previous
+row, it is high at the 7th edge after that transfer, later by the cycles in
+which writes accepted before the done token still wait in the port's landing
+buffer, or in which the previous row's context release still waits for a
+reorder entry (see `Errors`_). When it is the second column of the row
+above, ``core{k}_start_valid`` is high about 15 edges after the transfer of
+that column's word-14 write, if the write meets no other in its bank.
 
 A row is handed out within 40 cycles of its conditions holding at the pins,
 with three of them counted as follows:
