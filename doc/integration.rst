@@ -572,8 +572,11 @@ constraints.
        both with the derates set to 1
 
 Every data input gets a slew of 20 ps, ``clk_core`` 25 ps and every output
-the constraints' 10 fF. In the top's sign-off run the port buffers gave the
-core pins 17 to 22 ps and the tile clock pins 25 to 27 ps at SS.
+the constraints' 10 fF. On the final top of ``runs/top-route-11.rst``,
+``make top-pin-slew`` reads at SS 7.6 to 46.7 ps at the tiles' 2,334
+core-link inputs: 2,107 of them lie between 20 and 30 ps, 176 below 20 ps
+and 51 above 30 ps, the highest at ``core_rd_addr[19]``. The tile clock
+pins read 25.2 to 26.9 ps.
 
 The tolerance is 10 ps either way. It must stay well below the smallest
 fault that we want to see, and above the model's own error.

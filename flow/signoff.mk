@@ -31,6 +31,17 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_SCRIPTS)/views.tcl $(TOP_LAYOUT)/final.odb $(TO
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(TOP_SCRIPTS)/views.tcl > $(@D)/views_$*.log 2>&1 \
 		|| { tail -n 30 $(@D)/views_$*.log; exit 1; }
 
+# Slew at the tile instances' core-link inputs and clock pins at SS, on the final
+# top with the SS view session's SPEF (doc/integration.rst, Tile timing views).
+.PHONY: top-pin-slew
+top-pin-slew: $(TOP_VIEWS)/$(TOP)_ss.lib $(TILE_VIEWS)/$(TILE)_ss.lib
+	@mkdir -p $(BUILD)/checks
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(TOP_THREADS) LAYOUT_DIR=$(TOP_LAYOUT) \
+	TOP_SPEF=$(TOP_VIEWS)/$(TOP).spef TOP_SDC=$(TOP_FUNC_SDC) TILE_LIB=$(TILE_VIEWS)/$(TILE)_ss.lib \
+	$(PNR) $(TOP_SCRIPTS)/pin_slew.tcl > $(BUILD)/checks/pin_slew.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/checks/pin_slew.log; exit 1; }
+	@grep '^pin_slew' $(BUILD)/checks/pin_slew.log
+
 handoff-top: top-final top-views
 	@mkdir -p $(HANDOFF_TOP)
 	cp $(TOP_GDS) $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_*.lib $(TOP_VIEWS)/$(TOP).v \
