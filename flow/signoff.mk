@@ -160,10 +160,11 @@ test-view-readback: | $(BUILD)/.exists
 # SIGN-OFF
 # Every level is built to its GDS, and the sign-off command runs whole at each.
 # The tile's run starts as soon as the tile's views are written, beside the
-# top's layout stages, so that run with make -j2: the top's run follows its
-# GDS, and its levels check, near the end, reads the tile's run, which ends
-# first. The project's own checks follow. Jobs and threads are pinned so that
-# the two runs and the top's layout fit 15 cores; about three hours in all.
+# top's layout stages. The top's run starts only once the tile's has ended:
+# its power, ir and levels checks read the tile's run of the same GDS under
+# build/signoff, and without it count no power inside the tiles and fail
+# levels. The project's own checks follow. Jobs and threads are pinned so
+# that the tile's run and the top's layout fit 15 cores.
 SIGNOFF_TILE_JOBS := 6
 SIGNOFF_TOP_JOBS := 8
 SIGNOFF_FLAGS ?=
@@ -180,6 +181,7 @@ signoff-top: synth audit top-final top-final-picture handoff
 
 signoff:
 	@status=0; \
-	$(MAKE) -j2 -k signoff-tile signoff-top || status=1; \
+	$(MAKE) -j2 -k signoff-tile handoff top-final-picture || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -77,7 +77,7 @@ make tile-final tile-views top-final   # both levels to GDS, ECO stages included
 make handoff    # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels
 make own-checks # the project's checks on the final databases
 make top-die-picture # the picture above, from the top's final DEF
-make signoff    # both levels rebuilt, the sign-off command whole at each (the tile's run beside the top's layout), then own-checks
+make signoff    # both levels rebuilt, the sign-off command whole at each (the tile's run beside the top's layout, the top's run after the tile's), then own-checks
 make model      # the Murphi models (needs the rumur package; not in CI)
 ```
 
