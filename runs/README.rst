@@ -272,7 +272,7 @@ clocks, and those through an SRAM rest on its typical-only view.
    * - `top-route-11 <top-route-11.rst>`_ (the top that make lays out on the tile of top-route-10: constraints read after the extracted wires in the ECO stages, core port buffers sized, core-clock input hold padded against R; whole sign-off run)
      - ``5421100``
      - ``birzai_rde``
-     - final DEF and GDS; whole sign-off run (SIGNOFF OPEN, placement tool row)
+     - final DEF and GDS; whole sign-off run (SIGNOFF OPEN, placement tool row); a second whole run on a rebuilt machine before the tile's run there (SIGNOFF FAIL: levels, record), then ``--only levels,power,ir,record`` after it (4 passed)
      - +5.0 (sign-off, core inputs of ``u_tile5``)
      - 0
      - +7.7 ps at FF (sign-off)

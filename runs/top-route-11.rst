@@ -243,6 +243,70 @@ across (ps):
 Pictures: ``runs/top-route-11.png`` (final DEF, ``make top-final-picture``)
 and ``runs/top-die.png`` (``make top-die-picture``).
 
+Second whole run, on a rebuilt machine
+--------------------------------------
+
+The machine was new at the start of this run, so both levels were built
+again from ``0c106cf`` (the flow of ``5421100``; the commits since change
+documents and add ``make top-pin-slew``) by ``make -j2 handoff
+top-final-picture tile-image``. Both final DEFs are byte for byte those
+above (sha256 ``3cf19ca1...`` and ``1d98f2b1...``).
+
+The top's whole run (``make signoff-top SIGNOFF_TOP_JOBS=12``, without
+``--record``, so ``record`` compares) was started before any run of the
+tile on this machine, beside ``make ci`` in a clean clone of ``0c106cf``
+(24 passed, 0 failed, 82 minutes with the run beside it). It ended:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 5040 s
+           note: the power of rde_tile is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 9704 s
+   PASS  routing      6 of 6 items passed, 10736 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rde_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 27.659, recorded as 306.98 (within 6.14)
+   SIGNOFF FAIL birzai_rde (not signed off): 27 passed; failed: levels, record; open: placement; not applicable: frozen, antenna, rebuilt, faults
+
+- Every other check passed as in the first run. ``slack``: setup +5.05 ps
+  at SS, hold +7.71 ps at FF. ``record`` matched the 20 other figures
+  (cell area 7,839.1 um2, wire 3.0295e6 um, setup, hold, endpoints and
+  exceptions among them).
+- ``placement``: the same stop inside the tool (999 >= 633), the
+  ``tool:`` row, retried.
+- Without the tile's own run, ``power`` counted no power inside the six
+  tiles (27.66 mW, the top's cells alone) and ``ir`` read 0.31% on VDD
+  and 0.70% on VSS, so both passed on an estimate that leaves the tiles'
+  power out, and ``record`` caught the power.
+- ``make signoff`` ran the two levels' runs side by side and could start
+  the top's before the tile's had ended; since ``ff42d1c`` the top's run
+  starts after the tile's.
+
+The tile's whole run followed (``make signoff-tile
+SIGNOFF_TILE_JOBS=12``, about 42 minutes): ``SIGNOFF PASS rde_tile: 29
+passed``, ``record`` 17 of 17 (setup +8.27 ps, hold +1.0 ps, power
+46.55 mW, as before). Then, on the same top, the checks that read it
+(``signoff run signoff/birzai_rde.toml --only levels,power,ir,record``,
+own ``--out``, ``-j 12``):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1096 s
+           note: each rde_tile counts with the 46.55 mW of its own run
+   PASS  ir           2 of 2 items passed, 2776 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       2 of 2 items passed, 0 s
+   figures: power_mw=306.98
+   SIGNOFF PARTIAL birzai_rde (not signed off): 4 passed; not run: lock, design, bench, [...]
+
+Power 306.98 mW and IR 1.12% on VDD (7.86 mV), 1.31% on VSS (9.17 mV),
+as in the first run; ``record`` matched the power.
+
+A whole run of the top after the tile's on this machine was not made:
+the two runs above and the ``--only`` run stand for it.
+
 Not done
 --------
 
@@ -250,10 +314,10 @@ Not done
   the tool (the ``tool:`` row, retried on this top: 999 >= 633); ``make
   placement-check`` stands in (14,904 region members, 0 outside). The top
   can reach SIGNOFF OPEN at best until the tool is mended.
-- No second whole run of the top was made after the ``--record`` run. A
-  run of ``--only size,slack,record`` (own ``--out``, ``-j 4``) on this top
-  passed ``record`` 5 of 5 (synthesized cells, period, setup, hold); the
-  cell area, wire length and power were not compared again.
+- The second whole run of the top (on a rebuilt machine, above) came
+  before the tile's own run there, and failed ``levels`` and ``record``
+  (power without the tiles). The checks that read the tile's run were run
+  again by ``--only`` after it; no whole run of the top followed.
 - The top was not built again from a clean checkout and signed off whole
   in one ``make signoff``. Both levels were rebuilt by ``make -j2
   handoff`` from a clean clone of ``5421100`` in a folder of their own:

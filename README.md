@@ -29,7 +29,12 @@ check passes at +1.5 ps (crossbar into tiles). Sign-off's placement check
 stops inside the tool on the port bands' row gap
 (`tests/cases/placement`; the own `make placement-check` stands in;
 retried with `signoff` 1.6d on this top, the same stop), so the top can
-reach SIGNOFF OPEN at best until the tool is mended. Open items stand in
+reach SIGNOFF OPEN at best until the tool is mended. A second whole run of
+the same top, rebuilt on a new machine (byte-identical DEFs), came before
+the tile's own run there and failed `levels` and `record` (power without
+the tiles); after the tile's whole run (SIGNOFF PASS again), `--only
+levels,power,ir,record` passed on that top with the first run's power and
+IR (`runs/top-route-11.rst`, second whole run). Open items stand in
 `signoff/pending` with their figures. The RTL is frozen (`doc/plan.rst`,
 RTL freeze); the changes since then are listed there with their reasons.
 
